@@ -1,0 +1,48 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second review of the plan
+added cases S1 to S5. Every finding below is fixed in the plan, or is kept as a
+stated rule, and each has the test or run that covers it. Bench runs are the
+``+test=`` runs of ``tb/dtc_engine_tb.sv``, checked against the reference model.
+
+==== ============================================== ========== ============================================================ ==========================================
+No.  Failing case                                   Severity   Fix, or reason for none                                      Covered by
+==== ============================================== ========== ============================================================ ==========================================
+R1   64 isolated labels in the last 15 rows left    serious    A run queues a deposit only when it carries totals, and      Bench run ``deposits`` (worst deposit and
+     70 to 86 deposits after the flush row, one                the union engine takes two deposits a cycle. The queues are  merge backlogs), latency and
+     pop a cycle, so the word came late or flagged             sized from the derived bound                                 ``drain_error`` checked on every event
+R2   A Y of five tracks showed 8, a ring 15 for 10  serious    A blob's total rides on its leftmost current run alone       Bench run ``shapes`` (Y, ring, comb)
+R3   Last track of event N and first of N+1 one     serious    Copy at the end-of-event in stream order, and every          Bench run ``config``
+     cycle apart used one set of constants                     extrapolation stage keeps its own copy
+R4   Prompt counts of event N vetoed a cluster of   serious    Each histogram is cleared at the end-of-event of the event   Bench run ``veto``
+     event N+2                                                 after the one that used it
+R5   Fill bypass matched a cell across the event    serious    The bypass compares the buffer index                         Bench run ``bypass``
+     boundary and wrote 3 into an empty cell
+R6   125 tracks in 5 clusters needed 65 labels      serious as Kept as a stated rule: a label that loses a merge is not     Bench run ``overflow``, and the rule in
+                                                    found,     issued again in the event. The entries cap labels            the interface document
+                                                    kept
+R7   From an all-ones start the first scan          serious    Reset clears the labeler's row registers and the queues      Bench run ``reset``, four-state reset
+     deposited 255 tracks into entry 63                                                                                     simulation, gate-level runs
+R8   A segmented minimum over 32 positions does     serious    A blob takes the label of its leftmost previous run, whose   Loop-slack script on the placed database
+     not fit the row loop (1,379 ps)                           one-hot select is formed a stage ahead
+R9   The fold, not the relink, was the longest      serious    The fold is a feed-forward stage one cycle after the relink  Loop-slack script, bench run ``deposits``
+     path of the merge loop                                                                                                 (chained merges)
+R10  The centre-east region held the table and the  serious    The queues sit in the channel beside the labeler, and each   Floorplan record with region areas
+     queues at 88%                                             region is sized from its synthesized cell area
+R11  The table's flop count assumed binary sums     minor      Sums are binary in the table. Carry-save form is kept for    First synthesis record
+                                                               the labeler's carried totals only
+R12  640 wires crossed SRAM column B                minor      With the queues beside the labeler only the pops cross       Global-route congestion map
+S1   A deposit waited for the relink, which put a   serious    Deposits add to the root held at the start of the cycle,     Bench run ``deposits``, loop-slack script
+     decode and an add behind the merge loop                   and the fold adds into w directly
+S2   After label overflow a blob took its label     serious    Dropped cells stay occupied under a null label. A blob whose Bench run ``overflow``
+     from a dropped run                                        leftmost previous run is null is null
+S3   Events arriving every 382 cycles can end 255   serious    End-of-events come in a fixed slot of the period, with a     Bench run ``errors``, integration notes
+     cycles apart                                              lone end-of-event when an event is short. Early ones are
+                                                               flagged. Open until the top-level owner accepts it
+S4   Fill read a word while it was being written    serious    Bypass on buffer and row with the whole updated row, and the Bench run ``bypass`` on the SRAM model
+                                                               SRAM read is blocked on a collision                          that returns a wrong word on a collision
+S5   With a threshold of 0, the 64 unused entries   serious    Resolve counts only entries below the labels issued with a   Bench run ``errors`` (threshold 0, empty
+     counted as clusters                                       non-zero count                                               event)
+==== ============================================== ========== ============================================================ ==========================================

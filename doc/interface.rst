@@ -1,0 +1,289 @@
+Interface of the displaced-track clustering engine
+==================================================
+
+``dtc_engine`` takes the track stream of one phi sector, one 96-bit word per
+cycle, and sends one 64-bit trigger word per event on the opposite edge. A word
+is either a track or a configuration packet. Every track that passes the cuts
+and lies far enough from the beam line is binned at its estimated production
+point in a grid of 256 phi rows by 32 radius bins. The engine finds the
+8-connected clusters of occupied cells, drops those that are too small or that
+sit behind prompt activity, and reports how many are left and what the largest
+one looks like. The trigger word leaves a fixed number of cycles after the
+event ended, whatever the event held.
+
+Everything here is seen at the ports. Cycle numbers count rising edges of
+``clk``.
+
+Ports
+-----
+
+========== ===== ====== ===== =====================================================
+Port       Dir   Width  Edge  Meaning
+========== ===== ====== ===== =====================================================
+clk        in    1      south The only clock, 850 MHz (1.176 ns)
+rst_n      in    1      south Synchronous reset, active low
+trk_valid  in    1      west  ``trk_data`` holds a word
+trk_eoe    in    1      west  End of event; may be high with ``trk_valid`` low
+trk_data   in    96     west  Track word or configuration packet
+trig_valid out   1      east  High for one cycle with each trigger word
+trig_data  out   64     east  Trigger word; holds its value between words
+scan_en    in    1      south Scan shift enable; must be low in functional mode
+scan_in    in    8      south Scan chain inputs
+scan_out   out   8      south Scan chain outputs
+========== ===== ====== ===== =====================================================
+
+All inputs are sampled at the rising edge of ``clk``. All outputs are driven
+from flip-flops. There is no back-pressure. A word that the engine cannot take
+is dropped, and the table of errors below gives the outcome in each case.
+
+Reset and the memory clear
+--------------------------
+
+While ``rst_n`` is sampled low, the engine is in reset. At the first edge that
+samples ``rst_n`` low, every event in progress and every trigger word not yet
+sent is discarded, ``trig_valid`` and ``trig_data`` go to zero, the prompt
+histograms and the label table are cleared and the configuration registers
+return to their defaults.
+
+Let edge R be the first edge that samples ``rst_n`` high after a reset. The
+engine then writes zeros into every word of its four grid memories, which takes
+128 cycles. No word is taken at edges R to R+129, whatever ``trk_valid`` and
+``trk_eoe`` say. The first word that can be taken is the one sampled at edge
+R+130. A reset asserted during the clear starts it again from the beginning.
+
+There is one clock and one reset, so there is no partial reset of the block.
+
+Input words
+-----------
+
+A word is present when ``trk_valid`` is high. Bits [95:94] give its type.
+
+======= ==================================================================
+Type    Meaning
+======= ==================================================================
+2'b00   Track
+2'b01   Configuration packet
+2'b10   Reserved, the word is ignored
+2'b11   Reserved, the word is ignored
+======= ==================================================================
+
+Track word
+~~~~~~~~~~
+
+======== ======= =========== ==================================================
+Bits     Field   Format      Meaning
+======== ======= =========== ==================================================
+[15:0]   curv    signed      Curvature, track-finder units
+[31:16]  phi     unsigned    Azimuth across the sector, 0 to 65535
+[47:32]  d0      signed      Transverse impact parameter
+[51:48]  quality unsigned    Track-finder quality, higher is better
+[93:52]  --      --          Ignored
+[95:94]  type    2'b00
+======== ======= =========== ==================================================
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+======== ======= ==================================================
+Bits     Field   Meaning
+======== ======= ==================================================
+[15:0]   value   Register value, right-aligned
+[23:16]  address Register address
+[31:24]  tag     Configuration tag
+[93:32]  --      Ignored
+[95:94]  type    2'b01
+======== ======= ==================================================
+
+Events and the end-of-event rule
+--------------------------------
+
+An event is the sequence of words taken after the previous accepted
+end-of-event, up to and including the next accepted end-of-event. The
+end-of-event is marked by ``trk_eoe`` high. It may come with a word
+(``trk_valid`` high), which then belongs to the event it ends, or alone
+(``trk_valid`` low). A lone end-of-event lets the sender put every event's end
+in a fixed slot of the 382-cycle event period, however few tracks the event
+has.
+
+An end-of-event sampled at edge E is accepted if it is the first one since the
+memory clear ended, or if E is at least 382 edges after the edge of the last
+accepted one. Otherwise it is early. An early end-of-event does not end the
+event. Its word, if any, is taken into the current event as usual, and the
+event's trigger word carries the early end-of-event flag.
+
+An event takes at most 128 tracks. Every track word taken counts towards the
+cap, including tracks that then fail a cut or fall outside the grid. Track
+words after the 128th are dropped, and the trigger word carries the track-cap
+flag. Configuration packets do not count.
+
+Configuration registers
+-----------------------
+
+Packets write a shadow register set. At each accepted end-of-event the shadow
+set is copied to the active set, and the event that starts after it uses the
+new values throughout. A packet in the same word as an accepted end-of-event
+is written to the shadow set before the copy, so it takes effect for the next
+event. A packet in any later word waits for the following end-of-event. The
+event that the copy ends keeps the set it started with, for every track and for
+its resolve.
+
+=========  ================ ===== ======== ====================================
+Address    Register         Width Default  Meaning
+=========  ================ ===== ======== ====================================
+0x00       QUALITY_MIN      4     1        Tracks with lower quality are dropped
+0x01       D0_CUT           16    256      Prompt below, displaced at or above
+0x02       RADIUS_GAIN      16    2048     Signed radius scale
+0x03       RADIUS_OFFSET    8     0        Signed radius offset
+0x04       PHI_SHIFT        4     12       Right shift of the phi correction
+0x05       TRACK_THRESHOLD  8     3        Least track count of a cluster
+0x06       VETO_THRESHOLD   4     4        Prompt count that vetoes, 0 disables
+=========  ================ ===== ======== ====================================
+
+A register takes the low bits of the packet's value. Every packet to a known
+address also writes its tag into the shadow tag, which starts at 0. A packet
+to any other address changes no register and no tag, and sets the shadow set's
+configuration-error bit. The tag and the error bit are copied with the set.
+The trigger word of each event carries the tag and the error bit of the set
+that the event used, which acknowledges the packets. The error bit of the
+shadow set is cleared by the copy.
+
+Track processing
+----------------
+
+The arithmetic is two's complement and exact. Every division by a power of
+two below rounds towards minus infinity (an arithmetic right shift).
+
+1. A track with ``quality < QUALITY_MIN`` is dropped.
+2. ``abs_d0 = |d0|`` (so -32768 gives 32768).
+3. If ``abs_d0 < D0_CUT`` the track is prompt. It adds one to bin
+   ``phi >> 11`` of the event's prompt histogram. Histogram counts saturate
+   at 15.
+4. Otherwise the track is displaced, and its production point is estimated:
+
+   * ``radius = ((abs_d0 * RADIUS_GAIN) >> 16) - RADIUS_OFFSET``, with
+     RADIUS_GAIN and RADIUS_OFFSET signed.
+   * ``phi_estimate = phi + ((curv * d0) >> PHI_SHIFT)``.
+
+5. A displaced track is out of the grid, and dropped, unless
+   ``0 <= radius <= 31`` and ``0 <= phi_estimate <= 65535``. Otherwise it adds
+   one to the count of cell (row ``phi_estimate >> 8``, radius bin
+   ``radius``). Cell counts saturate at 3.
+
+Rows 0 and 255 are the two edges of the sector and are not adjacent.
+
+Clustering
+----------
+
+Cells with a non-zero count are occupied. The grid is scanned one row at a
+time from row 0 to row 255. Two occupied cells are connected if they are
+neighbours in a row or in two consecutive rows, diagonals included. Within the
+pair of the previous and the current row, a blob is a maximal range of radius
+bins in which either row has an occupied cell. A run is a maximal range of
+occupied cells in one row.
+
+Labels are numbers from 0 to LABEL_ENTRIES-1 (64 in this block), issued in
+raster order: row by row, and within a row from radius 0 upwards. For each blob
+that has cells in the current row:
+
+* If the blob has runs in the previous row, the blob takes the label of the
+  leftmost of them, and each current run of the blob gets that label.
+* Otherwise it gets the next label. When all labels are issued, it gets the
+  null label instead and the event's label-overflow flag is set.
+* For each other distinct label among the blob's previous-row runs, the pair
+  (blob label, other label) is merged. Nothing is merged with the null label.
+* The cells of the current row add their counts to the blob's label, unless
+  the label is null. A blob whose leftmost previous run is null is null, and
+  its current cells are dropped. Its other previous runs keep what they
+  carried.
+
+A label that loses a merge is never issued again in the event, so the label
+table caps labels, not clusters. A pattern with many merges can reach the cap
+with fewer clusters than entries.
+
+A cluster is a set of labels joined by merges. Its track count is the sum of
+the counts of its cells, its radius sum is the sum over its cells of count
+times radius bin, and its start row is the row in which its smallest label was
+issued. Its label is its smallest label.
+
+Resolve
+-------
+
+A cluster is accepted when its label is below the number of labels issued, its
+track count is not zero and at least TRACK_THRESHOLD, and it is not vetoed. It
+is vetoed when VETO_THRESHOLD is not zero and the event's prompt histogram
+holds at least VETO_THRESHOLD in bin ``start_row >> 3``. The leading cluster
+is the accepted cluster with the most tracks, and of those the one with the
+lowest label. Its mean radius bin is ``radius_sum / track_count``, truncated.
+With no accepted cluster the leading fields are zero.
+
+Trigger word
+------------
+
+======== =========================== ==========================================
+Bits     Field                       Meaning
+======== =========================== ==========================================
+[6:0]    accepted                    Number of accepted clusters
+[14:7]   lead_tracks                 Track count of the leading cluster
+[19:15]  lead_radius                 Mean radius bin of the leading cluster
+[27:20]  lead_row                    Start row of the leading cluster
+[35:28]  tag                         Configuration tag used by the event
+[43:36]  tracks                      Track words taken, at most 128
+[50:44]  labels                      Labels issued
+[51]     label_overflow              A blob got the null label
+[52]     track_cap                   A track word was dropped at the cap
+[53]     early_eoe                   An early end-of-event came in the event
+[54]     drain_error                 Merges or deposits were still queued at resolve
+[55]     config_error                The event's set had a packet to an unknown address
+[63:56]  event_number                Trigger words sent since reset, modulo 256
+======== =========================== ==========================================
+
+``trig_valid`` is high for exactly one cycle per accepted end-of-event. If the
+end-of-event was sampled at edge E, ``trig_valid`` and the word are sampled at
+edge E+350, for every event. ``trig_data`` keeps the last word until the next
+one, and is zero after reset. Two accepted end-of-events are at least 382
+cycles apart, so trigger words never overlap.
+
+Errors
+------
+
+=============================================== ===============================================
+Case                                            Outcome
+=============================================== ===============================================
+Word during reset or the memory clear           Ignored, end-of-event included
+More than 128 track words in an event           Later tracks dropped, track_cap set
+End-of-event under 382 cycles after the last    Not a boundary, early_eoe set
+More labels needed than LABEL_ENTRIES           Blob gets the null label, label_overflow set
+Packet to an unknown address                    No register changes, config_error set
+Reserved word type                              Word ignored
+Track out of the grid                           Dropped, still counts towards the cap
+Queue still busy at resolve                     Word sent on time, drain_error set
+Queue full when a merge or deposit is pushed    Entry dropped, drain_error set
+Reset in mid-event                              Event discarded, no trigger word
+=============================================== ===============================================
+
+Requests that meet
+------------------
+
+========================================================= ===========================================
+Case                                                      Outcome
+========================================================= ===========================================
+Two tracks on one cell in consecutive cycles               Both counted, saturating at 3
+Two tracks on one row, other cells, in the write window     Both counted
+Tracks of two events on one cell, either side of the end   Each counted in its own event
+A packet in the word of an accepted end-of-event           Used from the next event on
+A packet in the word after an accepted end-of-event        Used from the event after next
+Two packets to one address before an end-of-event          The later one wins, with its tag
+A merge and a deposit on one cluster in one cycle          Both take effect, the order is free
+A merge pair repeating an earlier merge                    No change, costs a queue cycle
+========================================================= ===========================================
+
+The order in which queued merges and deposits are applied is free, because a
+merge keeps the smaller root and sums are added into roots. No order changes a
+trigger word.
+
+Scan
+----
+
+``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out`` at
+up to 100 MHz. In functional mode ``scan_en`` must stay low. The chains are
+stitched in the layout, so the RTL drives ``scan_out`` low.
