@@ -39,11 +39,14 @@ is dropped, and the table of errors below gives the outcome in each case.
 Reset and the memory clear
 --------------------------
 
-While ``rst_n`` is sampled low, the engine is in reset. At the first edge that
-samples ``rst_n`` low, every event in progress and every trigger word not yet
-sent is discarded, ``trig_valid`` and ``trig_data`` go to zero, the prompt
-histograms and the label table are cleared and the configuration registers
-return to their defaults.
+``rst_n`` is registered at the pin like every other input, so it acts one
+cycle after it is sampled. Let edge t be the first edge that samples ``rst_n``
+low. Edge t+1 puts the engine in reset. It discards every event in progress
+and every trigger word not yet loaded into the output flip-flops, clears
+``trig_valid`` and ``trig_data`` (so both read zero when sampled at edge t+2
+and later), clears the prompt histograms and the label table, and returns the
+configuration registers to their defaults. No word is taken at an edge that
+samples ``rst_n`` low.
 
 Let edge R be the first edge that samples ``rst_n`` high after a reset. The
 engine then writes zeros into every word of its four grid memories, which takes
@@ -239,9 +242,11 @@ Bits     Field                       Meaning
 
 ``trig_valid`` is high for exactly one cycle per accepted end-of-event. If the
 end-of-event was sampled at edge E, ``trig_valid`` and the word are sampled at
-edge E+350, for every event. ``trig_data`` keeps the last word until the next
-one, and is zero after reset. Two accepted end-of-events are at least 382
-cycles apart, so trigger words never overlap.
+edge E+350, for every event. A reset sampled at any edge from E+1 to E+348
+discards the word. The first word after a reset has event number 0.
+``trig_data`` keeps the last word until the next one, and is zero after reset.
+Two accepted end-of-events are at least 382 cycles apart, so trigger words
+never overlap.
 
 Errors
 ------
@@ -285,5 +290,6 @@ Scan
 ----
 
 ``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out`` at
-up to 100 MHz. In functional mode ``scan_en`` must stay low. The chains are
-stitched in the layout, so the RTL drives ``scan_out`` low.
+up to 100 MHz. In functional mode ``scan_en`` must stay low, and ``scan_out``
+shows the last flip-flop of each chain, which has no meaning there. The chains
+are stitched in the layout, so the RTL drives ``scan_out`` low.

@@ -1,0 +1,189 @@
+"""Grid patterns shared by the case generator, the worst-case search and the tests."""
+
+import dtc_model as model
+
+
+def empty_grid():
+    return [None] * model.ROWS
+
+
+def grid_from_cells(cells):
+    """cells: iterable of (row, radius) or (row, radius, count)."""
+    grid = empty_grid()
+    for cell in cells:
+        row, radius = cell[0], cell[1]
+        count = cell[2] if len(cell) > 2 else 1
+        if grid[row] is None:
+            grid[row] = [0] * model.RADIUS_BINS
+        grid[row][radius] = min(model.CELL_MAX, grid[row][radius] + count)
+    return grid
+
+
+def cells_from_grid(grid):
+    cells = []
+    for row, counts in enumerate(grid):
+        if counts is None:
+            continue
+        for radius, count in enumerate(counts):
+            if count:
+                cells.append((row, radius, count))
+    return cells
+
+
+def cells_from_drawing(first_row, lines):
+    """One string per row from first_row on, '#' for an occupied bin."""
+    return [(first_row + index, radius)
+            for index, line in enumerate(lines)
+            for radius, mark in enumerate(line) if mark == "#"]
+
+
+def track_total(cells):
+    return sum(cell[2] if len(cell) > 2 else 1 for cell in cells)
+
+
+def draw(cells, first_row=None, last_row=None):
+    grid = grid_from_cells(cells)
+    rows = [row for row, counts in enumerate(grid) if counts is not None]
+    first_row = min(rows) if first_row is None else first_row
+    last_row = max(rows) if last_row is None else last_row
+    lines = []
+    for row in range(first_row, last_row + 1):
+        counts = grid[row] or [0] * model.RADIUS_BINS
+        lines.append(f"{row:3d} " + "".join("#" if count else "." for count in counts))
+    return "\n".join(lines)
+
+
+# Merge patterns
+
+def merge_wave(first_row, last_row, fresh_radius):
+    """A fresh label moves two bins left every row and absorbs a band of single cells.
+
+    The band of each row fills the gaps of the row above, so every band run in the
+    previous row differs from the fresh label and pushes one pair. The pairs repeat the
+    same merge many times, which the non-deduplicating pair rule counts in full.
+    """
+    cells = []
+    previous = None
+    fresh = fresh_radius
+    for row in range(first_row, last_row + 1):
+        if previous is None:
+            current = set(range(fresh, model.RADIUS_BINS, 2))
+        else:
+            left = min(previous)
+            current = {radius for radius in range(left + 1, model.RADIUS_BINS) if radius not in previous}
+            current.discard(fresh + 1)
+            current.add(fresh)
+        cells += [(row, radius) for radius in sorted(current)]
+        previous = current
+        fresh -= 2
+    return cells
+
+
+def merge_combs(last_row, groups, period=3):
+    """Groups of 16 fresh labels on even bins, each joined by a row of odd bins below it.
+
+    Each join row pushes 15 distinct pairs, two cells per pair, which is as cheap as a
+    distinct pair gets. The last join row is last_row.
+    """
+    cells = []
+    for group in range(groups):
+        join_row = last_row - group * period
+        cells += [(join_row - 1, radius) for radius in range(0, model.RADIUS_BINS, 2)]
+        cells += [(join_row, radius) for radius in range(1, model.RADIUS_BINS - 1, 2)]
+    return cells
+
+
+def merge_staircase(first_row, arms, spacing=3):
+    """Vertical arms joined right to left, one join per row, so each winner loses the next merge."""
+    cells = []
+    height = arms + 1
+    for arm in range(arms):
+        for row in range(first_row, first_row + height):
+            cells.append((row, spacing * arm))
+    for step in range(arms - 1):
+        row = first_row + 1 + step
+        left = spacing * (arms - 2 - step)
+        for radius in range(left + 1, left + spacing):
+            cells.append((row, radius))
+    return sorted(set(cells))
+
+
+# Deposit patterns
+
+def isolated_rows(rows, step=2, offset=0):
+    """Rows of isolated single cells on every step-th radius bin."""
+    return [(row, radius) for row in rows for radius in range(offset, model.RADIUS_BINS, step)]
+
+
+def fork_teeth(row, teeth, length=2):
+    """A bar that forks into teeth, so each tooth carries its own totals and deposits them
+    when it ends, without a label of its own."""
+    cells = [(row, radius) for radius in range(2 * teeth - 1)]
+    for tooth in range(teeth):
+        for depth in range(1, length + 1):
+            cells.append((row + depth, 2 * tooth))
+    return cells
+
+
+# Shapes
+
+def shape_y(row, radius):
+    return [(row, radius), (row + 1, radius - 1), (row + 1, radius + 1),
+            (row + 2, radius - 2), (row + 2, radius + 2)]
+
+
+def shape_ring(row, radius):
+    """Ten cells around a 3x2 hole."""
+    cells = [(row, radius + 1), (row, radius + 2), (row, radius + 3)]
+    cells += [(row + 1, radius), (row + 1, radius + 4)]
+    cells += [(row + 2, radius), (row + 2, radius + 4)]
+    cells += [(row + 3, radius + 1), (row + 3, radius + 2), (row + 3, radius + 3)]
+    return cells
+
+
+def shape_comb(row, radius, teeth, length):
+    """A bar with teeth hanging below it on every other bin."""
+    cells = [(row, radius + step) for step in range(2 * teeth - 1)]
+    for tooth in range(teeth):
+        for depth in range(1, length + 1):
+            cells.append((row + depth, radius + 2 * tooth))
+    return cells
+
+
+def shape_inverted_comb(row, radius, teeth, length):
+    """Teeth that join into a bar below them, so each tooth has its own label until the bar."""
+    cells = []
+    for tooth in range(teeth):
+        for depth in range(length):
+            cells.append((row + depth, radius + 2 * tooth))
+    cells += [(row + length, radius + step) for step in range(2 * teeth - 1)]
+    return cells
+
+
+def shape_split_label(row, radius):
+    """A bridge whose two ends become separate blobs of one label, a fresh cell between
+    them, and a row that joins the fresh cell to the right end only. The one merge
+    comes from the right end, while the left end holds the same label in a lower slot."""
+    cells = [(row, radius + step) for step in range(11)]
+    cells += [(row + 1, radius), (row + 1, radius + 10)]
+    cells += [(row + 2, radius), (row + 2, radius + 5), (row + 2, radius + 10)]
+    cells += [(row + 3, radius + step) for step in range(6, 10)]
+    return cells
+
+
+# Label overflow
+
+def overflow_groups(first_row, isolated_first=True):
+    """One isolated cell and four groups of 16 cells on even radii over 15 on odd radii."""
+    cells = []
+    row = first_row
+    if isolated_first:
+        cells.append((row, 16))
+        row += 2
+    for group in range(4):
+        cells += [(row, radius) for radius in range(0, 32, 2)]
+        cells += [(row + 1, radius) for radius in range(1, 31, 2)]
+        row += 3
+    if not isolated_first:
+        cells.append((row, 16))
+    return cells

@@ -1,0 +1,543 @@
+"""Unit tests of the reference model in model/dtc_model.py."""
+
+import itertools
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import dtc_model as model  # noqa: E402
+import patterns  # noqa: E402
+import worst_case  # noqa: E402
+
+
+def config_with(**registers):
+    config = model.ConfigSet()
+    names = {
+        "quality_min": model.QUALITY_MIN,
+        "d0_cut": model.D0_CUT,
+        "gain": model.RADIUS_GAIN,
+        "offset": model.RADIUS_OFFSET,
+        "shift": model.PHI_SHIFT,
+        "threshold": model.TRACK_THRESHOLD,
+        "veto": model.VETO_THRESHOLD,
+    }
+    for name, value in registers.items():
+        address = names[name]
+        config.write_packet(model.packet_word(address, value & 0xFFFF, 0))
+    return config
+
+
+def clusters_of(cells):
+    clustering = model.Clustering(patterns.grid_from_cells(cells))
+    return clustering, {label: value for label, value in clustering.clusters().items() if value[0]}
+
+
+def flood_fill(cells):
+    """Independent 8-connected components: {smallest raster index: (count, radius sum, first row)}."""
+    grid = {}
+    for cell in cells:
+        count = cell[2] if len(cell) > 2 else 1
+        grid[(cell[0], cell[1])] = min(3, grid.get((cell[0], cell[1]), 0) + count)
+    seen = set()
+    components = []
+    for start in sorted(grid):
+        if start in seen:
+            continue
+        stack = [start]
+        seen.add(start)
+        members = []
+        while stack:
+            row, radius = stack.pop()
+            members.append((row, radius))
+            for d_row, d_radius in itertools.product((-1, 0, 1), repeat=2):
+                neighbour = (row + d_row, radius + d_radius)
+                if neighbour in grid and neighbour not in seen:
+                    seen.add(neighbour)
+                    stack.append(neighbour)
+        count = sum(grid[member] for member in members)
+        radius_sum = sum(grid[member] * member[1] for member in members)
+        components.append((count, radius_sum, min(member[0] for member in members)))
+    return sorted(components)
+
+
+# Arithmetic
+
+def test_d0_most_negative():
+    config = config_with(gain=64, offset=1, shift=15)
+    word = model.track_word(-32768, 100, -32768, 5)
+    assert model.decode_track(word) == (-32768, 100, -32768, 5)
+    # |d0| = 32768, radius = (32768 * 64 >> 16) - 1 = 31, phi = 100 + (2**30 >> 15)
+    assert model.bin_track(word, config) == ("cell", (100 + 32768) >> 8, 31)
+
+
+def test_d0_most_negative_is_displaced_at_the_widest_cut():
+    config = config_with(d0_cut=32768, gain=64, offset=1)
+    assert model.bin_track(model.track_word(0, 0, -32768, 5), config)[0] == "cell"
+    assert model.bin_track(model.track_word(0, 0, 32767, 5), config) == ("prompt", 0)
+
+
+def test_negative_gain_rounds_down():
+    config = config_with(gain=-2048, offset=-40)
+    # 300 * -2048 = -614400, floor(-9.375) = -10, so radius 30 (truncation would give 31)
+    assert model.bin_track(model.track_word(0, 1000, 300, 5), config) == ("cell", 3, 30)
+    assert model.bin_track(model.track_word(0, 1000, -300, 5), config) == ("cell", 3, 30)
+
+
+def test_phi_correction_rounds_down():
+    config = config_with()
+    # -1 * 300 >> 12 = -1, so phi 256 lands in row 0
+    assert model.bin_track(model.track_word(-1, 256, 300, 5), config) == ("cell", 0, 9)
+    assert model.bin_track(model.track_word(1, 256, 300, 5), config) == ("cell", 1, 9)
+    # negative d0 flips the sign of the product but not of the radius
+    assert model.bin_track(model.track_word(1, 256, -300, 5), config) == ("cell", 0, 9)
+
+
+def test_signed_products_at_full_range():
+    config = config_with(shift=0, gain=2048)
+    word = model.track_word(-32768, 65535, 400, 5)
+    assert model.bin_track(word, config)[0] == "out"
+    config = config_with(shift=15, gain=2048)
+    word = model.track_word(-32768, 65535, 400, 5)
+    # 65535 + (-13107200 >> 15) = 65535 - 400
+    assert model.bin_track(word, config) == ("cell", (65535 - 400) >> 8, 12)
+
+
+def test_grid_limits():
+    config = config_with(offset=8)
+    assert model.bin_track(model.track_word(0, 0, 256, 5), config) == ("cell", 0, 0)
+    assert model.bin_track(model.track_word(0, 65535, 1279, 5), config) == ("cell", 255, 31)
+    assert model.bin_track(model.track_word(0, 0, 1280, 5), config)[0] == "out"
+    config = config_with(offset=9)
+    assert model.bin_track(model.track_word(0, 0, 256, 5), config)[0] == "out"
+    config = config_with(shift=0)
+    assert model.bin_track(model.track_word(-1, 299, 300, 5), config) == ("out", 9, -1)
+    assert model.bin_track(model.track_word(1, 65236, 300, 5), config) == ("out", 9, 65536)
+
+
+def test_cuts_and_prompt_bins():
+    config = config_with(quality_min=3, d0_cut=300)
+    assert model.bin_track(model.track_word(0, 0, 500, 2), config) == ("cut",)
+    assert model.bin_track(model.track_word(0, 4095, 299, 3), config) == ("prompt", 1)
+    assert model.bin_track(model.track_word(0, 65535, -299, 3), config) == ("prompt", 31)
+    assert model.bin_track(model.track_word(0, 0, -300, 3), config)[0] == "cell"
+
+
+def test_register_widths_and_unknown_address():
+    config = model.ConfigSet()
+    config.write_packet(model.packet_word(model.RADIUS_OFFSET, 0xABF8, 7))
+    assert config.radius_offset() == -8 and config.tag == 7
+    config.write_packet(model.packet_word(model.QUALITY_MIN, 0x1F, 8))
+    assert config.quality_min() == 15 and config.tag == 8
+    config.write_packet(model.packet_word(7, 1, 9))
+    assert config.error == 1 and config.tag == 8
+
+
+def test_saturation():
+    event = model.Event(config_with(offset=8))
+    for _ in range(5):
+        event.add_track(model.track_word(0, 10 * 256, 300, 5))
+    for _ in range(20):
+        event.add_track(model.track_word(0, 3 << 11, 0, 5))
+    assert event.grid[10][1] == 3
+    assert event.prompt[3] == 15
+    assert event.tracks == 25
+
+
+# Clustering rules
+
+def test_y_counted_once():
+    _, clusters = clusters_of(patterns.shape_y(10, 4))
+    assert list(clusters.values()) == [(5, 20, 10)]
+
+
+def test_ring_counted_once():
+    cells = patterns.shape_ring(40, 10)
+    clustering, clusters = clusters_of(cells)
+    assert len(cells) == 10
+    assert list(clusters.values()) == [(10, sum(cell[1] for cell in cells), 40)]
+    assert clustering.trace.labels_issued == 1 and not any(clustering.trace.pairs)
+
+
+def test_comb_counted_once():
+    cells = patterns.shape_comb(80, 2, 8, 3) + patterns.shape_inverted_comb(150, 1, 9, 3)
+    _, clusters = clusters_of(cells)
+    assert sorted(value[0] for value in clusters.values()) == [8 * 3 + 15, 9 * 3 + 17]
+
+
+def test_edge_rows_not_adjacent():
+    _, clusters = clusters_of([(0, 5), (255, 5), (0, 6), (255, 6)])
+    assert sorted(clusters.values()) == [(2, 11, 0), (2, 11, 255)]
+
+
+def test_leftmost_previous_run_gives_the_label():
+    # Label 0 starts at radius 20 in row 5, label 1 at radius 2 in row 6; row 7 joins them.
+    cells = [(5, 20), (6, 2), (6, 20)] + [(7, radius) for radius in range(2, 21)]
+    clustering, clusters = clusters_of(cells)
+    assert clustering.trace.pairs[7] == [(10, 1, 0)]
+    assert clusters == {0: (22, sum(range(2, 21)) + 40 + 2, 5)}
+
+
+def test_identical_pairs_of_a_row_are_pushed_once():
+    cells = patterns.merge_wave(245, 255, 20)
+    clustering, clusters = clusters_of(cells)
+    pairs = [len(row) for row in clustering.trace.pairs]
+    assert pairs[250:257] == [1, 1, 1, 1, 1, 1, 0]
+    assert clustering.trace.pairs[252] == [(5, 11, 10)]
+    assert len(clusters) == 2 and clusters[15] == (1, 0, 255)
+
+
+def test_comb_groups_push_15_distinct_pairs():
+    clustering, _ = clusters_of(patterns.merge_combs(255, 3))
+    pairs = [len(row) for row in clustering.trace.pairs]
+    assert pairs[249] == pairs[252] == pairs[255] == 15
+    assert clustering.merges.after_flush == worst_case.WORST_MERGE_BACKLOG
+    assert clustering.trace.labels_issued == model.LABEL_ENTRIES
+
+
+def test_fork_and_join_deposit_once_per_blob():
+    # Row 10 forks in row 11, the arms carry their own totals in row 12, row 13 joins them in
+    # pairs and row 14 joins the pairs again.
+    drawing = [
+        "###########",
+        "#.#.#.#.#.#",
+        "#.#.#.#.#.#",
+        ".#...#...#.",
+        "###########",
+    ]
+    cells = patterns.cells_from_drawing(10, drawing)
+    clustering, clusters = clusters_of(cells)
+    deposits = clustering.trace.deposits
+    assert [len(row) for row in deposits[10:17]] == [0, 0, 0, 3, 1, 1, 0]
+    assert deposits[13] == [(0, 0, 1, 2), (2, 0, 1, 6), (4, 0, 1, 10)]
+    assert deposits[14] == [(0, 0, 4, 26)]
+    assert deposits[15] == [(0, 0, 30, 141)]
+    assert not any(clustering.trace.pairs)
+    assert list(clusters.values()) == [(37, 185, 10)] == flood_fill(cells)
+
+
+def test_join_of_labels_deposits_to_the_blob_label():
+    # Labels 0, 1 and 2 start apart and are joined by row 3; the pairs are unchanged.
+    drawing = [
+        "#...#...#",
+        "#...#...#",
+        "#########",
+        ".........",
+    ]
+    cells = patterns.cells_from_drawing(0, drawing)
+    clustering, clusters = clusters_of(cells)
+    assert clustering.trace.pairs[2] == [(2, 0, 1), (4, 0, 2)]
+    assert clustering.trace.deposits[2] == [(0, 0, 4, 24)]
+    assert clustering.trace.deposits[3] == [(0, 0, 11, 36)]
+    assert list(clusters.values()) == [(15, 60, 0)] == flood_fill(cells)
+
+
+@pytest.mark.parametrize("name", ["fork join rows", "teeth joined", "fork chains", "fork tree", "ladder"])
+def test_fork_and_join_patterns_match_flood_fill(name):
+    cells = {
+        "fork join rows": worst_case.fork_join_rows(255, 2),
+        "teeth joined": patterns.fork_teeth(100, 16) + [(103, radius) for radius in range(0, 32, 2)]
+        + [(104, radius) for radius in range(1, 32, 4)],
+        "fork chains": worst_case.fork_chain(200, 230, 1) + worst_case.fork_chain(200, 230, 13),
+        "fork tree": worst_case.fork_tree(30, 15, 4),
+        "ladder": patterns.cells_from_drawing(60, ["#.#.#.#.#.#.#.#", ".#...#...#...#.", "#.#.#.#.#.#.#.#",
+                                                   "#.#.#.#.#.#.#.#", "###.###.###.###", "#.#.#.#.#.#.#.#"]),
+    }[name]
+    clustering, clusters = clusters_of(cells)
+    assert sum(len(row) for row in clustering.trace.deposits) > len(clusters)
+    assert not clustering.trace.overflow and not clustering.drain_error
+    assert sorted(clusters.values()) == flood_fill(cells)
+
+
+@pytest.mark.parametrize("seed", range(40))
+def test_clusters_match_flood_fill(seed):
+    rng = random.Random(seed)
+    cells = []
+    for _ in range(rng.randint(1, 12)):
+        row, radius = rng.randint(0, 255), rng.randint(0, 31)
+        for _ in range(rng.randint(1, 25)):
+            cells.append((row, radius, rng.randint(1, 3)))
+            row = min(255, max(0, row + rng.choice((-1, 0, 1, 1))))
+            radius = min(31, max(0, radius + rng.choice((-2, -1, 0, 1, 2))))
+    clustering, clusters = clusters_of(cells)
+    assert not clustering.trace.overflow and not clustering.drain_error
+    assert sorted(clusters.values()) == flood_fill(cells)
+
+
+def test_threshold_zero_with_empty_event():
+    event = model.Event(config_with(threshold=0))
+    clustering = model.Clustering(event.grid)
+    assert model.resolve(event, clustering) == (0, None)
+    assert model.unpack_word(model.trigger_word(event, clustering, 0))["accepted"] == 0
+
+
+def test_leading_cluster_ties_and_mean_radius():
+    event = model.Event(config_with(threshold=1, veto=0))
+    event.grid[10][3] = 2
+    event.grid[10][4] = 1
+    event.grid[50][20] = 3
+    clustering = model.Clustering(event.grid)
+    fields = model.unpack_word(model.trigger_word(event, clustering, 5))
+    assert fields["accepted"] == 2 and fields["lead_tracks"] == 3 and fields["lead_row"] == 10
+    assert fields["lead_radius"] == 3 and fields["event_number"] == 5
+
+
+def test_veto_uses_start_row_bin():
+    event = model.Event(config_with(veto=2))
+    event.prompt[5] = 2
+    for row in (40, 41, 42):
+        event.grid[row][7] = 1
+    clustering = model.Clustering(event.grid)
+    assert model.resolve(event, clustering)[0] == 0
+    event.prompt[5] = 1
+    assert model.resolve(event, clustering)[0] == 1
+
+
+# Label overflow
+
+def test_r6_pattern_needs_65_labels_for_5_clusters():
+    cells = patterns.overflow_groups(20)
+    clustering, clusters = clusters_of(cells)
+    assert patterns.track_total(cells) == 125
+    assert clustering.trace.overflow and clustering.trace.labels_issued == 48
+    assert len(clusters) == 4
+    assert sum(value[0] for value in clusters.values()) == 93
+    clustering = model.Clustering(patterns.grid_from_cells(cells), label_entries=64)
+    assert clustering.trace.overflow and clustering.trace.labels_issued == 64
+    clustering = model.Clustering(patterns.grid_from_cells(cells), label_entries=96)
+    assert not clustering.trace.overflow and clustering.trace.labels_issued == 65
+
+
+def test_null_leftmost_run_drops_the_blob_and_keeps_the_arm():
+    cells = [(row, radius) for row in (10, 12) for radius in range(0, 32, 2)]
+    cells += [(14, radius) for radius in range(0, 30, 2)]
+    cells += [(row, 20) for row in range(27, 35)]
+    cells += [(31, 17), (32, 17), (32, 18), (32, 19)]
+    clustering, clusters = clusters_of(cells)
+    assert clustering.trace.null_leftmost_blobs == 3
+    assert clustering.trace.deposits[32] == [(10, 47, 5, 100)]
+    assert not any(clustering.trace.pairs)
+    assert clusters[47] == (5, 100, 27)
+
+
+def test_no_merge_with_null():
+    cells = [(row, radius) for row in (10, 12, 14, 16) for radius in range(0, 32, 2)]
+    cells += [(30, 4), (30, 8), (31, 4), (31, 5), (31, 6), (31, 7), (31, 8)]
+    clustering, _ = clusters_of(cells)
+    assert clustering.trace.overflow
+    assert not any(clustering.trace.pairs[30:33])
+
+
+# Queues and merge order
+
+def test_queue_timing_and_drop_order():
+    pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
+    pushes[0] = list(range(70))
+    result = model.simulate_queue(pushes, 1)
+    assert result.dropped == list(range(64, 70))
+    assert result.popped[0] == (1, 0)
+    assert result.peak == 64
+
+
+def test_drain_check_counts_64_cycles():
+    pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
+    pushes[model.FLUSH_ROW] = list(range(64))
+    result = model.simulate_queue(pushes, 1)
+    assert result.left_at_check == 0 and result.drain_cycles == 64
+    pushes[model.FLUSH_ROW - 1] = [98, 99]
+    result = model.simulate_queue(pushes, 1)
+    assert result.left_at_check == 0 and result.dropped == [63]
+
+
+@pytest.mark.parametrize("entries", [48, 64, 96])
+def test_worst_patterns_drain_in_time(entries):
+    clustering = model.Clustering(patterns.grid_from_cells(worst_case.WORST_MERGE), label_entries=entries)
+    assert clustering.merges.after_flush == worst_case.WORST_MERGE_BACKLOG and not clustering.drain_error
+    clustering = model.Clustering(patterns.grid_from_cells(worst_case.WORST_DEPOSIT), label_entries=entries)
+    assert clustering.deposits.after_flush >= worst_case.WORST_DEPOSIT_BACKLOG and not clustering.drain_error
+
+
+def test_drain_error_when_the_merge_queue_overflows():
+    pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
+    pushes[model.FLUSH_ROW] = list(range(65))
+    result = model.simulate_queue(pushes, 1)
+    assert result.dropped == [64] and result.left_at_check == 0
+
+
+def applied_entries(clustering):
+    last = model.FLUSH_ROW + model.DRAIN_CYCLES
+    merges = [("merge", entry) for cycle, entry in clustering.merges.popped if cycle <= last]
+    deposits = [("deposit", entry) for cycle, entry in clustering.deposits.popped if cycle <= last]
+    return merges + deposits
+
+
+def totals_in_order(clustering, operations):
+    table = model.LabelTable()
+    for kind, entry in operations:
+        if kind == "merge":
+            table.merge(*entry)
+        else:
+            table.deposit(*entry)
+    return {label: (table.count[label], table.radius_sum[label])
+            for label in range(clustering.trace.labels_issued) if table.find(label) == label}
+
+
+@pytest.mark.parametrize("name", ["wave", "full", "staircase", "shapes", "random"])
+def test_merge_order_does_not_change_totals(name):
+    rng = random.Random(7)
+    cells = {
+        "wave": worst_case.WORST_MERGE,
+        "full": patterns.merge_combs(255, 4),
+        "staircase": patterns.merge_staircase(100, 10),
+        "shapes": patterns.shape_ring(10, 3) + patterns.shape_comb(50, 0, 10, 3)
+        + patterns.shape_inverted_comb(100, 2, 8, 4),
+        "random": [(rng.randint(100, 110), rng.randint(0, 31)) for _ in range(120)],
+    }[name]
+    clustering = model.Clustering(patterns.grid_from_cells(cells))
+    operations = applied_entries(clustering)
+    assert any(kind == "merge" for kind, _ in operations)
+    reference = totals_in_order(clustering, operations)
+    assert reference == {label: value[:2] for label, value in clustering.clusters().items()}
+    for _ in range(20):
+        rng.shuffle(operations)
+        assert totals_in_order(clustering, operations) == reference
+    assert totals_in_order(clustering, list(reversed(operations))) == reference
+
+
+# Port behaviour
+
+def stimulus_with(words, length):
+    """words: {cycle: (valid, eoe, data)}; rst_n is low for cycles 0..3."""
+    stimulus = []
+    for cycle in range(length):
+        if cycle < 4:
+            stimulus.append((0, 0, 0, 0))
+        else:
+            valid, eoe, data = words.get(cycle, (0, 0, 0))
+            stimulus.append((1, valid, eoe, data))
+    return stimulus
+
+
+FIRST_TAKE = 4 + model.CLEAR_CYCLES
+
+
+def cell_track(row, radius):
+    return model.track_word(0, row * 256 + 10, (radius + 8) * 32, 5)
+
+
+def test_clear_window():
+    words = {FIRST_TAKE - 1: (1, 1, cell_track(5, 5)), FIRST_TAKE: (1, 0, cell_track(5, 6)),
+             FIRST_TAKE + 1: (0, 1, 0)}
+    engine = model.run(stimulus_with(words, FIRST_TAKE + 400))
+    assert engine.words() == [(FIRST_TAKE + 1 + model.LATENCY,
+                               engine.records[0].word)]
+    assert model.unpack_word(engine.records[0].word)["tracks"] == 1
+
+
+def test_early_end_of_event():
+    first = FIRST_TAKE + 5
+    words = {first: (0, 1, 0), first + 381: (1, 1, cell_track(5, 5)), first + 382: (0, 1, 0),
+             first + 383: (0, 1, 0), first + 764: (0, 1, 0)}
+    engine = model.run(stimulus_with(words, first + 1200))
+    cycles = [cycle for cycle, _ in engine.words()]
+    assert cycles == [first + 350, first + 382 + 350, first + 764 + 350]
+    fields = [model.unpack_word(word) for _, word in engine.words()]
+    assert [field["early_eoe"] for field in fields] == [0, 1, 1]
+    assert [field["tracks"] for field in fields] == [0, 1, 0]
+    assert [field["event_number"] for field in fields] == [0, 1, 2]
+
+
+def test_packet_in_end_of_event_word():
+    first = FIRST_TAKE
+    words = {
+        first: (1, 1, model.packet_word(model.TRACK_THRESHOLD, 1, 0x21)),
+        first + 1: (1, 0, model.packet_word(model.TRACK_THRESHOLD, 2, 0x22)),
+        first + 382: (0, 1, 0),
+        first + 764: (0, 1, 0),
+    }
+    engine = model.run(stimulus_with(words, first + 1200))
+    tags = [model.unpack_word(word)["tag"] for _, word in engine.words()]
+    assert tags == [0, 0x21, 0x22]
+
+
+def test_config_error_follows_its_set():
+    first = FIRST_TAKE
+    words = {
+        first: (1, 0, model.packet_word(0x30, 1, 0x21)),
+        first + 1: (0, 1, 0),
+        first + 383: (0, 1, 0),
+        first + 765: (0, 1, 0),
+    }
+    engine = model.run(stimulus_with(words, first + 1200))
+    errors = [model.unpack_word(word)["config_error"] for _, word in engine.words()]
+    assert errors == [0, 1, 0]
+
+
+def test_track_cap():
+    words = {FIRST_TAKE + index: (1, 0, cell_track(index, 3)) for index in range(128)}
+    words[FIRST_TAKE + 128] = (1, 0, model.packet_word(model.TRACK_THRESHOLD, 1, 1))
+    words[FIRST_TAKE + 129] = (1, 1, cell_track(200, 20))
+    engine = model.run(stimulus_with(words, FIRST_TAKE + 500))
+    fields = model.unpack_word(engine.words()[0][1])
+    assert fields["tracks"] == 128 and fields["track_cap"] == 1 and fields["lead_tracks"] == 128
+
+
+def test_reset_discards_pending_word():
+    eoe = FIRST_TAKE
+    words = {eoe: (0, 1, 0)}
+    stimulus = stimulus_with(words, eoe + 400)
+    stimulus[eoe + 348] = (0, 0, 0, 0)
+    assert model.run(stimulus).words() == []
+    stimulus = stimulus_with(words, eoe + 400)
+    stimulus[eoe + 349] = (0, 0, 0, 0)
+    assert [cycle for cycle, _ in model.run(stimulus).words()] == [eoe + model.LATENCY]
+    stimulus = stimulus_with(words, eoe + 400)
+    stimulus[eoe + 1] = (0, 0, 0, 0)
+    assert model.run(stimulus).words() == []
+
+
+def test_reset_acts_one_cycle_after_it_is_sampled():
+    first = FIRST_TAKE
+    second = first + model.EVENT_PERIOD
+    words = {first: (1, 1, cell_track(5, 5)), second: (0, 1, 0)}
+    length = second + 600
+    stimulus = stimulus_with(words, length)
+    reset = second + 349
+    stimulus[reset] = (0, 1, 1, cell_track(6, 6))
+    engine = model.run(stimulus)
+    outputs = engine.outputs(length)
+    sent = engine.words()
+    assert [cycle for cycle, _ in sent] == [first + model.LATENCY, second + model.LATENCY]
+    assert outputs[first + model.LATENCY] == (1, sent[0][1])
+    assert outputs[reset] == (0, sent[0][1])
+    assert outputs[reset + 1] == (1, sent[1][1])
+    assert outputs[reset + 2] == (0, 0)
+    assert all(value == (0, 0) for value in outputs[reset + 2:])
+    assert not any(reset <= cycle <= reset + model.CLEAR_CYCLES for cycle in engine.taken)
+    assert len(engine.records) == 2
+
+    # one low edge, then the clear counts from the next edge
+    stimulus = stimulus_with(words, length)
+    reset = first + 100
+    stimulus[reset] = (0, 0, 0, 0)
+    stimulus[reset + 1 + model.CLEAR_CYCLES - 1] = (1, 1, 1, cell_track(7, 7))
+    stimulus[reset + 1 + model.CLEAR_CYCLES] = (1, 1, 1, cell_track(8, 8))
+    engine = model.run(stimulus)
+    outputs = engine.outputs(length)
+    assert outputs[reset + 1] == (0, 0) and outputs[reset + 2] == (0, 0)
+    assert min(cycle for cycle in engine.taken if cycle > reset) == reset + 1 + model.CLEAR_CYCLES
+    assert [record.eoe_cycle for record in engine.records if record.sent] == [reset + 1 + model.CLEAR_CYCLES]
+    assert model.unpack_word(engine.words()[0][1])["event_number"] == 0
+
+
+def test_case_files_match_the_model():
+    directory = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+    names = sorted(name[:-len(".stim.hex")] for name in os.listdir(directory) if name.endswith(".stim.hex"))
+    assert len(names) == 12
+    for name in names:
+        stimulus = model.read_stimulus(os.path.join(directory, name + ".stim.hex"))
+        expected = model.read_expect(os.path.join(directory, name + ".expect.hex"))
+        assert [word for word in model.run(stimulus).words() if word[0] < len(stimulus)] == expected, name
