@@ -400,6 +400,78 @@ def fold_timeline(clustering):
     return timeline
 
 
+def rebuilt_clustering(clustering, trace):
+    """The clustering of a faulty labeler trace, through the same queues and table."""
+    faulty = copy.copy(clustering)
+    faulty.trace = trace
+    entries = len(clustering.table.root)
+    pair_pushes = [[(pair[1], pair[2]) for pair in row] for row in trace.pairs]
+    deposit_pushes = [[deposit[1:] for deposit in row] for row in trace.deposits]
+    faulty.merges = model.simulate_queue(pair_pushes, model.MERGE_POPS)
+    faulty.deposits = model.simulate_queue(deposit_pushes, model.DEPOSIT_POPS)
+    faulty.drain_error = bool(faulty.merges.dropped or faulty.deposits.dropped
+                              or faulty.merges.left_at_check or faulty.deposits.left_at_check)
+    last_cycle = model.FLUSH_ROW + model.DRAIN_CYCLES
+    faulty.table = model.LabelTable(entries)
+    operations = [(cycle, 0, entry) for cycle, entry in faulty.merges.popped if cycle <= last_cycle]
+    operations += [(cycle, 1, entry) for cycle, entry in faulty.deposits.popped if cycle <= last_cycle]
+    operations.sort(key=lambda item: (item[0], item[1]))
+    for cycle, kind, entry in operations:
+        if kind == 0:
+            faulty.table.merge(*entry)
+        else:
+            faulty.table.deposit(*entry)
+    return faulty
+
+
+def word_without_pair(record, row, index):
+    """Trigger word when pair number index of row is not pushed."""
+    trace = copy.copy(record.clustering.trace)
+    trace.pairs = [list(pairs) for pairs in trace.pairs]
+    del trace.pairs[row][index]
+    faulty = rebuilt_clustering(record.clustering, trace)
+    return model.trigger_word(record.event, faulty, record.word >> 56)
+
+
+def pair_positions(clustering):
+    """(queue place, row, index in row, pair) of every pushed pair, in push order."""
+    positions = []
+    for row, pairs in enumerate(clustering.trace.pairs):
+        for index, pair in enumerate(pairs):
+            positions.append((len(positions), row, index, pair))
+    return positions
+
+
+def word_keeping_loser(record, number):
+    """Trigger word when effective merge number leaves its loser a root. The winner still
+    takes the loser's sums, and the loser keeps them."""
+    clustering = record.clustering
+    table = model.LabelTable(len(clustering.table.root))
+    last_cycle = model.FLUSH_ROW + model.DRAIN_CYCLES
+    operations = [(cycle, 0, entry) for cycle, entry in clustering.merges.popped if cycle <= last_cycle]
+    operations += [(cycle, 1, entry) for cycle, entry in clustering.deposits.popped if cycle <= last_cycle]
+    operations.sort(key=lambda item: (item[0], item[1]))
+    merge_index = 0
+    for cycle, kind, entry in operations:
+        if kind == 1:
+            table.deposit(*entry)
+            continue
+        winner, loser = table.find(entry[0]), table.find(entry[1])
+        if winner == loser:
+            continue
+        winner, loser = min(winner, loser), max(winner, loser)
+        table.count[winner] += table.count[loser]
+        table.radius_sum[winner] += table.radius_sum[loser]
+        if merge_index != number:
+            table.root[loser] = winner
+            table.count[loser] = 0
+            table.radius_sum[loser] = 0
+        merge_index += 1
+    faulty = copy.copy(clustering)
+    faulty.table = table
+    return model.trigger_word(record.event, faulty, record.word >> 56)
+
+
 # Cases
 
 def case_workload():
@@ -662,6 +734,7 @@ def case_deposits():
     events += [("merge won by the other label", patterns.isolated_rows((60, 66, 72))[:46] + merge_to_other(80, 4))]
     events += [(f"leading fork after {isolated} deposits", lead_fork_after(isolated))
                for isolated in (1, 15, 16, 31, 32, 35, 47)]
+    events += [(f"loaded comb {settings}", loaded_comb_event(*settings)) for settings in LOADED_COMBS]
     slots = event_slots(first + model.EVENT_PERIOD, len(events))
     previous = first
     for (title, cells), eoe in zip(events, slots):
@@ -775,7 +848,63 @@ def case_deposits():
     case.require(repeated.merges.dropped and repeated.drain_error and repeated_pairs > model.QUEUE_DEPTH,
                  f"without de-duplication the wave pushes {repeated_pairs} pairs,"
                  f" {len(repeated.merges.dropped)} dropped and drain_error set")
+
+    # Loaded combs at threshold 1: every join pair merges a tooth that holds sums.
+    combs = [titled[f"loaded comb {settings}"] for settings in LOADED_COMBS]
+    case.require(all(record.event.config.track_threshold() == 1 and not record.clustering.drain_error
+                     and not record.clustering.trace.overflow for record in combs),
+                 "loaded combs at threshold 1, no drain error, no overflow")
+    bits, places, losers = set(), set(), set()
+    for record in combs:
+        for row, pairs in enumerate(record.clustering.trace.pairs):
+            for high, (slot, keep, other) in enumerate(pairs):
+                dropped = None
+                for low, (low_slot, low_keep, low_other) in enumerate(pairs[:high]):
+                    difference = other ^ low_other
+                    if keep == low_keep and difference & (difference - 1) == 0:
+                        if dropped is None:
+                            dropped = word_without_pair(record, row, high) != record.word
+                        if dropped:
+                            bits.add((low_slot, slot, difference.bit_length() - 1))
+        for place, row, index, pair in pair_positions(record.clustering):
+            if word_without_pair(record, row, index) != record.word:
+                places.add((place % 16, pair[0]))
+        timeline = fold_timeline(record.clustering)
+        cycles = {item[0]: item for item in timeline}
+        for number, item in enumerate(timeline):
+            following = cycles.get(item[0] + 1)
+            if (item[3] and following and item[2] not in following[1:3]
+                    and word_keeping_loser(record, number) != record.word):
+                losers.add(item[2])
+    case.require(len(bits) >= 60 and {bit for low, high, bit in bits} == set(range(5)),
+                 f"{len(bits)} pairs of one blob and row whose other labels differ in one bit (bits 0 to 4),"
+                 " the higher one dropped changes the word")
+    case.require(len({bank for bank, slot in places}) == 16 and len(places) >= 100,
+                 f"pairs that change the word reach all 16 merge queue banks, {len(places)} bank and push slot pairs")
+    # Label 47 is issued last, so its merge ends every burst and no merge follows it.
+    case.require(losers >= set(range(1, model.LABEL_ENTRIES - 1)),
+                 f"{len(losers)} labels, 1 to 46, lose a loaded merge with another merge in the next cycle,"
+                 " and left a root they change the word")
     return case
+
+
+# Phase, early tooth, fillers after it and labels issued ahead of the comb. The list was
+# chosen for the slot pairs, bits, banks and losers that the checks count.
+LOADED_COMBS = [(0, 6, 0, 15), (2, 3, 0, 7), (0, 4, 0, 0), (2, 0, 7, 14), (2, 3, 7, 27), (0, 3, 0, 27),
+                (2, 2, 4, 6), (2, 1, 11, 27), (0, 1, 10, 4), (2, 5, 11, 5), (2, 6, 3, 2), (2, 4, 0, 9),
+                (0, 5, 10, 6), (2, 2, 5, 4), (0, 3, 11, 3), (0, 4, 1, 10), (2, 6, 6, 6),
+                (2, 4, 0, 33), (0, 4, 0, 40)]
+
+
+def loaded_comb_event(phase, early, fillers, ahead):
+    """A loaded comb behind a plain comb of ahead labels, whose pairs also move the comb's
+    pairs up the merge queue."""
+    cells = patterns.loaded_comb(40, phase, early, fillers)
+    pairs = min(ahead, 16) - 1
+    if pairs >= 0:
+        cells += [(5, 2 * index) for index in range(pairs + 1)] + [(6, 2 * index + 1) for index in range(pairs)]
+    cells += [(10 + 2 * (index // 16), 2 * (index % 16)) for index in range(ahead - 16)]
+    return cells
 
 
 def case_shapes():
@@ -791,10 +920,25 @@ def case_shapes():
         patterns.shape_split_label(60, 9),
     ]
     expected_leads = [5, 10, 8 * 3 + 15, 9 * 3 + 17, 20]
+    columns = [cell for radius in range(model.RADIUS_BINS) for cell in patterns.column(4 * radius, radius, 3)]
+    joins = [cell for slot in range(1, 16) for cell in patterns.carry_join(4 * slot, slot)]
+    events += [columns, joins]
+    splits = split_label_events()
+    events += [cells for cells, rows in splits]
+    slants = slant_events()
+    events += [cells for cells, pairs, threshold in slants]
+
+    # Threshold packets, each sent in the event ahead of the one that uses it
+    thresholds = {len(events) - len(splits) - len(slants) - 1: 1}
+    for index, (cells, pairs, threshold) in enumerate(slants):
+        thresholds[len(events) - len(slants) + index - 1] = threshold
     slots = event_slots(first + model.EVENT_PERIOD, len(events))
     previous = first
-    for cells, eoe in zip(events, slots):
-        add_cells_event(case, config, cells, previous + 1, eoe)
+    for index, (cells, eoe) in enumerate(zip(events, slots)):
+        words = add_cells_event(case, config, cells, previous + 1, eoe)
+        if index in thresholds:
+            case.stimulus.word(previous + 1 + len(words),
+                               model.packet_word(model.TRACK_THRESHOLD, thresholds[index], 0x2B))
         previous = eoe
     case.run()
     for cells, eoe, lead in zip(events, slots, expected_leads):
@@ -806,7 +950,90 @@ def case_shapes():
     case.require(trace.pairs[63] == [(9, 1, 0)] and sum(len(row) for row in trace.pairs) == 1
                  and any(deposit[:2] == (4, 0) for deposit in trace.deposits[63]),
                  "the only pair comes from a higher slot than another run of its label")
+
+    # Each column is a cluster at the threshold, so a column that loses the totals carried
+    # in its slot drops out.
+    record = case.record(slots[5])
+    fields = model.unpack_word(record.word)
+    case.require(record.event.config.track_threshold() == 3 and fields["accepted"] == 32
+                 and fields["lead_tracks"] == 3, "32 three-row columns, one on each radius bin, all at the threshold")
+
+    # Every join is a cluster of four, so a join that adds a carry of another slot leads.
+    record = case.record(slots[6])
+    fields = model.unpack_word(record.word)
+    clusters = record.clustering.clusters()
+    case.require(fields["accepted"] == 15 and fields["lead_tracks"] == 4
+                 and all(value[0] == 4 for value in clusters.values()),
+                 "15 carry joins, slots 1 to 15, four tracks each")
+
+    # The split label: left arm and right arm hold one label in separate blobs of the join row.
+    covered = set()
+    for (cells, joins_at), eoe in zip(splits, slots[7:]):
+        record = case.record(eoe)
+        trace = record.clustering.trace
+        for row, left_slot, right_slot in joins_at:
+            pairs = trace.pairs[row]
+            left = [deposit for deposit in trace.deposits[row] if deposit[0] == left_slot]
+            if (record.event.config.track_threshold() == 1 and len(pairs) == 1 and pairs[0][0] == right_slot
+                    and left and left[0][1] == pairs[0][2] and word_without_pair(record, row, 0) != record.word):
+                covered.add((left_slot, right_slot))
+    wanted = {(u, s) for u in range(16) for s in range(u + 2, 16)}
+    case.require(covered == wanted, f"split label pair dropped changes the word for {len(covered)} of the"
+                 f" {len(wanted)} slot pairs two or more apart")
+
+    # Every slant is a cluster at the threshold, so losing its previous run's totals drops it.
+    covered = set()
+    first_slant = len(events) - len(slants)
+    for (cells, pairs, threshold), eoe in zip(slants, slots[first_slant:]):
+        record = case.record(eoe)
+        clusters = record.clustering.clusters()
+        if (record.event.config.track_threshold() == threshold and len(clusters) == len(pairs)
+                and all(value[0] == threshold for value in clusters.values())
+                and model.unpack_word(record.word)["accepted"] == len(pairs)):
+            covered |= set(pairs)
+    wanted = {(u, s) for u in range(16) for s in range(16) if u != s}
+    case.require(covered == wanted, f"slants at the threshold from every previous slot to every other"
+                 f" current slot, {len(covered)} of {len(wanted)}")
     return case
+
+
+def slant_events():
+    """Slants for every pair of different slots, one slot distance per event or two.
+    Returns (cells, [(previous slot, current slot)], threshold) per event."""
+    events = []
+    for distance in range(1, 16):
+        cells, pairs, row = [], [], 2
+        for low in range(16 - distance):
+            for previous_slot, current_slot in ((low, low + distance), (low + distance, low)):
+                pattern = patterns.slant(row, previous_slot, current_slot)
+                if row + 2 > model.ROWS - 2 or len(cells) + len(pattern) > 124:
+                    events.append((cells, pairs, 2 * distance + 1))
+                    cells, pairs, row = [], [], 2
+                    pattern = patterns.slant(row, previous_slot, current_slot)
+                cells += pattern
+                pairs.append((previous_slot, current_slot))
+                row += 3
+        events.append((cells, pairs, 2 * distance + 1))
+    return events
+
+
+def split_label_events():
+    """Split-label pairs for every left and right slot two or more apart, packed into events.
+    Returns (cells, [(join row, left slot, right slot)]) per event."""
+    events = []
+    cells, rows, row = [], [], 2
+    for left in range(16):
+        for right in range(left + 2, 16):
+            pattern = patterns.split_label_pair(row, 2 * left, 2 * right)
+            if row + 4 > model.ROWS - 2 or patterns.track_total(cells + pattern) > 124:
+                events.append((cells, rows))
+                cells, rows, row = [], [], 2
+                pattern = patterns.split_label_pair(row, 2 * left, 2 * right)
+            cells += pattern
+            rows.append((row + 3, left, right))
+            row += 5
+    events.append((cells, rows))
+    return events
 
 
 def case_config():
@@ -1258,8 +1485,20 @@ def case_reset():
     take = eoe_3 + 204 + model.CLEAR_CYCLES
     stim.word(take, maker.cell(config, 90, 12), eoe=True)
     stim.lone_eoe(take + 1)
+    eoe_4 = take
     eoe_5 = take + model.EVENT_PERIOD
     stim.lone_eoe(eoe_5)
+
+    # resets sampled two cycles and one cycle before a word
+    stim.words(eoe_5 + 1, maker.cells(config, cluster))
+    eoe_6 = eoe_5 + model.EVENT_PERIOD
+    stim.lone_eoe(eoe_6)
+    stim.reset(eoe_6 + model.LATENCY - 2, 4)
+    take = eoe_6 + model.LATENCY + 2 + model.CLEAR_CYCLES
+    stim.words(take, maker.cells(config, cluster + [(51, 12)]))
+    eoe_7 = take + 5
+    stim.lone_eoe(eoe_7)
+    stim.reset(eoe_7 + model.LATENCY - 1, 4)
     case.run()
 
     sent = [record for record in case.engine.records if record.sent]
@@ -1271,10 +1510,17 @@ def case_reset():
     case.require(after["tracks"] == 3 and after["tag"] == 0 and after["event_number"] == 0,
                  "reset during the clear restarts it, end-of-event in the clear ignored, cut event gone")
     case.require(case.record(eoe_2).sent and not case.record(eoe_3).sent, "word pending at reset discarded")
-    last = [model.unpack_word(record.word) for record in sent[-2:]]
-    case.require(last[0]["tracks"] == 1 and last[0]["event_number"] == 0 and last[1]["tracks"] == 0
+    last = [case.fields(eoe) for eoe in (eoe_4, eoe_5)]
+    case.require(case.record(eoe_4).sent and case.record(eoe_5).sent and last[0]["tracks"] == 1
+                 and last[0]["event_number"] == 0 and last[1]["tracks"] == 0
                  and last[1]["early_eoe"] == 1 and last[1]["event_number"] == 1,
                  "end-of-event in the first cycle after the clear, an early one in the next cycle")
+    fields = case.fields(eoe_7)
+    case.require(not case.record(eoe_6).sent and case.record(eoe_6).word != 0,
+                 "reset sampled at E+348 discards the word")
+    case.require(case.record(eoe_7).sent and (eoe_7 + model.LATENCY, case.record(eoe_7).word) in case.words
+                 and fields["tracks"] == 4 and fields["lead_tracks"] == 4 and fields["event_number"] == 0,
+                 "reset sampled at E+349 lets the word out")
     return case
 
 

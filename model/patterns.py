@@ -187,3 +187,73 @@ def overflow_groups(first_row, isolated_first=True):
     if not isolated_first:
         cells.append((row, 16))
     return cells
+
+
+# Pair and carry patterns
+
+def split_label_pair(row, left, right):
+    """A bar from left to right whose two ends become arms of one label in separate blobs.
+    A fresh cell two bins left of the right arm then joins the right arm only, so the pair
+    comes from the right arm while the left arm holds the same label in a lower slot and
+    ends there with the bar's totals."""
+    if right < left + 4:
+        raise ValueError("the fresh cell needs a free bin on each side")
+    cells = [(row, radius) for radius in range(left, right + 1)]
+    cells += [(row + 1, left), (row + 1, right), (row + 2, left), (row + 2, right), (row + 2, right - 2)]
+    cells += [(row + 3, right - 1)]
+    return cells
+
+
+def loaded_comb(join_row, phase=0, early=None, fillers=0):
+    """A spine at radius 0 and forked teeth joined to it in join_row.
+
+    Tooth k of 0 to 6 forks at radius 4k + 3 + phase (phase 0 or 2). The fork's left arm
+    ends after one row and deposits into the tooth's label, and the right arm runs down to the join row,
+    so every pair of the join row merges a label that holds sums. The spine comes first and
+    wins every merge. Tooth early forks three rows ahead of the others and fillers single
+    cells follow it, which moves the early label away from the others by fillers + 1.
+    """
+    top = join_row - 3
+    cells = [(row, 0) for row in range(join_row - 7, join_row + 1)]
+    rights = []
+    for k in range(7):
+        fork = 4 * k + 3 + phase
+        if fork + 1 >= 32:
+            raise ValueError("tooth out of range")
+        row = top - 3 if k == early else top
+        cells += [(row, fork), (row + 1, fork - 1), (row + 1, fork + 1)]
+        cells += [(arm, fork + 1) for arm in range(row + 2, join_row)]
+        rights.append(fork + 1)
+    if fillers:
+        fork = 4 * early + 3 + phase
+        free = [radius for radius in range(2, 32, 2) if abs(radius - fork) >= 4]
+        if len(free) < fillers:
+            raise ValueError("no room for the fillers")
+        cells += [(top - 2, radius) for radius in free[:fillers]]
+    cells += [(join_row, radius) for radius in range(1, max(rights)) if radius not in rights]
+    return cells
+
+
+def column(row, radius, length):
+    return [(row + step, radius) for step in range(length)]
+
+
+def carry_join(row, slot, length=2):
+    """A column at radius 2 * slot + 1 that carries its totals, and a cell at radius
+    2 * slot - 1 that is the blob's leftmost previous run once a cell at 2 * slot joins
+    them. The join row's first current run sits in slot while the blob selects slot - 1.
+    A column of two single cells leaves its totals in the carry half of the row loop's
+    carry-save pair, which is what the join must not pick up."""
+    cells = column(row, 2 * slot + 1, length)
+    cells += [(row + length - 1, 2 * slot - 1), (row + length, 2 * slot)]
+    return cells
+
+
+def slant(row, previous_slot, current_slot):
+    """A blob of two rows whose leftmost previous run starts in previous_slot and whose
+    first current run starts in current_slot. The previous run is fresh, so it carries
+    its own cells."""
+    low, high = 2 * previous_slot, 2 * current_slot
+    if low < high:
+        return [(row, radius) for radius in range(low, high)] + [(row + 1, high)]
+    return [(row, low)] + [(row + 1, radius) for radius in range(high, low)]
