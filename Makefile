@@ -1,0 +1,149 @@
+DESIGN := dtc_engine
+BUILD_DIR ?= build/$(DESIGN)
+THREADS := 8
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+B := $(BUILD_DIR)
+BLOCK := flow/$(DESIGN)
+SETUP := $(BLOCK)/setup.tcl flow/common.tcl
+FLOW_SDC := constraints/$(DESIGN).func.sdc
+
+.PHONY: all synth floorplan place detail-place cts route final gds
+.PHONY: ci-place ci-early check-floorplan report-loops report-vt report-utilization image clean-flow FORCE
+
+all: detail-place
+
+# Stage inputs
+# A stage reruns only when the content of one of its inputs changes: each
+# list below is hashed into build/.../hash/STAGE.sha, which is rewritten only
+# when the hash differs.
+INPUTS_synth := $(RTL_FILES) $(SETUP) flow/synth.tcl
+INPUTS_scan := $(B)/1_synth.v $(SETUP) flow/scan_swap.tcl
+INPUTS_floorplan := $(B)/2_1_scan.odb $(B)/instances.txt $(SETUP) $(BLOCK)/floorplan.tcl
+INPUTS_tap := $(B)/2_2_floorplan.odb $(SETUP) flow/tap.tcl
+INPUTS_pdn := $(B)/2_3_tap.odb $(SETUP) $(BLOCK)/pdn.tcl
+INPUTS_place := $(B)/2_4_pdn.odb $(SETUP) flow/place.tcl $(FLOW_SDC)
+INPUTS_stitch := $(B)/3_1_place.odb $(SETUP) flow/scan_stitch.tcl
+INPUTS_repair := $(B)/3_2_stitch.odb $(SETUP) flow/repair.tcl $(FLOW_SDC)
+INPUTS_detail := $(B)/3_3_repair.odb $(SETUP) flow/detail_place.tcl $(FLOW_SDC)
+INPUTS_cts := $(B)/3_4_place.odb $(SETUP) $(BLOCK)/clock.tcl $(FLOW_SDC)
+INPUTS_grt := $(B)/4_cts.odb $(SETUP) flow/global_route.tcl $(FLOW_SDC)
+INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl
+INPUTS_final := $(B)/5_2_route.odb $(SETUP) flow/final.tcl
+INPUTS_gds := $(B)/6_final.def flow/gds.sh
+
+.SECONDEXPANSION:
+$(B)/hash/%.sha: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@flow/hash_inputs.sh $@ $(INPUTS_$*)
+
+FORCE:
+
+# Runs one stage with its log and records its time and threads
+define stage
+	@mkdir -p $(B)/logs
+	@echo "[$(1)] $(B)/logs/$(1).log"
+	@start=$$(date +%s); \
+	if ! BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl THREADS=$(THREADS) $(2) > $(B)/logs/$(1).log 2>&1; then \
+	    tail -25 $(B)/logs/$(1).log; echo "[$(1)] failed"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, $(if $(3),$(3),$(THREADS)) threads" | tee -a $(B)/logs/times.txt
+endef
+
+# Synthesis
+$(B)/1_synth.v $(B)/instances.txt &: $(B)/hash/synth.sha
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no files"; exit 1; }
+	$(call stage,synth,OUT_DIR=$(B) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,1)
+
+# Floorplan, taps and power grid
+$(B)/2_1_scan.odb: $(B)/hash/scan.sha
+	$(call stage,scan,$(OPENROAD) flow/scan_swap.tcl)
+
+$(B)/2_2_floorplan.odb: $(B)/hash/floorplan.sha
+	$(call stage,floorplan,$(OPENROAD) $(BLOCK)/floorplan.tcl)
+
+$(B)/2_3_tap.odb: $(B)/hash/tap.sha
+	$(call stage,tap,$(OPENROAD) flow/tap.tcl)
+
+$(B)/2_4_pdn.odb: $(B)/hash/pdn.sha
+	$(call stage,pdn,$(OPENROAD) $(BLOCK)/pdn.tcl)
+
+# Placement
+$(B)/3_1_place.odb: $(B)/hash/place.sha
+	$(call stage,place,$(OPENROAD) flow/place.tcl)
+
+$(B)/3_2_stitch.odb: $(B)/hash/stitch.sha
+	$(call stage,stitch,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(B)/3_3_repair.odb: $(B)/hash/repair.sha
+	$(call stage,repair,$(OPENROAD) flow/repair.tcl)
+
+$(B)/3_4_place.odb: $(B)/hash/detail.sha
+	$(call stage,detail,$(OPENROAD) flow/detail_place.tcl)
+
+# Clock tree, routing and GDS
+$(B)/4_cts.odb: $(B)/hash/cts.sha
+	$(call stage,cts,$(OPENROAD) $(BLOCK)/clock.tcl)
+
+$(B)/5_1_grt.odb: $(B)/hash/grt.sha
+	$(call stage,grt,$(OPENROAD) flow/global_route.tcl)
+
+$(B)/5_2_route.odb: $(B)/hash/drt.sha
+	$(call stage,drt,$(OPENROAD) flow/detail_route.tcl)
+
+$(B)/6_final.odb $(B)/6_final.def &: $(B)/hash/final.sha
+	$(call stage,final,$(OPENROAD) flow/final.tcl)
+
+$(B)/6_final.gds: $(B)/hash/gds.sha
+	$(call stage,gds,flow/gds.sh $(B)/6_final.def $@,1)
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_4_pdn.odb
+place: $(B)/3_2_stitch.odb
+detail-place: $(B)/3_4_place.odb
+cts: $(B)/4_cts.odb
+route: $(B)/5_2_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
+
+# Checks for CI
+# ci-place runs the flow through global placement and the scan stitch, and
+# fails on an unconstrained endpoint, an SDC name that matches nothing, an
+# illegal SRAM placement or an unconnected supply. The shift mode is left to
+# ci-early: OpenSTA passes no edge through a clock gate whose SE is held at 1,
+# so there every gated register reads as unclocked.
+ci-place: $(B)/3_2_stitch.odb
+	$(call stage,check_func,MODE=func $(OPENROAD) flow/check_place.tcl)
+	$(call stage,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+
+ci-early: $(B)/3_2_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_stitch.odb --out $(B)/signoff_early -j $(THREADS)
+
+# Reports on the placed database
+PLACED ?= $(B)/3_4_place.odb
+
+check-floorplan: $(PLACED)
+	BUILD_DIR=$(B) DATABASE=$(PLACED) LEGAL=1 SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+report-loops: $(PLACED)
+	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_loops.tcl
+
+report-vt: $(PLACED)
+	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_vt.tcl
+
+report-utilization: $(PLACED)
+	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_utilization.tcl
+
+image: $(PLACED)
+	DATABASE=$(PLACED) BOXES=$(B)/placement_boxes.txt SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/save_image.tcl
+	$(PYTHON_EXE) scripts/save_image.py $(B)/placement_boxes.txt $(B)/placement.png
+
+clean-flow:
+	rm -rf $(B)

@@ -1,0 +1,102 @@
+# Flow library for ASAP7 blocks: libraries, corners and stage helpers
+
+proc corner_libs {corner} {
+    global lib_dir vt_flavours vt_names macro_name
+    set code [dict get {ss SS ff FF tt TT} $corner]
+    set libs {}
+    foreach flavour $vt_flavours {
+        set vt [dict get $vt_names $flavour]
+        foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_$version
+        }
+    }
+    return $libs
+}
+
+# Reads the libraries for both analysis corners and the physical views.
+proc load_libraries {} {
+    global tech_lef cell_lefs macro_lef lib_dir macro_name platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+
+    # The RVT fast view of a few XOR and half-adder cells lacks arcs that the
+    # slow view has; the warning repeats for every cell.
+    suppress_message STA 1111
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+
+        # Only a typical view of the SRAM exists, and both corners use it.
+        read_liberty -corner $corner $lib_dir/$macro_name.lib
+    }
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_lef $macro_lef
+}
+
+proc find_site {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set found [$lib findSite $name]
+        if {$found ne "NULL"} {
+            return $found
+        }
+    }
+    error "no site $name"
+}
+
+proc load_stage {odb} {
+    global threads
+    set_thread_count $threads
+    load_libraries
+    read_db $odb
+}
+
+proc apply_dont_use {} {
+    global dont_use_cells
+    foreach pattern $dont_use_cells {
+        set cells [get_lib_cells -quiet */$pattern]
+        if {[llength $cells]} {
+            set_dont_use $cells
+        }
+    }
+}
+
+# Wire parasitics for placement-based estimates
+proc set_wire_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    # The platform's clock estimate is 51 ohm/um, and the tree is routed on M5 and above.
+    set_wire_rc -clock -layer M5
+}
+
+# Reads the SDC of one mode. The flow's own mode is the functional one with
+# its free ports taken out of case analysis, so that hold is repaired on the
+# scan paths too. Setup from those ports is not timed: the scan enable only
+# switches during the slow shift, which sign-off times with it held.
+proc read_mode_sdc {mode} {
+    global sdc_files flow_mode flow_free_ports
+    if {$mode eq "flow"} {
+        read_sdc [dict get $sdc_files $flow_mode]
+        foreach port $flow_free_ports {
+            unset_case_analysis [get_ports $port]
+            set_false_path -setup -from [get_ports $port]
+        }
+    } else {
+        read_sdc [dict get $sdc_files $mode]
+    }
+}
+
+proc save_stage {odb} {
+    write_db $odb
+    puts "saved $odb"
+}
+
+proc report_stage {name} {
+    puts "--- $name"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_design_area
+}

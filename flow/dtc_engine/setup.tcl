@@ -1,0 +1,76 @@
+# Settings of the dtc_engine block for every stage of the flow
+
+set design_name dtc_engine
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set block_dir flow/$design_name
+
+# Libraries
+# LVT is the main flavour (flops, clock gates, clock buffers), SLVT is left
+# to timing repair and capped by the leakage budget, and RVT is loaded only
+# because the clock gate wrapper names an RVT ICG.
+set vt_flavours {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+set macro_name fakeregfile_128x64
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $vt_flavours {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_lef $lef_dir/$macro_name.lef
+
+# Cells kept out of mapping and repair
+# DFFHQx4 has no scan twin, so flops must map to DFFHQNx*.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Synthesis
+set clock_period_ps 1176
+set inferred_gate ICGx1_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# Floorplan
+set core_utilization 0.52
+set aspect_ratio 0.5
+set core_margin 2.16
+set site asap7sc7p5t
+set macro_halo 2.0
+
+# Power grid
+set supply_pin_layer M9
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan
+set scan_chains 8
+set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set place_density 0.62
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Clock tree
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+
+# Modes
+# The flow times the functional mode with scan_en left free, so that repair
+# also fixes hold on the chains; sign-off holds scan_en in each mode.
+set sdc_files {
+    func constraints/dtc_engine.func.sdc
+    shift constraints/dtc_engine.shift.sdc
+}
+set flow_mode func
+set flow_free_ports scan_en
+
+
+source flow/common.tcl
