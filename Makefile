@@ -16,7 +16,7 @@ SETUP := $(BLOCK)/setup.tcl flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route final gds
-.PHONY: ci-place ci-early check-floorplan report-loops report-vt report-utilization image clean-flow FORCE
+.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan report-loops report-vt report-utilization image clean-flow FORCE
 
 all: detail-place
 
@@ -114,6 +114,28 @@ final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
 # Checks for CI
+# The function checks and the flow run side by side: `make -j3 ci` keeps
+# the mutants' four threads, the unit builds' three and the flow's eight
+# within the machine.
+ci:
+	$(MAKE) -j3 --no-print-directory ci-model ci-function ci-unit ci-flow
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+	mkdir -p build
+	python3 model/gen_cases.py > build/gen_cases.log
+	git diff --exit-code --stat tests/cases
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 4
+
+ci-unit:
+	UNIT_JOBS=3 tests/unit/run.sh
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory ci-early
+
 # ci-place runs the flow through global placement and the scan stitch, and
 # fails on an unconstrained endpoint, an SDC name that matches nothing, an
 # illegal SRAM placement or an unconnected supply. The shift mode is left to

@@ -1,0 +1,382 @@
+Displaced-track clustering engine: plan
+=======================================
+
+The engine sits on the Level-1 track-trigger chip, one per chip, and sees the
+tracks of one phi sector and time slice. Every 382 cycles at 850 MHz (18 bunch
+crossings, 450 ns) an event arrives with up to 128 tracks. The engine bins each
+displaced track at its estimated production point in a grid of 256 phi rows by
+32 radius bins, finds the 8-connected clusters of occupied cells, and sends one
+64-bit trigger word a fixed 350 cycles after the event ended. What the ports
+show is specified in the interface document (*Interface of the
+displaced-track clustering engine*). This page is the design behind it: units,
+pipeline, memories, sizes, clocking and floorplan.
+
+The block is ``dtc_engine``, hardened flat in ASAP7 on one clock ``clk`` at
+1.176 ns, with four ``fakeregfile_128x64`` two-clock 1R1W SRAMs.
+
+Data flow
+---------
+
+Data flows west to east, and so does the floorplan.
+
+================ ===================== ===========================================================
+Unit             Module                Job
+================ ===================== ===========================================================
+Input            ``dtc_input``         Registers the west pins, splits tracks from packets, applies the track cap and the end-of-event rule
+Configuration    ``dtc_config``        Shadow and active register sets, the event's snapshot
+Extrapolation    ``dtc_extrap``        Cuts, production-point estimate, bins, prompt bin (six stages)
+Prompt histogram ``dtc_prompt_hist``   Two 32-bin histograms, one per event buffer
+Grid fill        ``dtc_fill``          Masked read-modify-write of the 2-bit cell counts, with row bypass
+Event buffers    ``dtc_grid_sram`` x4  Two buffers of two SRAMs, gated read and write clocks
+Event control    ``dtc_event_ctrl``    Event timer, buffer ping-pong, scan and clear addresses, memory clear after reset
+Row labeler      ``dtc_labeler``       One row per cycle, labels, carried totals, merge pairs and deposits
+Operation queues ``dtc_op_queue`` x2   Merge pairs (one out per cycle) and deposits (two out per cycle)
+Union engine     ``dtc_union``         The label table in flip-flops: one merge, one fold and two deposits per cycle
+Resolve          ``dtc_resolve``       Threshold, veto, accepted count, leading cluster, mean radius
+Output           ``dtc_output``        Builds the word and drives the east pins from flops at the release cycle
+================ ===================== ===========================================================
+
+Event buffers
+-------------
+
+Each event buffer is two SRAMs, one for phi rows 0 to 127 and one for rows 128
+to 255. A row of 32 cells is one 64-bit word, with cell r (radius bin r) in
+bits [2r+1:2r]. The word address is row bits [6:0] and row bit 7 picks the
+SRAM. Events alternate between the buffers, so while event N is scanned out of
+one buffer, event N+1 fills the other.
+
+Every track carries its buffer index down the pipeline. The last tracks of
+event N are still being written when the first tracks of event N+1 enter the
+extrapolation, and each goes to its own buffer.
+
+Fill is a masked read-modify-write. A track reads its row, adds one to its cell
+(saturating at 3) and writes the row back with a mask on that cell alone. The
+read data comes one cycle after the address, so a second track on the same
+row of the same buffer inside the three-cycle window must not use the SRAM's
+data. We compare buffer and row, not the cell, and forward the whole updated
+row from the newest write still in flight. Comparing the buffer keeps a track
+of the next event from taking a count of the last one. Forwarding the whole row
+is needed because the SRAM does not define its read data when a word is read
+and written at the same edge. For the same reason the fill blocks the SRAM
+read whenever it would meet a write of the same word, and takes the row from
+the bypass instead. Our SRAM model returns the inverse of the old word in that
+case, so a design that relied on the collision would fail its tests.
+
+The scan reads rows 0 to 255 of the event's buffer, one per cycle, and writes
+zeros into each row one cycle after reading it. By the time the next event for
+that buffer (the event after next) starts, the buffer is empty.
+
+Row labeler
+-----------
+
+The labeler takes one row per cycle, straight from the SRAM read port, and
+compares it with the previous row. Within the window of the two rows a blob is
+a maximal range of radius bins in which either row is occupied, and a run is a
+maximal range of occupied cells in one row. The interface document gives the
+labeling rules. Here we describe how they are met at one row per cycle.
+
+Where a blob's leftmost previous-row run sits depends only on the occupancy of
+the two rows, and so do the blob boundaries, whether a blob has previous runs,
+and the rank of each new blob among the new blobs of the row. All of these are
+formed a stage ahead of the row loop. The loop itself keeps a 32-way one-hot
+multiplexer from the previous row's labels and a small add of the next label
+and the rank. We take the leftmost run rather than the smallest label because
+a segmented minimum over 32 positions does not fit the row loop at the slow
+corner. The union engine makes the smaller root the winner, so the choice
+changes no result.
+
+Totals (track count and radius sum) ride on each blob's leftmost current run.
+That run carries the totals of the blob's leftmost previous run plus the counts
+of the blob's current cells. The loop therefore holds a 16-way one-hot select of
+the previous row's carried totals and one carry-save adder, and no carry chain.
+The current-cell sums are formed a stage ahead, where the row's occupancy is
+known. Every other previous run of the blob that carries totals is added into
+one deposit per blob, to the blob's label. That sum reads the loop registers
+but feeds only the deposit outputs, so it is pipelined after the loop.
+
+A first version summed all carried totals of a blob inside the loop, with a
+segmented parallel-prefix tree of carry-save adders over the 16 two-bin slots
+(the carry-save tree of *Using the Carry-Save Adder, A Generic Adder Tree*,
+arranged as the prefix trees of *EECS151/251A Discussion 11*, section Parallel
+Prefix Trees). It was eleven full adders deep and missed the slow corner by
+about 500 ps after placement. Moving that associative sum out of the loop into
+a deposit is the argument of the same discussion's section Quick Aside:
+Associativity. The union engine adds the deposit into the blob's cluster, so
+no total changes.
+
+After the loop the labeler forms up to 16 merge pairs and 16 deposits per row,
+slot s for the previous-row run that starts at radius 2s or 2s+1. A run starts
+at least two bins after the previous one, so each slot holds at most one run.
+
+* A pair (blob label, run label) for each previous run of a non-null blob whose
+  label is not null and differs from the blob's label. Each distinct pair is
+  pushed once per row, from the lowest slot that forms it. Without that, the
+  arms of one label inside a blob push the same pair once per arm, and a wave
+  of such rows overflows the merge queue.
+* For a non-null blob with current cells, one deposit of the summed totals of
+  its carrying previous runs other than the leftmost, to the blob's label, in
+  the slot of its leftmost previous run.
+* For a blob with no current cell, or a null blob, a deposit of each carrying
+  previous run's totals to the run's own label, in the run's slot.
+
+A flush row (all empty) after row 255 ends every run, so every total left is
+deposited. Labels are issued in raster order from 0. When all
+``LABEL_ENTRIES`` are issued, a blob that needs a new label gets the null label
+instead. Keeping dropped cells occupied under the null label keeps the one-hot
+select a function of occupancy alone.
+
+Queues and union engine
+-----------------------
+
+Pairs and deposits enter two queues, 16 pushes a cycle, compacted into
+consecutive slots of a 64-entry circular buffer in 16 banks. The merge queue
+sends one pair a cycle, the deposit queue two deposits.
+
+The union engine holds ``LABEL_ENTRIES`` entries of root, track count, radius
+sum and start row in flip-flops. At the start of each scan every root is set to
+its own index and every sum to zero. A new label writes the current row into
+its entry's start row.
+
+* Merge (a, b) in cycle t: both roots are read, the smaller is the winner w and
+  the larger the loser l. If they differ, every entry whose root is l is
+  relinked to w in the same cycle, and (w, l) is registered for the fold.
+* Fold in cycle t+1: the loser's count and radius sum are added into entry w.
+* Deposit (x, c, s): in cycle t the root r of x is read from the root
+  registers as held at the start of the cycle and registered with c and s. In
+  cycle t+1 they are added into entry r, or into the winner of the fold of
+  cycle t+1 when r is that fold's loser.
+
+A deposit whose root loses a merge one cycle later is in the loser's sums when
+that merge's fold reads them, so deposits never wait for the relink. Only a
+root that lost in the very cycle of the lookup needs the redirect to the
+winner. That keeps the decode and the multi-operand add out of the merge loop,
+and the lookup and the add in separate cycles. A fold and both deposits can meet
+one entry in one cycle, and then all three are added. When a merge's winner
+loses the next merge, the second fold reads the first fold's result, because
+each fold is registered a cycle after its relink.
+
+The loop from the root registers through both lookups, the compare and the
+relink broadcast back to the root registers is the block's critical path. The
+fold into the sum registers is the next. Neither has a multicycle or false
+path. Moving the fold out of the loop is the associativity argument of
+*EECS151/251A Discussion 11* (section Quick Aside: Associativity). The smaller
+label was issued first, so the winner's start row is the cluster's start row.
+
+Worst-case queue backlog
+------------------------
+
+Merge pairs and deposits leave the labeler at up to 16 a row each, while the
+queues send out one pair and two deposits a cycle. Anything still queued after
+the flush row must drain before resolve, so the drain window and the queue
+depth follow from the worst backlog left after the flush row.
+
+A merge pair needs a distinct label in a run of the row above and a cell of the
+current row to join it, so each pair costs about two cells, and a label is
+used up unless it survives through a fork. With 128 tracks that caps an event
+at roughly 62 pairs, and one pair leaves per cycle during the scan. The worst
+merge pattern is a comb: groups of 16 new labels on even bins, each joined by a
+row of odd bins just below it, which pushes 15 distinct pairs from 31 cells.
+Every deposit uses up one run that carries totals, and such runs come only
+from a new label or a fork arm, so the deposits of an event are bounded by its
+labels and forks. The worst deposit pattern found is a bar that forks into 16
+teeth, which deposit without labels of their own, followed by rows of isolated
+cells that use the remaining labels.
+
+``model/worst_case.py`` builds these patterns and then searches around them
+(hill-climbing from the constructed patterns and from random grids of up to
+128 tracks). The figures are the worst found, with the queues taken as
+unbounded, so they are search results and not proven bounds.
+
+============== ============================ ============================
+LABEL_ENTRIES  Merges after flush (peak)    Deposits after flush (peak)
+============== ============================ ============================
+48             38 (39)                      51 (51)
+64             50 (51)                      55 (55)
+96             50 (51)                      73 (72)
+============== ============================ ============================
+
+At the chosen 48 entries both queues stay within 64 entries, and 64 drain
+cycles after the flush row's pushes clear both (38 cycles for the merges, 26
+for the deposits at two a cycle). The drain window and the queue depth are
+therefore 64. At 96 entries the deposit queue would overflow, drop entries and
+set ``drain_error``, so an increase of ``LABEL_ENTRIES`` past 64 needs deeper
+queues first. Without the per-row de-duplication of pairs, a wave of arms of one
+label leaves 73 pairs after the flush row at 64 entries, which is why it is
+there. The bench run ``deposits`` carries the worst patterns at 48 entries.
+
+Drain rule: in each cycle the merge queue sends one entry and the deposit queue
+two, from what they held at the start of the cycle. Pushes that do not fit
+after the cycle's pops are dropped, lowest push slot kept first. ``drain_error``
+is set if a push was dropped or an entry is still queued 64 cycles after the
+flush row's pushes. With the figures above neither happens for any pattern
+found, so at 48 entries ``drain_error`` stands as a guard only.
+
+Latency budget
+--------------
+
+Cycles count from the edge E that samples an accepted end-of-event. One event
+timer in ``dtc_event_ctrl`` runs each event from E to the release, because
+accepted end-of-events are at least 382 cycles apart and an event needs 350.
+
+=============== =================================================================
+Edge            Step
+=============== =================================================================
+E               The end-of-event word is sampled into the pin registers
+E+1             Decode, event boundary, configuration copy and the event's snapshot
+E+2 to E+7      Extrapolation, six stages
+E+8 to E+10     Fill read-modify-write, the event's last write lands at E+10
+E+11            Scan start, the filled buffer is handed to the scan
+E+12 to E+267   Row r read at E+12+r and cleared one cycle later
+E+268           Flush row
+E+17 to E+273   Row r's pairs and deposits enter the queues at E+17+r
+E+274 to E+337  The 64 drain cycles after the flush row's pushes
+E+275 to E+324  Resolve marks the labels issued and not vetoed, one label a cycle
+E+338           ``drain_error`` registered, the last fold has landed
+E+340 to E+347  Resolve: threshold, count, tournament, division
+E+348           Release strobe
+E+349           Output flip-flops loaded, the word is sampled at E+350
+=============== =================================================================
+
+The labeler takes five cycles from a row at its input to the row's pushes:
+the input register, two planning stages, the row loop and the output
+registers. The union engine's table is final three cycles after the last pop.
+One cycle is spare before resolve starts. The latency is 350 for every event,
+10 under the limit of 360, so a later change of the labeler or the union engine
+can take a few more cycles without moving the trigger word past the limit.
+
+The next event's scan cannot start before E+382+11, so one label table serves
+every event. A buffer is empty again by E+269 and is not filled again before
+the event after next, which starts no earlier than E+383.
+
+Resolve and output
+------------------
+
+Resolve reads the table after the drain. It marks every entry that is its own
+root, lies below the number of labels issued, has a non-zero count at least
+the event's TRACK_THRESHOLD, and is not vetoed by its own buffer's prompt
+histogram at bin ``start_row >> 3``. It counts the marked entries, picks the
+leading one in a tournament (most tracks, then lowest label) and divides its
+radius sum by its count. The thresholds come from the event's snapshot of its
+configuration, because the next event's set is already active. Limiting the
+count to labels issued keeps unused entries, which are roots with zero sums,
+out of the result when TRACK_THRESHOLD is zero.
+
+Configuration and event boundaries
+----------------------------------
+
+A packet writes the shadow set. At an accepted end-of-event the shadow set is
+copied to the active set, in stream order, and the ending event's set is kept
+as its snapshot for resolve. Each extrapolation stage keeps its own copy of the
+constants it reads and loads it when the boundary passes that stage, so the
+last track of event N and the first track of event N+1, one cycle apart, each
+use their own event's constants.
+
+Each prompt histogram is cleared at the accepted end-of-event of the event
+after the one that used it. Resolve has read it by then (cycle 350 at the
+latest), and the first prompt track of the event after next reaches it several
+cycles later.
+
+The sender puts every end-of-event at a fixed slot of the 382-cycle event
+period, using a lone end-of-event when an event has few tracks. An event that
+starts at cycle 0 with 128 tracks and the next one that starts at cycle 382
+with one track then still end 382 cycles apart. An end-of-event that comes
+earlier than 382 cycles after the last one is not taken as a boundary and is
+flagged, because one label table serves one event at a time.
+
+Reset
+-----
+
+``rst_n`` is one synchronous reset for the whole block. It clears the control
+state, the labeler's row registers, the queues, the table and both histograms,
+and loads the configuration defaults. After it the engine writes zeros into
+every word of the four SRAMs, 128 cycles with all four together, because their
+contents are unknown at power-up and in gate-level simulation. No word is taken
+at the first 130 edges after release, and no trigger word is sent for an event
+cut by a reset.
+
+Clocking, gating and test
+-------------------------
+
+``clk`` is the only clock. The SRAM clocks ``rclk`` and ``wclk`` are gated
+copies of it, through the ASAP7 integrated clock gate behind the wrapper
+``dtc_clock_gate``, enabled by the read and write enables of each SRAM. Further
+clock gates are inferred by synthesis per enable group (table rows, queue
+banks, extrapolation stages, histograms). Every gate takes its test enable
+from ``scan_en``, so the whole clock tree runs in scan shift.
+
+Full scan uses eight chains, stitched by location after global placement. The
+ASAP7 scan flop has only an inverted output and no reset, and our resets are
+synchronous, so the scan swap is a script on the database. The shift mode times
+the chains at 10 ns with ``scan_en`` held at 1.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long east-west, sized for 52% utilization of
+cells and macros over the core. Synthesis of the RTL of commit e68cedc gives 11,430 um2
+of cells after the scan swap, and the four SRAMs take 1,124 um2, so the core
+is 221.94 x 108.81 um inside a die of 226.26 x 113.13 um (run r2). The
+floorplan script computes these from the synthesized netlist, so the outline
+follows the netlist until the RTL is frozen.
+
+Data flows west to east, and each group of units gets a region sized from its
+synthesized cell area at 70% density, in that order:
+
+============== ================================================ ========== ========
+Region         Holds                                            Width (um) Cells
+============== ================================================ ========== ========
+West strip     Input, configuration, extrapolation, histograms  16.6       9,405
+SRAM column A  Buffer 0, rows 0 to 127 south and 128 to 255     8.4        2 SRAMs
+               north, mirrored so that the pins face east
+Channel        Fill, event control, labeler, both queues        91.8       47,711
+SRAM column B  Buffer 1, pins facing west into the channel      8.4        2 SRAMs
+Centre-east    The label table (``dtc_union``), square           55.7       16,914
+East strip     Resolve and output, next to the ``trig_`` pins   11.3       7,362
+============== ================================================ ========== ========
+
+The channel is the widest region because the labeler and its 16-port queues
+are most of the logic. It sits between the two columns, so both buffers' read
+data reaches the labeler over the channel, and only the cell addresses of the
+fill go east over column A and the three queue pops over column B. The table
+is square so that the relink broadcast from its centre stays short.
+
+The SRAM pins are all on one long edge on M4. Column A is mirrored, so both
+columns face the channel. Each SRAM has a 2 um keep-out. The ``trk_`` pins are
+on the west edge, the ``trig_`` pins on the east edge, and ``clk``, ``rst_n``
+and the scan pins on the south edge with ``clk`` at its centre. Signals use
+M1 to M7.
+
+The regions size the floorplan and order the columns. They are not fences at
+placement: exclusive fences made the placer stop on fixed cells (GPL-0301),
+and packing the cells into them afterwards cost 180 ps of slack at
+legalization (run r2). The SRAM columns, the pin sides and the netlist keep
+the units in their order without them.
+
+The power grid has M1 and M2 rails, M5 and M6 stripes, M7 straps, and M8 and
+M9 straps for the chip's power, with the block's supply pins on M9. A macro
+grid joins each SRAM's M4 rails to M5.
+
+Sizes
+-----
+
+The size parameter was set from the first synthesis. At 64 entries the RTL
+synthesized to 87,545 cells and 10,897 um2 (run r1). The table and resolve
+scale with the entries, the labeler and the queues do not, so 48 entries, the
+least accepted, comes nearest the planned 50,000 placed instances. At 48
+entries the RTL synthesizes to 82,962 cells and 10,741 um2 (run r2). That is
+still 66% over the planned size. The labeler (about 32,000 cells with its
+two planning stages, the one-hot selects and the deposit sums) and the two
+16-port queues (about 23,000 cells) carry most of it, and both are sized by
+the one-row-per-cycle rate and the worst-case backlog rather than by the
+table. The planned size is therefore corrected to about 90,000 placed
+instances, under the ceiling of 100,000 cells.
+
+=========================== ===============================================
+Item                        At 48 entries
+=========================== ===============================================
+Label table                 48 entries of 7 + 8 + 12 + 8 bits, binary sums
+Labeler carried totals      16 slots of 2 x 20 bits, carry-save
+Queues                      64 x 14 bits (merges), 64 x 27 bits (deposits)
+Flip-flops                  about 9,400, all scan
+SRAMs                       4 x ``fakeregfile_128x64``
+=========================== ===============================================
