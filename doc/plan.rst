@@ -380,3 +380,40 @@ Queues                      64 x 14 bits (merges), 64 x 27 bits (deposits)
 Flip-flops                  about 9,400, all scan
 SRAMs                       4 x ``fakeregfile_128x64``
 =========================== ===============================================
+
+Verification
+------------
+
+The reference model (``model/dtc_model.py``) is bit-exact and cycle-exact at
+the ports. It defines every truncation of the extrapolation, the labeling
+rules with the null label, the pushes of pairs and deposits per row and the
+drain rule, and it writes the vectors of the bench's twelve runs into
+``tests/cases/`` (``model/gen_cases.py``). Each directed case checks with the
+model that it reaches its purpose, and the generator fails if one does not.
+``tests/test_model.py`` holds the model to hand-worked cases and to a flood
+fill of random grids.
+
+The testbench ``tb/dtc_engine_tb.sv`` was written from the interface document
+alone. It drives a case cycle by cycle, compares every trigger word and its
+cycle, derives the accepted end-of-events itself and checks that every event's
+latency is 350. Its runs are ``workload``, ``random_1`` to ``random_3``,
+``deposits`` (R1, R9, S1 and the worst backlogs), ``shapes`` (R2), ``config``
+(R3), ``veto`` (R4), ``bypass`` (R5, S4), ``overflow`` (R6, S2), ``reset`` (R7,
+mid-traffic resets, the first word after the clear, and resets at E+348 and
+E+349) and ``errors`` (early and lone end-of-events, S3, the track cap, S5).
+
+The cluster core also has unit benches (``tests/unit/run.sh``), which compare
+the labeler row by row with a reference written bin by bin, the union engine
+cycle by cycle with a model of its own, and the queues with a serial-numbered
+model, and which must catch a set of broken copies. The front end, the fill
+and resolve have unit benches of their own in ``tests/unit/``, built by hand
+with Verilator so far.
+
+Six of the 50 mutants of the last draw survive, and none of them can show at
+the ports. The read clock gate's test enable inverted only lets idle clock
+edges reach an SRAM whose read enable is low. An SRAM read enable stuck at 1
+only adds reads whose data nothing uses. A wrong address of a start row's
+reset write is overwritten when the label is issued. An early resolve prepare
+is redone by the real one. The reset values of the labeler's previous labels
+and of the table's radius sums are overwritten at every scan start before they
+are read.

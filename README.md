@@ -1,0 +1,58 @@
+# dtc_engine
+
+`dtc_engine` is the displaced-track clustering engine of a Level-1 track-trigger chip, hardened as one flat ASAP7 block on one clock at 850 MHz (1.176 ns). It takes the tracks of one phi sector, bins every displaced track at its estimated production point in a grid of 256 phi rows by 32 radius bins held in four `fakeregfile_128x64` two-clock SRAMs, finds the 8-connected clusters with a row labeler and a union engine in flip-flops, and sends one 64-bit trigger word exactly 350 cycles after each event ends.
+
+![Placed dtc_engine, run r3](runs/images/r3_placement.png)
+
+The block is **not signed off**. The RTL, its bench and the flow through detailed placement are in place. The clock tree, routing, GDS and a whole `signoff run` have not run yet.
+
+## Targets and results
+
+Figures come from the commit and run named in each row. Runs are recorded in [runs/](runs/runs.rst).
+
+| Target | Limit | Result | Commit, run |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | -3.5 ps WNS, -0.012 ns TNS after detailed placement (ideal clock, estimated wires) | a34a71a, r3 |
+| Event latency, fixed for every event | 350 (at most 360) cycles | 350 in every event of all twelve bench runs | 292e3c7, `signoff --only bench` |
+| Event interval, sustained | 382 cycles | 382 (workload run, 7 events of 128 tracks, one every 382 cycles) | 292e3c7, `signoff --only bench` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.3% branches | e68cedc, `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 292e3c7, `signoff --only mutants` |
+| Size | about 50,000 placed instances | 82,962 cells synthesized, 83,741 placed | e68cedc, r2 and r3 |
+| SLVT share | at most 25% of cells | 0.1% (59 of 83,741 cells) | a34a71a, r3 |
+| Merge loop slack | no multicycle, slack reported | merge loop +71.7 ps, fold +9.3 ps, labeler row loop +230.2 ps (placed) | a34a71a, r3 |
+| Outline | 2:1 at 52% utilization | 226.26 x 113.13 um die, 52.0% | e68cedc, r2 |
+| Hold at FF, IR drop, DRC, LVS, routing layers | requirements | not run yet | |
+
+Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates.
+
+## Closed and open
+
+Closed:
+- The specification ([doc/interface.rst](doc/interface.rst)), the plan with its floorplan, clocking and derived backlogs ([doc/plan.rst](doc/plan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst)).
+- The bit-exact model in `model/`, which writes the bench's vectors into `tests/cases/`.
+- The RTL at full size with `LABEL_ENTRIES` = 48, and its self-checking bench (`tb/dtc_engine_tb.sv`), twelve runs.
+- Constraints by mode (`constraints/`), and the Tcl flow in `flow/` through detailed placement, with the scan swap and the stitch of eight chains.
+
+Open:
+- Timing at detailed placement (see r3), then the clock tree, routing, GDS, the hand-off views and a whole `signoff run` in both modes (`make signoff` is not written yet).
+- The size is 66% over the planned 50,000 instances at the smallest accepted `LABEL_ENTRIES` (see the plan's Sizes section).
+- The end-of-event slot rule of the integration notes needs the top-level owner's acceptance.
+- Six mutants survive that no port can show; the plan's Verification section gives the reason for each.
+- The unit benches of the front end, fill and resolve (`tests/unit/dtc_frontend_tb.sv`, `dtc_fill_tb.sv`, `dtc_resolve_tb.sv`) have no runner yet; `tests/unit/run.sh` runs the cluster core's.
+
+## Required tools
+
+- `signoff` (the project's sign-off command; only `SIGNOFF PASS` is signed off)
+- Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout
+- Python 3.11 with pytest (`.ci/run` installs it)
+- the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`
+
+## Test command
+
+```
+make ci
+```
+
+It runs the model's tests and checks that the committed vectors match `model/gen_cases.py`, `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants`, the cluster core's unit benches, the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` calls it.
+
+Other targets: `make synth`, `make place`, `make detail-place` (each stage saves a database under `build/dtc_engine/` and reruns only when its inputs change), `make report-loops`, `make report-vt`, `make report-utilization`, `make image`.
