@@ -16,7 +16,7 @@ SETUP := $(BLOCK)/setup.tcl flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route final gds
-.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan report-loops report-vt report-utilization image clean-flow FORCE
+.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image clean-flow FORCE
 
 all: detail-place
 
@@ -125,6 +125,7 @@ ci-model:
 	mkdir -p build
 	python3 model/gen_cases.py > build/gen_cases.log
 	git diff --exit-code --stat tests/cases
+	$(MAKE) --no-print-directory check-reset-x
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 4
@@ -134,6 +135,7 @@ ci-unit:
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory check-scan DATABASE=$(B)/3_2_stitch.odb
 	$(MAKE) --no-print-directory ci-early
 
 # ci-place runs the flow through global placement and the scan stitch, and
@@ -162,6 +164,15 @@ report-vt: $(PLACED)
 
 report-utilization: $(PLACED)
 	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_utilization.tcl
+
+# Scan shift of the netlist and the bench in four states
+DATABASE ?= $(PLACED)
+
+check-scan: $(DATABASE)
+	python3 scripts/scan_shift_sim.py --database $(DATABASE) --chains $(B)/scan_chains.txt --work build/scan_check
+
+check-reset-x:
+	RTL_FILES="$(RTL_FILES)" scripts/reset_x_sim.sh
 
 image: $(PLACED)
 	DATABASE=$(PLACED) BOXES=$(B)/placement_boxes.txt SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/save_image.tcl

@@ -74,19 +74,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # scan_out is tied low in the RTL; its tie is cut off and the port
-    # takes the last flop of the chain.
+    # takes the last flop of the chain. Synthesis may have shared that tie
+    # with other constant inputs, and a tie net that stays keeps the port's
+    # name, which a written netlist would join to the port again. It is
+    # renamed.
     set tied [$output getNet]
     if {$tied ne "NULL"} {
         $output disconnect
+        set destroyed 0
         foreach iterm [$tied getITerms] {
             set driver [$iterm getInst]
             if {[string match TIELO* [[$driver getMaster] getName]] && [$iterm isOutputSignal]} {
                 if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
                     odb::dbInst_destroy $driver
                     odb::dbNet_destroy $tied
+                    set destroyed 1
                 }
                 break
             }
+        }
+        if {!$destroyed} {
+            $tied rename "scan_out_tie_$chain"
         }
     }
     $output connect $net
