@@ -23,8 +23,8 @@ R5   Fill bypass matched a cell across the event    serious    The bypass compar
 R6   125 tracks in 5 clusters needed 65 labels      serious as Kept as a stated rule: a label that loses a merge is not     Bench run ``overflow``, and the rule in
                                                     found,     issued again in the event. The entries cap labels            the interface document
                                                     kept
-R7   From an all-ones start the first scan          serious    Reset clears the labeler's row registers and the queues      Bench run ``reset``. The four-state
-     deposited 255 tracks into entry 63                                                                                     reset and gate-level runs have not run
+R7   From an all-ones start the first scan          serious    Reset clears the labeler's row registers and the queues      Bench run ``reset``, and the same run in
+     deposited 255 tracks into entry 63                                                                                     four states (``make check-reset-x``)
 R8   A segmented minimum over 32 positions does     serious    A blob takes the label of its leftmost previous run, whose   Loop-slack script, r3: row loop +230 ps
      not fit the row loop (1,379 ps)                           one-hot select is formed a stage ahead
 R9   The fold, not the relink, was the longest      serious    The fold is a feed-forward stage one cycle after the relink  Loop-slack script, r3: fold +9 ps, bench
@@ -33,7 +33,7 @@ R10  The centre-east region held the table and the  serious    The queues sit in
      queues at 88%                                             region is sized from its synthesized cell area
 R11  The table's flop count assumed binary sums     minor      Sums are binary in the table. Carry-save form is kept for    Runs r1 and r2 (first syntheses)
                                                                the labeler's carried totals only
-R12  640 wires crossed SRAM column B                minor      With the queues beside the labeler only the pops cross       Global-route congestion map, not run yet
+R12  640 wires crossed SRAM column B                minor      With the queues beside the labeler only the pops cross       Global route r3: no overflow, M6 at 26%
 S1   A deposit waited for the relink, which put a   serious    Deposits take the root held at the start of the cycle and    Bench run ``deposits``, loop-slack script
      decode and an add behind the merge loop                   add a cycle later, into the fold's winner if that root
                                                                lost in the lookup cycle. The fold adds into w directly

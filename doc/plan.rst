@@ -78,8 +78,9 @@ labeling rules. Here we describe how they are met at one row per cycle.
 Where a blob's leftmost previous-row run sits depends only on the occupancy of
 the two rows, and so do the blob boundaries, whether a blob has previous runs,
 and the rank of each new blob among the new blobs of the row. All of these are
-formed a stage ahead of the row loop. The loop itself keeps a 32-way one-hot
-multiplexer from the previous row's labels and a small add of the next label
+formed a stage ahead of the row loop, in two pipeline stages with prefix-tree
+counts. The previous row's labels are held once per two-bin slot, so the loop
+itself keeps a 16-way one-hot multiplexer and a small add of the next label
 and the rank. We take the leftmost run rather than the smallest label because
 a segmented minimum over 32 positions does not fit the row loop at the slow
 corner. The union engine makes the smaller root the winner, so the choice
@@ -98,8 +99,8 @@ A first version summed all carried totals of a blob inside the loop, with a
 segmented parallel-prefix tree of carry-save adders over the 16 two-bin slots
 (the carry-save tree of *Using the Carry-Save Adder, A Generic Adder Tree*,
 arranged as the prefix trees of *EECS151/251A Discussion 11*, section Parallel
-Prefix Trees). It was eleven full adders deep and missed the slow corner by
-about 500 ps after placement. Moving that associative sum out of the loop into
+Prefix Trees). It was eleven full adders deep, 365 ps over the period in a
+synthesis of the labeler alone at LVT and the slow corner (run r1). Moving that associative sum out of the loop into
 a deposit is the argument of the same discussion's section Quick Aside:
 Associativity. The union engine adds the deposit into the blob's cluster, so
 no total changes.
@@ -209,7 +210,9 @@ two, from what they held at the start of the cycle. Pushes that do not fit
 after the cycle's pops are dropped, lowest push slot kept first. ``drain_error``
 is set if a push was dropped or an entry is still queued 64 cycles after the
 flush row's pushes. With the figures above neither happens for any pattern
-found, so at 48 entries ``drain_error`` stands as a guard only.
+found, so at 48 entries ``drain_error`` stands as a guard only. For the same
+reason no bench case can pin the exact cycle of the drain check, and a check
+one cycle early or late passes the bench.
 
 Latency budget
 --------------

@@ -52,5 +52,77 @@ column B, so column B sits inside the channel rather than at its east edge,
 and the table shares the east end with resolve. The next floorplan should move
 column B east by about 25 um.
 
-Not run: the clock tree, hold at FF, global route (so no congestion figure
-beyond the placer's estimate), detailed route.
+The scan shift simulation written after this run (``make check-scan``) found
+chain 0 broken in r3's netlist. The RTL ties ``scan_out`` low, synthesis had
+shared that tie with eight constant flop inputs, and the stitch kept the tie
+net under the port's name, so a written netlist joins the tie to the port
+again::
+
+    chain 0 ... 41 cycles wrong, first at cycle 1178 (expected 1, got x)
+
+The stitch now renames a tie net that stays (commit b549b8e). Restitched from
+r3's global placement, all eight chains pass::
+
+    9423 scan flops in 8 chains, lengths [1177, 1178, 1178, 1178, 1178, 1178, 1178, 1178]
+    chain 0 length 1177 inverting 1: pass, walking one out at cycle 1177
+    1226 shift cycles at 10 ns in 108 s
+    SCAN CHECK PASS
+
+The timing figures above are from the database before that fix, which
+differs only in the name of one net.
+
+Clock tree
+----------
+
+A first clock tree was built on r3's placed database with
+``flow/dtc_engine/clock.tcl`` (six threads, 1,771 s), with the SRAM clock pins
+taken off the tree while it was built and put back on their clock gates after.
+The tree builder split the clock into a net for "macros" with 357 sinks, which
+are the inferred clock gates, and a register net with 2,127 direct sinks, and
+balanced them apart::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 357 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 2127 sinks.
+     458.43 source latency u_labeler.input_valid_q_reg/CLK ^
+    -229.33 target latency u_labeler.g26964/CLK ^
+     264.10 setup skew
+
+============================== ============ ============ ==========
+Point                          WNS (ps)     TNS (ns)     Hold (ps)
+============================== ============ ============ ==========
+After the tree                 -136         -17.3        -68
+After setup and hold repair    -3.7         -0.009       -0.1
+============================== ============ ============ ==========
+
+Hold repair inserted 6,146 buffers and took the design area from 13,442 to
+13,893 um2 (58% utilization). Most of them pay for the 264 ps between the
+gated and the free branches. The next tree must put the clock gates and the
+free registers on one balanced tree (or give the gated branches the same
+insertion delay) before repair, which should remove most of those buffers.
+The figures above use propagated clocks and placement-estimated wires, and
+they come from the database whose scan stitch was later fixed.
+
+Global route
+------------
+
+Global route on the clock-tree database (``flow/global_route.tcl``, six
+threads, signals on M2 to M7 with a 0.25 adjustment) ended with no overflow on
+any layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              618986        357303           57.72%             0 /  0 /  0
+    M3              842195        442446           52.53%             0 /  0 /  0
+    M4              647887        272967           42.13%             0 /  0 /  0
+    M5              634949        197634           31.13%             0 /  0 /  0
+    M6              415919        109891           26.42%             0 /  0 /  0
+    M7              420472         54795           13.03%             0 /  0 /  0
+    Total          3580408       1435036           40.08%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1024323 um
+
+M6, the only east-west layer over the SRAMs, is a quarter used, so the pops
+that cross column B fit with room to spare. With wires estimated from the
+global route, setup reads -192.4 ps WNS and -8.5 ns TNS, and hold -20.9 ps.
+The global-route estimate is pessimistic against extraction, but repair at
+this stage, and the balanced clock tree above, come before detailed routing.
+
+Not run: detailed route and extraction.

@@ -11,7 +11,10 @@ r1   before    detailed placement -765       -622       --     --       --    11
      e68cedc
 r2   e68cedc   detailed placement -181       -160       --     --       --    12,868       `r2 <r2-fenced-placement.rst>`_
 r3   a34a71a   detailed placement -3.5       -0.012     --     --       --    12,796       `r3 <r3-free-placement.rst>`_
+r3   a34a71a   clock tree         -3.7       -0.009     -0.1   --       --    13,893       `r3 <r3-free-placement.rst>`_
+r3   a34a71a   global route       -192.4     -8.5       -20.9  0        --    13,893       `r3 <r3-free-placement.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
-Area is the placed design area (cells, taps and SRAMs). Hold, global-route
-overflow and DRC need the clock tree and routing, which no run has reached.
+Area is the placed design area (cells, taps and SRAMs). Hold is the worst
+hold slack over SS and FF after repair, with placement-estimated wires.
+DRC needs the detailed route, which no run has reached yet.

@@ -4,7 +4,7 @@
 
 ![Placed dtc_engine, run r3](runs/images/r3_placement.png)
 
-The block is **not signed off**. The RTL, its bench and the flow through detailed placement are in place. The clock tree, routing, GDS and a whole `signoff run` have not run yet.
+The block is **not signed off**. The RTL, its bench and the flow through detailed placement are in place, and a first clock tree and global route have run. Detailed routing, GDS and a whole `signoff run` have not run yet.
 
 ## Targets and results
 
@@ -21,7 +21,11 @@ Figures come from the commit and run named in each row. Runs are recorded in [ru
 | SLVT share | at most 25% of cells | 0.1% (59 of 83,741 cells) | a34a71a, r3 |
 | Merge loop slack | no multicycle, slack reported | merge loop +71.7 ps, fold +9.3 ps, labeler row loop +230.2 ps (placed) | a34a71a, r3 |
 | Outline | 2:1 at 52% utilization | 226.26 x 113.13 um die, 52.0% | e68cedc, r2 |
-| Hold at FF, IR drop, DRC, LVS, routing layers | requirements | not run yet | |
+| Scan, 8 chains | shift through every chain | all 8 chains (1,177 to 1,178 flops) shift a walking one and an alternating burst, `make check-scan` | b549b8e, r3 restitched |
+| Reset in four states | no control output unknown after reset | reset and workload runs pass under Icarus, `make check-reset-x` | b549b8e |
+| Hold, SS and FF | no negative slack | -0.1 ps after the first clock tree and repair (estimated wires); -20.9 ps at global route | a34a71a, r3 |
+| Signals on M1 to M7 | no overflow | global route on M2 to M7 with no overflow, M6 at 26% | a34a71a, r3 |
+| IR drop, DRC, LVS, extracted timing | requirements | not run yet | |
 
 Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates.
 
@@ -32,9 +36,12 @@ Closed:
 - The bit-exact model in `model/`, which writes the bench's vectors into `tests/cases/`.
 - The RTL at full size with `LABEL_ENTRIES` = 48, and its self-checking bench (`tb/dtc_engine_tb.sv`), twelve runs.
 - Constraints by mode (`constraints/`), and the Tcl flow in `flow/` through detailed placement, with the scan swap and the stitch of eight chains.
+- The review findings R1 to R12 and the second review's cases S1 to S5, each with its fix and the test or run that covers it.
+- The project's own checks: loop slack, Vt share, utilization, floorplan and scan targets, scan shift of the netlist, and the four-state reset run.
 
 Open:
-- Timing at detailed placement (see r3), then the clock tree, routing, GDS, the hand-off views and a whole `signoff run` in both modes (`make signoff` is not written yet).
+- Detailed routing, GDS, the hand-off views and a whole `signoff run` in both modes (`make signoff` is not written yet). A first clock tree and global route on r3 show the work ahead: the tree builder balanced the 357 clock gates apart from the free registers (264 ps of skew, 6,146 hold buffers), and setup reads -192 ps at global route.
+- The floorplan moves SRAM column B about 25 um east next time, since the channel's logic spills past it (r3).
 - The size is 66% over the planned 50,000 instances at the smallest accepted `LABEL_ENTRIES` (see the plan's Sizes section).
 - The end-of-event slot rule of the integration notes needs the top-level owner's acceptance.
 - Six mutants survive that no port can show; the plan's Verification section gives the reason for each.
@@ -53,6 +60,6 @@ Open:
 make ci
 ```
 
-It runs the model's tests and checks that the committed vectors match `model/gen_cases.py`, `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants`, the cluster core's unit benches, the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` calls it.
+It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants`, the cluster core's unit benches, the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), and `signoff run --early` on the placed database. `.ci/run` calls it. It takes about 30 minutes on 15 cores, most of it synthesis (12 minutes, one thread) and the mutants (10 minutes).
 
-Other targets: `make synth`, `make place`, `make detail-place` (each stage saves a database under `build/dtc_engine/` and reruns only when its inputs change), `make report-loops`, `make report-vt`, `make report-utilization`, `make image`.
+Other targets: `make synth`, `make place`, `make detail-place` (each stage saves a database under `build/dtc_engine/` and reruns only when its inputs change), `make report-loops`, `make report-vt`, `make report-utilization`, `make check-floorplan`, `make image`. `make cts`, `make route`, `make final` and `make gds` are written but have not been run through.
