@@ -77,9 +77,10 @@ Clock tree
 A first clock tree was built on r3's placed database with
 ``flow/dtc_engine/clock.tcl`` (six threads, 1,771 s), with the SRAM clock pins
 taken off the tree while it was built and put back on their clock gates after.
-The tree builder split the clock into a net for "macros" with 357 sinks, which
-are the inferred clock gates, and a register net with 2,127 direct sinks, and
-balanced them apart::
+The tree builder put the 357 inferred clock gates on a net of their own, as
+it does for macros, and the 2,127 sinks that hang directly on ``clk`` on a
+register net. Its skew report pairs a free register with a clock gate's clock
+pin::
 
     [INFO CTS-0011]  Clock net "clk" for macros has 357 sinks.
     [INFO CTS-0011]  Clock net "clk_regs" for registers has 2127 sinks.
@@ -94,11 +95,12 @@ After the tree                 -136         -17.3        -68
 After setup and hold repair    -3.7         -0.009       -0.1
 ============================== ============ ============ ==========
 
-Hold repair inserted 6,146 buffers and took the design area from 13,442 to
-13,893 um2 (58% utilization). Most of them pay for the 264 ps between the
-gated and the free branches. The next tree must put the clock gates and the
-free registers on one balanced tree (or give the gated branches the same
-insertion delay) before repair, which should remove most of those buffers.
+Hold repair inserted 6,146 buffers for 4,506 failing endpoints (worst
+-68 ps, first at ``u_input.pin_data_q[22]``, an input register behind about
+450 ps of tree) and took the design area from 13,442 to 13,893 um2 (58%
+utilization). How those endpoints split between the input ports, the clock
+gates' enables and register-to-register paths across gated and free branches
+has not been analysed yet, and that analysis comes before the next repair.
 The figures above use propagated clocks and placement-estimated wires, and
 they come from the database whose scan stitch was later fixed.
 

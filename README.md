@@ -13,10 +13,10 @@ Figures come from the commit and run named in each row. Runs are recorded in [ru
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | -3.5 ps WNS, -0.012 ns TNS after detailed placement (ideal clock, estimated wires) | a34a71a, r3 |
-| Event latency, fixed for every event | 350 (at most 360) cycles | 350 in every event of all twelve bench runs | 292e3c7, `signoff --only bench` |
-| Event interval, sustained | 382 cycles | 382 (workload run, 7 events of 128 tracks, one every 382 cycles) | 292e3c7, `signoff --only bench` |
-| Coverage | 90% lines and branches | 99.8% lines, 99.3% branches | e68cedc, `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 292e3c7, `signoff --only mutants` |
+| Event latency, fixed for every event | 350 (at most 360) cycles | 350 in every event of all twelve bench runs | b549b8e, `make ci` |
+| Event interval, sustained | 382 cycles | 382 (workload run, 7 events of 128 tracks, one every 382 cycles) | b549b8e, `make ci` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.3% branches | b549b8e, `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | b549b8e, `make ci` |
 | Size | about 50,000 placed instances | 82,962 cells synthesized, 83,741 placed | e68cedc, r2 and r3 |
 | SLVT share | at most 25% of cells | 0.1% (59 of 83,741 cells) | a34a71a, r3 |
 | Merge loop slack | no multicycle, slack reported | merge loop +71.7 ps, fold +9.3 ps, labeler row loop +230.2 ps (placed) | a34a71a, r3 |
@@ -40,7 +40,7 @@ Closed:
 - The project's own checks: loop slack, Vt share, utilization, floorplan and scan targets, scan shift of the netlist, and the four-state reset run.
 
 Open:
-- Detailed routing, GDS, the hand-off views and a whole `signoff run` in both modes (`make signoff` is not written yet). A first clock tree and global route on r3 show the work ahead: the tree builder balanced the 357 clock gates apart from the free registers (264 ps of skew, 6,146 hold buffers), and setup reads -192 ps at global route.
+- Detailed routing, GDS, the hand-off views and a whole `signoff run` in both modes (`make signoff` is not written yet). A first clock tree and global route on r3 show the work ahead: the tree builder put the 357 clock gates on a tree of their own (264 ps between a free register and a gate), hold repair added 6,146 buffers, and setup reads -192 ps at global route.
 - The floorplan moves SRAM column B about 25 um east next time, since the channel's logic spills past it (r3).
 - The size is 66% over the planned 50,000 instances at the smallest accepted `LABEL_ENTRIES` (see the plan's Sizes section).
 - The end-of-event slot rule of the integration notes needs the top-level owner's acceptance.
