@@ -13,6 +13,7 @@ r2   e68cedc   detailed placement -181       -160       --     --       --    12
 r3   a34a71a   detailed placement -3.5       -0.012     --     --       --    12,796       `r3 <r3-free-placement.rst>`_
 r3   a34a71a   clock tree         -3.7       -0.009     -0.1   --       --    13,893       `r3 <r3-free-placement.rst>`_
 r3   a34a71a   global route       -192.4     -8.5       -20.9  0        --    13,893       `r3 <r3-free-placement.rst>`_
+r4   b549b8e   detailed placement -3.5       -0.012     --     --       --    12,796       `r4 <r4-repeat.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst

@@ -12,7 +12,7 @@ Figures come from the commit and run named in each row. Runs are recorded in [ru
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | -3.5 ps WNS, -0.012 ns TNS after detailed placement (ideal clock, estimated wires) | a34a71a, r3 |
+| Clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | -3.5 ps WNS, -0.012 ns TNS after detailed placement (ideal clock, estimated wires) | a34a71a r3, repeated by b549b8e r4 |
 | Event latency, fixed for every event | 350 (at most 360) cycles | 350 in every event of all twelve bench runs | b549b8e, `make ci` |
 | Event interval, sustained | 382 cycles | 382 (workload run, 7 events of 128 tracks, one every 382 cycles) | b549b8e, `make ci` |
 | Coverage | 90% lines and branches | 99.8% lines, 99.3% branches | b549b8e, `make ci` |
@@ -21,7 +21,7 @@ Figures come from the commit and run named in each row. Runs are recorded in [ru
 | SLVT share | at most 25% of cells | 0.1% (59 of 83,741 cells) | a34a71a, r3 |
 | Merge loop slack | no multicycle, slack reported | merge loop +71.7 ps, fold +9.3 ps, labeler row loop +230.2 ps (placed) | a34a71a, r3 |
 | Outline | 2:1 at 52% utilization | 226.26 x 113.13 um die, 52.0% | e68cedc, r2 |
-| Scan, 8 chains | shift through every chain | all 8 chains (1,177 to 1,178 flops) shift a walking one and an alternating burst, `make check-scan` | b549b8e, r3 restitched |
+| Scan, 8 chains | shift through every chain | all 8 chains (1,177 to 1,178 flops) shift a walking one and an alternating burst, `make check-scan` | b549b8e, r4 placed |
 | Reset in four states | no control output unknown after reset | reset and workload runs pass under Icarus, `make check-reset-x` | b549b8e |
 | Hold, SS and FF | no negative slack | -0.1 ps after the first clock tree and repair (estimated wires); -20.9 ps at global route | a34a71a, r3 |
 | Signals on M1 to M7 | no overflow | global route on M2 to M7 with no overflow, M6 at 26% | a34a71a, r3 |
