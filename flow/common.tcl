@@ -1,4 +1,4 @@
-# Flow library for ASAP7 blocks: libraries, corners and stage helpers
+# Flow library for ASAP7 blocks: libraries, corners and stage procedures
 
 proc corner_libs {corner} {
     global lib_dir vt_flavours vt_names macro_name
