@@ -132,6 +132,7 @@ ci-function:
 
 ci-unit:
 	UNIT_JOBS=3 tests/unit/run.sh
+	tests/unit/run_datapath.sh
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-place

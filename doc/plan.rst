@@ -409,8 +409,9 @@ The cluster core also has unit benches (``tests/unit/run.sh``), which compare
 the labeler row by row with a reference written bin by bin, the union engine
 cycle by cycle with a model of its own, and the queues with a serial-numbered
 model, and which must catch a set of broken copies. The front end, the fill
-and resolve have unit benches of their own in ``tests/unit/``, built by hand
-with Verilator so far.
+with the event control and the SRAMs, and resolve have unit benches of their
+own (``tests/unit/run_datapath.sh``), each against a reference written in the
+bench.
 
 Six of the 50 mutants of the last draw survive, and none of them can show at
 the ports. The read clock gate's test enable inverted only lets idle clock

@@ -45,7 +45,6 @@ Open:
 - The size is 66% over the planned 50,000 instances at the smallest accepted `LABEL_ENTRIES` (see the plan's Sizes section).
 - The end-of-event slot rule of the integration notes needs the top-level owner's acceptance.
 - Six mutants survive that no port can show; the plan's Verification section gives the reason for each.
-- The unit benches of the front end, fill and resolve (`tests/unit/dtc_frontend_tb.sv`, `dtc_fill_tb.sv`, `dtc_resolve_tb.sv`) have no runner yet; `tests/unit/run.sh` runs the cluster core's.
 
 ## Required tools
 
@@ -60,6 +59,6 @@ Open:
 make ci
 ```
 
-It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants`, the cluster core's unit benches, the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), and `signoff run --early` on the placed database. `.ci/run` calls it. It takes about 30 minutes on 15 cores, most of it synthesis (12 minutes, one thread) and the mutants (10 minutes).
+It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants`, the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), and `signoff run --early` on the placed database. `.ci/run` calls it. It takes about 30 minutes on 15 cores, most of it synthesis (12 minutes, one thread) and the mutants (10 minutes).
 
 Other targets: `make synth`, `make place`, `make detail-place` (each stage saves a database under `build/dtc_engine/` and reruns only when its inputs change), `make report-loops`, `make report-vt`, `make report-utilization`, `make check-floorplan`, `make image`. `make cts` has run once (r3). `make route`, `make final` and `make gds` are written but have not run, and the r3 global route was started by hand with `flow/global_route.tcl`.
