@@ -95,14 +95,51 @@ After the tree                 -136         -17.3        -68
 After setup and hold repair    -3.7         -0.009       -0.1
 ============================== ============ ============ ==========
 
-Hold repair inserted 6,146 buffers for 4,506 failing endpoints (worst
--68 ps, first at ``u_input.pin_data_q[22]``, an input register behind about
-450 ps of tree) and took the design area from 13,442 to 13,893 um2 (58%
-utilization). How those endpoints split between the input ports, the clock
-gates' enables and register-to-register paths across gated and free branches
-has not been analysed yet, and that analysis comes before the next repair.
-The figures above use propagated clocks and placement-estimated wires, and
-they come from the database whose scan stitch was later fixed.
+Hold repair inserted 6,146 buffers for 4,506 endpoints within its 10 ps
+margin and took the design area from 13,442 to 13,893 um2 (58% utilization).
+
+The tree itself is balanced. Rebuilt in a scratch session exactly as
+``clock.tcl`` builds it, with propagated clocks and placement wires, the
+registers' clock arrival (late side) is:
+
+====================== ====== ========== ========== ========== ==========
+Sinks                  Count  SS median  SS spread  FF median  FF spread
+====================== ====== ========== ========== ========== ==========
+Free registers         2,127  446.6      29.2       260.8      23.1
+Gated registers        7,296  433.1      52.4       258.2      39.3
+Clock-gate CLK pins    357    346.8      106.0      206.5      62.3
+SRAM rclk and wclk     8      472.9      84.6       244.0      55.3
+====================== ====== ========== ========== ========== ==========
+
+All 9,423 registers lie within 58 ps at SS. The 264 ps of the tree's report is
+the clock gates' own early CLK pins, which is the gating check on their
+enables (and the source of the -136 ps before repair, at
+``u_merge_queue.g5032/ENA``), not a skew between registers.
+
+The hold endpoints at FF within the 10 ps margin split as follows:
+
+============================================ ======== ====== ===========
+Path                                         < 10 ps  < 0    Worst (ps)
+============================================ ======== ====== ===========
+Register QN to the next scan flop's SI       3,871    1,605  -42.6
+Register to SRAM address and enable pins     159      147    -44.4
+Register to register D                       373      157    -37.7
+``trk_data``, ``rst_n``, ``scan_*`` ports    105      100    -52.8
+============================================ ======== ====== ===========
+
+So 86% of the endpoints that hold repair works on are scan shift paths. The flow's functional
+mode leaves ``scan_en`` free so that shift paths get hold repair, and the
+chains were stitched by location without regard to the clock tree, so a link
+often crosses from one clock gate's leaf to another's, with about 30 ps of
+data delay against up to 60 ps of skew. The repair margin of 10 ps more than
+doubles the count (2,009 endpoints fail at 0 ps). The SRAMs take their clocks
+through an RVT clock gate (81 ps) and hold their inputs 50 ps.
+
+A tree with ``-no_insertion_delay`` was tried once and is worse on every count
+(setup -207 ps, worst hold -114 ps, 959 free-to-gated hold fails against 241),
+so the tree stays. Next: stitch the chains in the order of the clock tree's
+leaves (by clock gate and leaf buffer) after the tree, repair hold with a
+margin of about 3 ps, and give the SRAM clock gates the LVT cell.
 
 Global route
 ------------
