@@ -40,7 +40,7 @@ Closed:
 - The project's own checks: loop slack, Vt share, utilization, floorplan and scan targets, scan shift of the netlist, and the four-state reset run.
 
 Open:
-- Detailed routing, GDS, the hand-off views and a whole `signoff run` in both modes (`make signoff` is not written yet). A first clock tree and global route on r3 show the work ahead: the registers lie within 58 ps, but hold repair added 6,146 buffers, 86% of them on scan shift links that cross clock-gate leaves, so the chains are to be stitched in the tree's leaf order after the tree; setup reads -192 ps at global route.
+- Detailed routing, GDS, the hand-off views and a whole `signoff run` in both modes (`make signoff` is not written yet). A first clock tree and global route on r3 show the work ahead: the registers lie within 58 ps, but hold repair added 6,146 buffers for about 4,500 endpoints, 86% of which are scan shift links that cross clock-gate leaves, so the chains are to be stitched in the tree's leaf order after the tree; setup reads -192 ps at global route.
 - The floorplan moves SRAM column B about 25 um east next time, since the channel's logic spills past it (r3).
 - The size is 66% over the planned 50,000 instances at the smallest accepted `LABEL_ENTRIES` (see the plan's Sizes section).
 - The end-of-event slot rule of the integration notes needs the top-level owner's acceptance.
