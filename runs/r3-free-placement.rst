@@ -137,9 +137,28 @@ through an RVT clock gate (81 ps) and hold their inputs 50 ps.
 
 A tree with ``-no_insertion_delay`` was tried once and is worse on every count
 (setup -207 ps, worst hold -114 ps, 959 free-to-gated hold fails against 241),
-so the tree stays. Next: stitch the chains in the order of the clock tree's
-leaves (by clock gate and leaf buffer) after the tree, repair hold with a
-margin of about 3 ps, and give the SRAM clock gates the LVT cell.
+so the tree stays.
+
+A restitch of the same tree in a scratch session, with each chain visiting the
+flops grouped by clock leaf net (leaves and flops in location order, 8 chains
+of 1,177 and 1,178 flops), was then measured before any repair:
+
+================================ ========== ============
+FF hold endpoints                By place   By clock leaf
+================================ ========== ============
+Below 10 ps, all                 4,508      897
+Below 0, all                     2,009      512
+Below 10 ps, QN to SI links      3,871      247
+Worst QN to SI link (ps)         -42.6      -39.0
+Links crossing leaves            6,906      985
+Scan link wire (mm)              35.8       66.7
+Setup WNS before repair (ps)     -136.0     -148.0
+================================ ========== ============
+
+All remaining failing links cross leaves, the worst from a gated to a free
+register. Next: the stitch after the tree in clock-leaf order, with leaves
+ordered to avoid gated-to-free steps, hold repair with a margin of about
+3 ps, and the LVT clock-gate cell for the SRAM clocks.
 
 Global route
 ------------
