@@ -15,7 +15,7 @@ BLOCK := flow/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place detail-place cts route final gds
+.PHONY: all synth floorplan place detail-place cts route final gds views signoff own-checks report-clock-tree
 .PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image clean-flow FORCE
 
 all: detail-place
@@ -38,6 +38,7 @@ INPUTS_grt := $(B)/4_cts.odb $(SETUP) flow/global_route.tcl $(FLOW_SDC)
 INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl
 INPUTS_final := $(B)/5_2_route.odb $(SETUP) flow/final.tcl
 INPUTS_gds := $(B)/6_final.def flow/gds.sh
+INPUTS_views := $(B)/6_final.odb $(SETUP) flow/views.tcl $(FLOW_SDC)
 
 .SECONDEXPANSION:
 $(B)/hash/%.sha: $$(INPUTS_$$*) FORCE
@@ -104,6 +105,14 @@ $(B)/6_final.odb $(B)/6_final.def &: $(B)/hash/final.sha
 $(B)/6_final.gds: $(B)/hash/gds.sha
 	$(call stage,gds,flow/gds.sh $(B)/6_final.def $@,1)
 
+# Hand-off views: netlist, abstract LEF, SPEF and SDC in one session, then
+# the Liberty of each corner in a session with only that corner loaded
+VIEWS := $(addprefix $(B)/views/$(DESIGN),.v .lef .spef .sdc _ss.lib _ff.lib)
+$(VIEWS) &: $(B)/hash/views.sha
+	$(call stage,views_physical,VIEW=physical $(OPENROAD) flow/views.tcl)
+	$(call stage,views_ss,VIEW=timing CORNER=ss $(OPENROAD) flow/views.tcl)
+	$(call stage,views_ff,VIEW=timing CORNER=ff $(OPENROAD) flow/views.tcl)
+
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_4_pdn.odb
 place: $(B)/3_2_stitch.odb
@@ -112,6 +121,23 @@ cts: $(B)/4_cts.odb
 route: $(B)/5_2_route.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
+views: $(VIEWS)
+
+# Sign-off
+# Rebuilds what is out of date up to the GDS and the views, runs the whole
+# signoff command in both modes, then the project's own checks on the final
+# database.
+FINAL := $(B)/6_final.odb
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+signoff: $(B)/6_final.gds $(VIEWS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: $(FINAL)
+	$(MAKE) --no-print-directory check-scan DATABASE=$(FINAL)
+	$(MAKE) --no-print-directory check-reset-x
+	$(MAKE) --no-print-directory report-clock-tree report-loops report-vt report-utilization PLACED=$(FINAL) SPEF=$(B)/views/$(DESIGN).spef CLOCK_TREE_BUILT=1
 
 # Checks for CI
 # The function checks and the flow run side by side: `make -j3 ci` keeps
@@ -162,6 +188,9 @@ report-loops: $(PLACED)
 
 report-vt: $(PLACED)
 	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_vt.tcl
+
+report-clock-tree: $(PLACED)
+	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_clock_tree.tcl
 
 report-utilization: $(PLACED)
 	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_utilization.tcl

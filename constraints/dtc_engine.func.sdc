@@ -23,7 +23,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers and loads
 # The track finder abuts the west edge and drives our pins from its own
 # output buffers; the chip drives clock, reset and scan pins the same way.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without it (::dtc_views set), since a
+# timing model would count the driver into every arc.
+if {![info exists ::dtc_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # The chip buffers the trigger word right at our east pins, before it
 # crosses the die, and loads the scan outputs the same way.

@@ -21,8 +21,14 @@ proc load_libraries {} {
     # The RVT fast view of a few XOR and half-adder cells lacks arcs that the
     # slow view has; the warning repeats for every cell.
     suppress_message STA 1111
-    define_corners ss ff
-    foreach corner {ss ff} {
+    # A view of the block is written with one corner loaded (CORNER=ss or
+    # ff): with both loaded, the fast view takes the slow clock-to-output.
+    set corners {ss ff}
+    if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+        set corners [list $::env(CORNER)]
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
         foreach lib [corner_libs $corner] {
             read_liberty -corner $corner $lib
         }

@@ -1,9 +1,25 @@
-# Detailed route
+# Detailed route, then antenna repair with a reroute of what it touched
 source $::env(SETUP)
 load_stage $::env(BUILD_DIR)/5_1_grt.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+if {![grt::have_routes]} {
+    error "the database has no global route"
+}
 
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $::env(BUILD_DIR)/route_drc.rpt -save_guide_updates -verbose 1
+set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $::env(BUILD_DIR)/route_drc.rpt -save_guide_updates -verbose 1]
+detailed_route {*}$route_args
 
+# Antennas left by the router: a diode each, routed again, at most three times
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin $antenna_ratio_margin
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(BUILD_DIR)/drt_antennas.rpt
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+report_design_area
 save_stage $::env(BUILD_DIR)/5_2_route.odb

@@ -7,7 +7,11 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} {
+            error "[$inst getName]/CLK is not connected"
+        }
+        lappend flops [list $inst $x $y [$clock_net getName]]
     }
 }
 set count [llength $flops]
@@ -17,20 +21,93 @@ if {$count < $scan_chains} {
 
 # Chain order
 # The flops are cut into equal vertical stripes, one chain each, west to
-# east. A chain runs north through the west half of its stripe and back
-# south through the east half, so both of its ends lie near the south edge
-# with the scan pins.
+# east. Within a stripe a chain visits the flops clock net by clock net:
+# first the registers on the free clock, then those behind each clock gate,
+# the next gate being the one with a flop nearest to where the chain stands,
+# and within a net always the nearest flop next. A link that stays on one
+# clock net sees the balanced skew of one gate's leaves; the step from the
+# free clock to a gated one launches late and captures early, which is the
+# safe way round for hold. Gated registers arrive earlier than free ones
+# (run r3), so a step from gated to free never happens.
+proc distance {a x y} {
+    expr {abs([lindex $a 1] - $x) + abs([lindex $a 2] - $y)}
+}
+
+proc nearest {members x y} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach member $members {
+        set d [distance $member $x $y]
+        if {$best < 0 || $d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+        incr index
+    }
+    return [list $best $best_distance]
+}
+
+# Orders one stripe, starting from its south-west corner
+proc order_stripe {stripe free_net} {
+    set groups [dict create]
+    foreach entry $stripe {
+        dict lappend groups [lindex $entry 3] $entry
+    }
+    set x [lindex [lindex $stripe 0] 1]
+    set y 0
+    set order {}
+    set crossings 0
+    while {[dict size $groups]} {
+        # Next clock net: the free clock first, then the nearest gated one
+        if {[dict exists $groups $free_net]} {
+            set net $free_net
+        } else {
+            set net ""
+            set net_distance 0
+            dict for {name members} $groups {
+                set d [lindex [nearest $members $x $y] 1]
+                if {$net eq "" || $d < $net_distance} {
+                    set net $name
+                    set net_distance $d
+                }
+            }
+        }
+        set members [dict get $groups $net]
+        dict unset groups $net
+        if {[llength $order]} {
+            incr crossings
+        }
+        while {[llength $members]} {
+            set index [lindex [nearest $members $x $y] 0]
+            set entry [lindex $members $index]
+            set members [lreplace $members $index $index]
+            lappend order $entry
+            set x [lindex $entry 1]
+            set y [lindex $entry 2]
+        }
+    }
+    return [list $order $crossings]
+}
+
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+    error "no clk port net"
+}
+set free_net [[$clock_port getNet] getName]
+
 set flops [lsort -integer -index 1 $flops]
 set chains {}
+set total_crossings 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-    set stripe [lrange $flops $first $last]
-    set half [expr {[llength $stripe] / 2}]
-    set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-    lappend chains [concat $up $down]
+    lassign [order_stripe [lrange $flops $first $last] $free_net] order crossings
+    lappend chains $order
+    lappend chain_crossings $crossings
+    incr total_crossings $crossings
 }
+puts "clock net changes along the chains: $total_crossings"
 
 proc new_net {name} {
     set net [odb::dbNet_create $::block $name]
@@ -57,7 +134,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $input connect $net
     }
 
-    puts $report "chain $chain length [llength [lindex $chains $chain]] inverting [expr {[llength [lindex $chains $chain]] % 2}]"
+    puts $report "chain $chain length [llength [lindex $chains $chain]] inverting [expr {[llength [lindex $chains $chain]] % 2}] clock_net_changes [lindex $chain_crossings $chain]"
     foreach entry [lindex $chains $chain] {
         set inst [lindex $entry 0]
         set scan_input [$inst findITerm SI]

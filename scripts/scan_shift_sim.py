@@ -76,7 +76,7 @@ def read_chains(path):
     chains = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
-            header = re.fullmatch(r"chain (\d+) length (\d+) inverting ([01])", line.rstrip("\n"))
+            header = re.fullmatch(r"chain (\d+) length (\d+) inverting ([01])(?: clock_net_changes \d+)?", line.rstrip("\n"))
             member = re.fullmatch(r"  (\S+)", line.rstrip("\n"))
             if header:
                 if int(header.group(1)) != len(chains):

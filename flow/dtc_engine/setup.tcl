@@ -46,6 +46,9 @@ set supply_pin_layer M9
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# Fill, after detailed route: decaps first, then fillers
+set fill_cells [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $name _ASAP7_75t_L}]
+
 # Scan
 set scan_chains 8
 set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -57,6 +60,11 @@ set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+# Hold margin of the repair on global-route wires, in ps: routed hold at the
+# fast corner can read a few ps worse than the global-route estimate.
+set grt_hold_margin_ps 5
+# Antenna repair aims this many percent under the kit's ratio.
+set antenna_ratio_margin 20
 
 # Clock tree
 set clock_buffer BUFx12f_ASAP7_75t_L
