@@ -13,8 +13,7 @@ proc check {condition message} {
 }
 
 # Flow settings
-check {$core_utilization == 0.52} "floorplan utilization setting is 52% ($core_utilization)"
-check {$aspect_ratio == 0.5} "outline setting is 2:1 ($aspect_ratio)"
+check {$die_size eq {226.26 113.13}} "outline setting is the die fixed at RTL freeze, 226.26 x 113.13 um ($die_size)"
 check {$max_routing_layer eq "M7" && $min_routing_layer in {M1 M2}} \
     "signal layers are $min_routing_layer to $max_routing_layer, within M1 to M7"
 check {$scan_chains == 8} "the flow stitches $scan_chains chains"

@@ -21,17 +21,22 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is exactly 2:1 and the core is the die less one margin all round,
-# so (W - 2m)(W/2 - 2m) = core area gives W = 3m + sqrt(m^2 + 2 * core area).
-# The core height is then rounded up to whole rows.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+# Fixed at RTL freeze (doc/plan.rst, Floorplan): a die of exactly 2:1 whose
+# core, one margin in from each edge, held the frozen netlist's cells and
+# macros at 52%. The rows are whole, 403 of them. The utilization of the
+# netlist at hand is printed, and a netlist that no longer fits the outline
+# at the placement density stops the flow.
+lassign $die_size die_width die_height
 set margin $core_margin
-set row_height [microns [[find_site $site] getHeight]]
-set die_width [expr {3 * $margin + sqrt($margin * $margin + 2 * $core_area)}]
-set core_height [expr {ceil(($die_width * $aspect_ratio - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {2 * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set row_height [microns [[find_site $site] getHeight]]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "core height $core_height is not a whole number of rows"
+}
+if {($cell_area + $macro_area) / ($core_width * $core_height) > $place_density} {
+    error "the netlist no longer fits the fixed outline at the placement density $place_density"
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -33,8 +33,8 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # Floorplan
-set core_utilization 0.52
-set aspect_ratio 0.5
+# The outline is fixed since RTL freeze, in um (doc/plan.rst, Floorplan).
+set die_size {226.26 113.13}
 set core_margin 2.16
 set site asap7sc7p5t
 set macro_halo 2.0
