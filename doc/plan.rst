@@ -315,12 +315,30 @@ the chains at 10 ns with ``scan_en`` held at 1.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long east-west, sized for 52% utilization of
-cells and macros over the core. Synthesis of the RTL of commit e68cedc gives 11,430 um2
-of cells after the scan swap, and the four SRAMs take 1,124 um2, so the core
-is 221.94 x 108.81 um inside a die of 226.26 x 113.13 um (run r2). The
-floorplan script computes these from the synthesized netlist, so the outline
-follows the netlist until the RTL is frozen.
+The RTL is frozen at commit e68cedc: its files have not changed since, and
+the runs r2 to r4 called for no change to them. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
+The outline is fixed from the frozen netlist. It is a 2:1 rectangle, long
+east-west, sized for 52% utilization of cells and macros over the core, with
+a margin m of 2.16 um between core and die on every side:
+
+=================================== ===========================================
+Item                                Value
+=================================== ===========================================
+Cells after the scan swap           11,430 um2 (frozen RTL, run r2)
+Four SRAMs                          1,124 um2
+Core area at 52%                    (11,430 + 1,124) / 0.52 = 24,142 um2
+Die width W, from                   W = 3m + sqrt(m^2 + 2 x 24,142) = 226.2 um
+(W - 2m)(W/2 - 2m) = core area
+Core height, rounded up to rows     403 rows of 0.27 um = 108.81 um
+Die                                 226.26 x 113.13 um, 25,597 um2
+Core                                221.94 x 108.81 um, 24,149 um2
+=================================== ===========================================
+
+The die size is a fixed setting of the flow (``die_size`` in the block
+settings), and the floorplan stops if a netlist no longer fits it at the
+placement density of 62%.
 
 Data flows west to east, and each group of units gets a region sized from its
 synthesized cell area at 70% density, in that order:

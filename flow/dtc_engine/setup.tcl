@@ -46,8 +46,10 @@ set supply_pin_layer M9
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Fill, after detailed route: decaps first, then fillers
-set fill_cells [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $name _ASAP7_75t_L}]
+# Fill, after detailed route
+# Fillers only: decap cells placed after routing can break spacing to the
+# wires already there.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Scan
 set scan_chains 8
