@@ -27,9 +27,12 @@ set max_spread [expr {[info exists ::env(MAX_SPREAD_PS)] ? $::env(MAX_SPREAD_PS)
 
 set block [ord::get_db_block]
 set failures 0
+set printed 0
 proc fail {message} {
-    puts "FAIL: $message"
     incr ::failures
+    if {[incr ::printed] <= 10} {
+        puts "FAIL: $message"
+    }
 }
 
 # The first clock gate, macro or port met walking back through buffers and
@@ -86,6 +89,16 @@ proc stats {values} {
     return [list $count [lindex $sorted 0] $median $mean [lindex $sorted end]]
 }
 
+# Sink pins by instance and pin name
+proc sink_pin {inst pin} {
+    set name [string map {\\ {}} [$inst getName]]
+    set found [get_pins -quiet [string map {\[ \\[ \] \\]} $name/$pin]]
+    if {[llength $found] != 1} {
+        error "no pin $name/$pin in the timing graph"
+    }
+    return $found
+}
+
 # Sinks by kind
 set pins_of {free {} gated {} gate {} sram {}}
 set tree_cells 0
@@ -95,7 +108,7 @@ foreach inst [$block getInsts] {
     set name [$master getName]
     set inst_name [$inst getName]
     if {[string match ICG* $name]} {
-        dict lappend pins_of gate [get_pins -of_objects [get_cells [string map {\[ \\[ \] \\]} $inst_name]] -filter "lib_pin_name == CLK"]
+        dict lappend pins_of gate [sink_pin $inst CLK]
         continue
     }
     if {[$master isBlock]} {
@@ -104,7 +117,7 @@ foreach inst [$block getInsts] {
             if {[$iterm getNet] eq $port_net} {
                 fail "$inst_name/$pin hangs on the clk port net"
             }
-            dict lappend pins_of sram [get_pins -of_objects [get_cells [string map {\[ \\[ \] \\]} $inst_name]] -filter "lib_pin_name == $pin"]
+            dict lappend pins_of sram [sink_pin $inst $pin]
         }
         continue
     }
@@ -120,7 +133,7 @@ foreach inst [$block getInsts] {
         fail "$inst_name/CLK has no clock source"
         continue
     }
-    dict lappend pins_of $kind [get_pins -of_objects [get_cells [string map {\[ \\[ \] \\]} $inst_name]] -filter "lib_pin_name == CLK"]
+    dict lappend pins_of $kind [sink_pin $inst CLK]
 }
 foreach term [$port_net getITerms] {
     if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
@@ -131,6 +144,8 @@ if {!$tree_cells} {
     fail "no buffer on the clk port net: no clock tree"
 }
 
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 puts "clock arrival at the sinks, rise, ps, with derates, propagated, on $wires"
 puts [format "%-6s %-6s %-5s %6s %8s %8s %8s %8s %8s" kind corner side count min median mean max spread]
 set register_late {}
@@ -170,7 +185,7 @@ if {[llength $register_late]} {
 }
 
 if {$failures} {
-    puts "clock tree: FAIL ($failures)"
+    puts "clock tree: FAIL ($failures failures, the first 10 printed)"
     exit 1
 }
 puts "clock tree: pass"

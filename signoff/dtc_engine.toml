@@ -1,6 +1,9 @@
 include = "signoff/dtc_engine.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/dtc_engine"   # a run of its own: signoff run ... -D build=build/r5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dtc_engine.func.sdc"]
@@ -30,6 +33,6 @@ stage = "layout"
 reason = "the scan flops are swapped in after synthesis and the chains are stitched after global placement"
 
 [files]
-synth = "build/dtc_engine/1_synth.v"
-odb = "build/dtc_engine/6_final.odb"
-gds = "build/dtc_engine/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
