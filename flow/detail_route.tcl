@@ -10,14 +10,12 @@ set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer
     -output_drc $::env(BUILD_DIR)/route_drc.rpt -save_guide_updates -verbose 1]
 detailed_route {*}$route_args
 
-# Antennas left by the router: a diode each, routed again, at most three times
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas -ratio_margin $antenna_ratio_margin
-    detailed_route {*}$route_args
-    incr rounds
+# Antennas
+# The kit has no antenna rules and no diode cell (see global_route.tcl), so
+# a violation here stops the flow rather than being repaired.
+if {[check_antennas -report_file $::env(BUILD_DIR)/drt_antennas.rpt]} {
+    error "antenna violations after detailed route"
 }
-check_antennas -report_file $::env(BUILD_DIR)/drt_antennas.rpt
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }
