@@ -13,7 +13,13 @@ switch $view {
     physical {
         read_mode_sdc func
         set_propagated_clock [all_clocks]
-        write_verilog -remove_cells [concat $fill_cells $tap_cell] $out/$design_name.v
+        set fillers {}
+        foreach cell $fill_cells {
+            foreach flavour $vt_flavours {
+                lappend fillers [regsub {_[A-Z]+$} $cell _$flavour]
+            }
+        }
+        write_verilog -remove_cells [concat $fillers $tap_cell] $out/$design_name.v
         write_abstract_lef -bloat_occupied_layers $out/$design_name.lef
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         write_spef $out/$design_name.spef
