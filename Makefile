@@ -15,7 +15,7 @@ BLOCK := flow/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place detail-place cts route final gds views signoff own-checks report-clock-tree
+.PHONY: all synth floorplan place detail-place cts route eco final gds views signoff own-checks report-clock-tree
 .PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image clean-flow FORCE
 
 all: detail-place
@@ -36,7 +36,8 @@ INPUTS_detail := $(B)/3_3_repair.odb $(SETUP) flow/detail_place.tcl $(FLOW_SDC)
 INPUTS_cts := $(B)/3_4_place.odb $(SETUP) $(BLOCK)/clock.tcl $(FLOW_SDC)
 INPUTS_grt := $(B)/4_cts.odb $(SETUP) flow/global_route.tcl $(FLOW_SDC)
 INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl
-INPUTS_final := $(B)/5_2_route.odb $(SETUP) flow/final.tcl
+INPUTS_eco := $(B)/5_2_route.odb $(SETUP) flow/eco.tcl $(FLOW_SDC)
+INPUTS_final := $(B)/5_3_eco.odb $(SETUP) flow/final.tcl
 INPUTS_gds := $(B)/6_final.def flow/gds.sh
 INPUTS_views := $(B)/6_final.odb $(SETUP) flow/views.tcl $(FLOW_SDC)
 
@@ -99,6 +100,9 @@ $(B)/5_1_grt.odb: $(B)/hash/grt.sha
 $(B)/5_2_route.odb: $(B)/hash/drt.sha
 	$(call stage,drt,$(OPENROAD) flow/detail_route.tcl)
 
+$(B)/5_3_eco.odb: $(B)/hash/eco.sha
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+
 $(B)/6_final.odb $(B)/6_final.def &: $(B)/hash/final.sha
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 
@@ -119,6 +123,7 @@ place: $(B)/3_2_stitch.odb
 detail-place: $(B)/3_4_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_2_route.odb
+eco: $(B)/5_3_eco.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 views: $(VIEWS)

@@ -6,9 +6,7 @@ if {![grt::have_routes]} {
     error "the database has no global route"
 }
 
-set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $::env(BUILD_DIR)/route_drc.rpt -save_guide_updates -verbose 1]
-detailed_route {*}$route_args
+detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -save_guide_updates -verbose 1
 
 # Antennas
 # The kit has no antenna rules and no diode cell (see global_route.tcl), so
