@@ -75,6 +75,26 @@ What the chip must provide
 Views
 -----
 
-``make views`` writes the hand-off views from the final database: GDS, LEF,
-Liberty at SS and FF (each corner written in a session of its own), the
-netlist, SPEF and the SDC of each mode.
+``make gds`` and ``make views`` write the hand-off views from the final
+database into ``build/dtc_engine/`` and its ``views/`` folder:
+
+=================================== ============================================
+File                                View
+=================================== ============================================
+``6_final.gds``                     Layout, SRAMs as empty cells of their LEF
+``views/dtc_engine.lef``            Abstract with pins and obstructions
+``views/dtc_engine.v``              Netlist without fillers and taps
+``views/dtc_engine.spef``           Parasitics extracted from the routed wires
+``views/dtc_engine.sdc``            Functional constraints as timed after the tree
+``views/dtc_engine_ss.lib``         Timing model at SS
+``views/dtc_engine_ff.lib``         Timing model at FF
+=================================== ============================================
+
+Each Liberty file is written in a session with only its own corner loaded,
+because with both loaded the fast model took the slow clock-to-output. The
+models are written without the input driver of our SDC, since a timing model
+would count that driver into every arc and the chip's own driver would then
+be counted twice. The shift mode's constraints are
+``constraints/dtc_engine.shift.sdc`` as committed. The SRAM's timing view is
+abstract and typical only, so the models' arcs through the SRAMs are
+estimates.

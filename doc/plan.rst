@@ -307,10 +307,24 @@ clock gates are inferred by synthesis per enable group (table rows, queue
 banks, extrapolation stages, histograms). Every gate takes its test enable
 from ``scan_en``, so the whole clock tree runs in scan shift.
 
-Full scan uses eight chains, stitched by location after global placement. The
-ASAP7 scan flop has only an inverted output and no reset, and our resets are
-synchronous, so the scan swap is a script on the database. The shift mode times
-the chains at 10 ns with ``scan_en`` held at 1.
+The RTL names the kit's RVT clock gate for the SRAM clocks. The flow swaps it
+for the LVT gate of the same footprint before the tree is built, because the
+RVT gate clocked the SRAMs 26 ps after the registers and their inputs, which
+hold 50 ps, then failed hold by up to 44 ps (run r3).
+
+Full scan uses eight chains, stitched after global placement. The flops are
+cut into eight stripes west to east, and each chain visits its stripe clock
+net by clock net: first the registers on the free clock, then those behind
+each clock gate in turn, always stepping to the nearest flop. Gated registers
+are clocked about 13 ps earlier than free ones at the median (runs r3 and r5),
+so a step from a free to a gated register leans the safe way for hold, and we
+never step the other way. Stitched by location
+alone, about 6,900 links crossed between clock-gate leaves, and most of the
+hold buffers went on them (run r3). In clock-net order the chains change net
+699 times, and the clock tree needed 1,206 hold buffers instead of 6,146 (run
+r5). The ASAP7 scan flop has only an inverted output and no reset, and our
+resets are synchronous, so the scan swap is a script on the database. The
+shift mode times the chains at 10 ns with ``scan_en`` held at 1.
 
 Floorplan
 ---------

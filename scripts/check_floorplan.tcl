@@ -66,6 +66,40 @@ foreach inst [$block getInsts] {
     check {$facing eq $wanted} "[$inst getName] ([$inst getOrient]) has its pins on the $facing side, and the channel is to its $wanted"
 }
 check {[dict size $srams] == 4} "four SRAMs in two buffers"
+
+# SRAM pins on tracks
+# The router reaches an SRAM pin only along a track of the pin's own layer,
+# so the centre of every signal pin must lie on one.
+foreach inst [dict values $srams] {
+    set off 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                set grid [$block findTrackGrid $layer]
+                if {$grid eq "NULL"} {
+                    incr off
+                    continue
+                }
+                set box [$iterm getBBox]
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                    set tracks [$grid getGridY]
+                } else {
+                    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set tracks [$grid getGridX]
+                }
+                if {$centre ni $tracks} {
+                    incr off
+                }
+                incr pins
+            }
+        }
+    }
+    check {$off == 0 && $pins > 0} "[$inst getName]: $off of $pins signal pin shapes off their layer's tracks"
+}
 if {[dict size $srams] == 4} {
     set a_lo [[dict get $srams 0lo] getBBox]
     set a_hi [[dict get $srams 0hi] getBBox]

@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $size}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         set tap_area [expr {$tap_area + $size}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        continue
     } else {
         incr cells
         set cell_area [expr {$cell_area + $size}]

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Fixed at RTL freeze (doc/plan.rst, Floorplan): a die of exactly 2:1 whose
+# Fixed at RTL freeze (the plan's Floorplan section): a die of exactly 2:1 whose
 # core, one margin in from each edge, held the frozen netlist's cells and
 # macros at 52%. The rows are whole, 403 of them. The utilization of the
 # netlist at hand is printed, and a netlist that no longer fits the outline
@@ -203,9 +203,13 @@ foreach inst $srams {
         set lower [expr {$bottom + floor(($top - $sram_height - $bottom) / $row_height) * $row_height}]
     }
     set orient [expr {$buffer ? "R0" : "MY"}]
-    place_macro -macro_name $name -location [list $left $lower] -orientation $orient -exact
+    # place_macro moves the macro by a few nm so that its pins sit on their
+    # tracks. Placed exactly, the high SRAMs had their M4 pins between two
+    # tracks, and the detailed router could not reach four of them (run r5).
+    place_macro -macro_name $name -location [list $left $lower] -orientation $orient
     $inst setPlacementStatus FIRM
-    puts [format "%s at %.3f %.3f %s" $name $left $lower $orient]
+    lassign [$inst getLocation] x y
+    puts [format "%s at %.3f %.3f %s" $name [microns $x] [microns $y] $orient]
 }
 
 # Keep-outs
