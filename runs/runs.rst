@@ -14,8 +14,17 @@ r3   a34a71a   detailed placement -3.5       -0.012     --     --       --    12
 r3   a34a71a   clock tree         -3.7       -0.009     -0.1   --       --    13,893       `r3 <r3-free-placement.rst>`_
 r3   a34a71a   global route       -192.4     -8.5       -20.9  0        --    13,893       `r3 <r3-free-placement.rst>`_
 r4   b549b8e   detailed placement -3.5       -0.012     --     --       --    12,796       `r4 <r4-repeat.rst>`_
+r5   d9e454d   detailed placement -4.8       -0.006     --     --       --    12,800       `r5 <r5-first-route.rst>`_
+r5   d9e454d   clock tree         -1.2       -0.001     -5.5   --       --    13,536       `r5 <r5-first-route.rst>`_
+r5   d9e454d   global route       +0.8       0          +4.8   0        --    13,549       `r5 <r5-first-route.rst>`_
+r5   2a3f4d7   detailed route     stopped    --         --     --       --    --           `r5 <r5-first-route.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
-hold slack over SS and FF after repair, with placement-estimated wires.
-DRC needs the detailed route, which no run has reached yet.
+hold slack over SS and FF after repair, with placement-estimated wires up to
+the clock tree and global-route wires at global route.
+
+r5's detailed route stopped on SRAM pins that lay between tracks (DRT-0255).
+
+The project's own checks were each run once on a bad input: `own checks
+<own-checks.rst>`_.

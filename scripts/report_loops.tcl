@@ -45,8 +45,15 @@ proc worst {label from to} {
         return
     }
     set end [lindex $ends 0]
-    puts [format "%-44s %8.1f ps  (%s)" $label [sta::time_sta_ui [$end slack]] [get_full_name [[$end path] pin]]]
+    set slack [sta::time_sta_ui [$end slack]]
+    puts [format "%-44s %8.1f ps  (%s)" $label $slack [get_full_name [[$end path] pin]]]
     report_checks -from $from -to $to -path_delay max -format full -digits 1 -fields {fanout cap slew}
+
+    # The loops close in one cycle, with no multicycle path
+    if {$slack < 0} {
+        puts "FAIL: $label: negative slack"
+        incr ::failures
+    }
 }
 
 set roots [registers u_union {root_q}]

@@ -28,15 +28,20 @@ mkdir -p "$out"
 # its muxes pass an unknown select on as unknown.
 # The elaborated module keeps the top's table size as a parameter that it
 # no longer reads, so the top's instance still binds.
+# The labeler and the top are taken from the list, wherever it points.
 command -v yosys > /dev/null || fail "yosys not found"
-entries=$(sed -n 's/^ *parameter int LABEL_ENTRIES = \([0-9]*\).*/\1/p' rtl/dtc_engine.sv)
-[ -n "$entries" ] || fail "no LABEL_ENTRIES in rtl/dtc_engine.sv"
-if ! yosys -q -p "read_slang rtl/dtc_labeler.sv --top dtc_labeler -G LABEL_ENTRIES=$entries; hierarchy -top dtc_labeler; proc; write_verilog -noattr $out/dtc_labeler.v" > "$out/yosys.log" 2>&1; then
-    fail "Yosys cannot read rtl/dtc_labeler.sv, see $out/yosys.log"
+labeler=$(printf '%s\n' $rtl | grep '/dtc_labeler.sv$' || true)
+top=$(printf '%s\n' $rtl | grep '/dtc_engine.sv$' || true)
+[ $(printf '%s\n' $labeler | grep -c .) -eq 1 ] || fail "the RTL list names no single dtc_labeler.sv"
+[ $(printf '%s\n' $top | grep -c .) -eq 1 ] || fail "the RTL list names no single dtc_engine.sv"
+entries=$(sed -n 's/^ *parameter int LABEL_ENTRIES = \([0-9]*\).*/\1/p' "$top")
+[ -n "$entries" ] || fail "no LABEL_ENTRIES in $top"
+if ! yosys -q -p "read_slang $labeler --top dtc_labeler -G LABEL_ENTRIES=$entries; hierarchy -top dtc_labeler; proc; write_verilog -noattr $out/dtc_labeler.v" > "$out/yosys.log" 2>&1; then
+    fail "Yosys cannot read $labeler, see $out/yosys.log"
 fi
 sed -i "0,/^  input clk;/s//  parameter LABEL_ENTRIES = $entries;\n  input clk;/" "$out/dtc_labeler.v"
 grep -q "parameter LABEL_ENTRIES = $entries;" "$out/dtc_labeler.v" || fail "no clock input in the elaborated labeler"
-rtl=$(echo " $rtl " | sed "s| rtl/dtc_labeler.sv | $out/dtc_labeler.v |")
+rtl=$(echo " $rtl " | sed "s| $labeler | $out/dtc_labeler.v |")
 
 # Build
 # Icarus warns that an always_comb with a constant part-select is sensitive

@@ -1,0 +1,102 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input that is wrong in a
+known way, and once on the good input with the same command. The bad inputs
+are made by the scripts in ``tests/cases/negative_*`` from r5's placed
+database (commit 12377b4 for the scripts, the RTL of e68cedc). Databases and
+logs stay in the build folder. ``OR`` below stands for ``openroad -no_init
+-no_splash -exit -threads 4``, with ``THREADS=4 SETUP=flow/dtc_engine/setup.tcl``.
+
+==================================== ========================================= ====== ======
+Check                                Bad input                                 Bad    Good
+==================================== ========================================= ====== ======
+Scan shift (``check-scan``)          chain 0 cut at flop 644, SI tied low      exit 1 exit 0
+Vt share (``report-vt``)             30% of the logic cells swapped to SLVT    exit 1 exit 0
+Floorplan (``check-floorplan``)      column A's south SRAM turned to R0        exit 1 exit 0
+Floorplan, pins on tracks            r5's own placement, north SRAMs off-track exit 1 --
+Loop slack (``report-loops``)        root registers renamed, or unclocked      exit 1 exit 0
+Four-state reset (``check-reset-x``) reset of ``trig_valid`` removed           exit 1 exit 0
+Clock tree (``report-clock-tree``)   placed database, no tree yet              exit 1 exit 0
+==================================== ========================================= ====== ======
+
+Scan shift
+----------
+
+``negative_cut_chain.tcl`` moves the SI of ``u_config.d0_cut[0]_reg`` (flop
+644 of chain 0) off the QN of the flop before it, onto a new tie-low net::
+
+    DATABASE=build/r5/3_4_place.odb OUTPUT_DATABASE=build/negatives/cut_chain.odb $OR tests/cases/negative_cut_chain.tcl
+    python3 scripts/scan_shift_sim.py --database build/negatives/cut_chain.odb \
+        --chains build/r5/scan_chains.txt --work build/negatives/scan_cut
+
+    chain 0 length 1177 inverting 1: FAIL, 684 cycles wrong, first at cycle 534 (expected x, got 0)
+    SCAN CHECK FAIL: 1 of 8 chains
+
+The first wrong cycle, 534, is the number of flops from the cut to
+``scan_out[0]``. On the good database all eight chains pass. The floorplan
+check traces the chains as well and fails on the same cut (``chain 0 breaks
+after 643 flops``).
+
+Vt share
+--------
+
+``negative_slvt_heavy.tcl`` swaps cells to their SLVT twins in instance order
+until 30% of the 83,763 logic cells are SLVT::
+
+    Error: report_vt.tcl, 23 SLVT is 30.0% of 83763 cells, over 25%
+
+The good database gives ``SLVT share 0.1% of 83763 cells, within 25%``.
+
+Floorplan
+---------
+
+``negative_sram_turned.tcl`` turns ``u_grid0_lo.u_sram`` from MY to R0 in its
+slot::
+
+    FAIL: u_grid0_lo.u_sram (R0) has its pins on the west side, and the channel is to its east
+    Error: check_floorplan.tcl, 277 1 floorplan checks failed on build/negatives/sram_turned.odb
+
+The check of SRAM pins on tracks failed on r5's placement itself, as shown in
+the `r5 record <r5-first-route.rst>`_.
+
+Loop slack
+----------
+
+Two bad databases were tried. With the 336 ``u_union.root_q`` registers
+renamed, as after a rename in the RTL, the script stops with ``no register of
+u_union matches root_q``. With their clock pins left open it reports ``FAIL:
+merge loop, u_union root to root: no timed path``. The good database gives
+95.1 ps for the merge loop, 7.4 ps for the fold stage and 234.6 ps for the
+row loop.
+
+Two weaknesses were found. The script takes the worst path over each group,
+so a single unclocked register among the 336 (``root_q[5][10]``) went
+unnoticed, and the report read 95.2 ps at ``root_q[5][12]``. It also had no
+slack limit, so it now fails on negative slack. That failure has not been
+seen on a real input, since every placed and routed database so far has
+positive loop slack.
+
+Four-state reset
+----------------
+
+``negative_reset_x.patch`` removes the reset of ``trig_valid`` from a copy of
+the RTL::
+
+    MISMATCH cycle 2 output unknown: trig_valid=x trig_data=0000000000000000
+    reset: FAIL, see build/negatives/reset_x_bad2/reset.log
+    workload: FAIL, see build/negatives/reset_x_bad2/workload.log
+    RESET X CHECK FAIL: 2 of 2 runs
+
+The unmodified RTL passes both runs. The first try showed that the script
+always elaborated ``rtl/dtc_labeler.sv`` and read ``LABEL_ENTRIES`` from
+``rtl/dtc_engine.sv``, whatever list it was given, so a copy of the RTL failed
+to build rather than failing on the missing reset. It now takes both files
+from the list.
+
+Clock tree
+----------
+
+On r3's placed database, before the tree, every register hangs on the
+``clk`` port net and the report fails (``u_labeler...CLK hangs on the clk port
+net: no clock tree``). On r3's and r5's tree it passes.
