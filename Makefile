@@ -16,7 +16,7 @@ SETUP := $(BLOCK)/setup.tcl flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route eco final gds views signoff own-checks report-clock-tree
-.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image clean-flow FORCE
+.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image layout-image clean-flow FORCE
 
 all: detail-place
 
@@ -212,6 +212,9 @@ check-reset-x:
 image: $(PLACED)
 	DATABASE=$(PLACED) BOXES=$(B)/placement_boxes.txt SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/save_image.tcl
 	$(PYTHON_EXE) scripts/save_image.py $(B)/placement_boxes.txt $(B)/placement.png
+
+layout-image: $(B)/6_final.gds
+	$(PYTHON_EXE) scripts/save_layout_image.py $(B)/6_final.gds $(B)/layout.png
 
 clean-flow:
 	rm -rf $(B)

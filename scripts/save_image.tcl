@@ -25,6 +25,7 @@ foreach region [$block getRegions] {
 }
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
     if {[[$inst getMaster] isBlock]} {
         set kind sram
     } elseif {[dict exists $unit_kind [unit_of [$inst getName]]]} {
