@@ -31,7 +31,7 @@ switch $view {
         read_mode_sdc func
         set_propagated_clock [all_clocks]
         read_spef $out/$design_name.spef
-        write_timing_model -corner $corner -library_name ${design_name}_$corner $out/${design_name}_$corner.lib
+        write_timing_model -library_name ${design_name}_$corner $out/${design_name}_$corner.lib
     }
     default {
         error "VIEW must be physical or timing, not $view"
