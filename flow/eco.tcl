@@ -86,14 +86,15 @@ foreach net [signal_nets] {
 }
 puts "nets to route again: $touched"
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -verbose 1
-check_placement -verbose
-global_connect
+if {$touched} {
+    detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -verbose 1
+    check_placement -verbose
+    global_connect
+    extract_wires $::env(BUILD_DIR)/5_3_eco.spef
+    report_stage "after the ECO, extracted"
+    report_worst_slack -min -digits 1
+}
 if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
 }
-
-extract_wires $::env(BUILD_DIR)/5_3_eco.spef
-report_stage "after the ECO, extracted"
-report_worst_slack -min -digits 1
 save_stage $::env(BUILD_DIR)/5_3_eco.odb
