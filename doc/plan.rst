@@ -376,7 +376,10 @@ fill go east over column A and the three queue pops over column B. The table
 is square so that the relink broadcast from its centre stays short.
 
 The SRAM pins are all on one long edge on M4. Column A is mirrored, so both
-columns face the channel. Each SRAM has a 2 um keep-out. The ``trk_`` pins are
+columns face the channel. Each SRAM has a 2 um keep-out. Every SRAM pin must
+be centred on an M4 track, or the router cannot reach it, so each SRAM is
+moved by a few nm onto the track grid (the north SRAMs start at y = 77.232 um
+instead of 77.220 um, run r5). The ``trk_`` pins are
 on the west edge, the ``trig_`` pins on the east edge, and ``clk``, ``rst_n``
 and the scan pins on the south edge with ``clk`` at its centre. Signals use
 M1 to M7.
