@@ -41,11 +41,12 @@ if {![check_setup -verbose]} {
 }
 
 # SRAM placement
-# Each SRAM is placed and fixed, lies inside the core on the placement grid,
-# and overlaps no other SRAM.
+# Each SRAM is placed and fixed, lies inside the core on the manufacturing
+# grid and on a site column, and overlaps no other SRAM. Its row is not
+# checked: the floorplan puts SRAM signal pins on the M4 tracks, which moves
+# the north SRAMs off the row grid (the floorplan check tests the tracks).
 set core [$block getCoreArea]
 set site_width [[find_site $site] getWidth]
-set row_height [[find_site $site] getHeight]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set srams {}
 foreach inst [$block getInsts] {
@@ -63,8 +64,8 @@ foreach inst [$block getInsts] {
     if {$x % $grid || $y % $grid} {
         fail "$name is off the manufacturing grid"
     }
-    if {($x - [$core xMin]) % $site_width || ($y - [$core yMin]) % $row_height} {
-        fail "$name is off the site grid"
+    if {($x - [$core xMin]) % $site_width} {
+        fail "$name is off the site columns"
     }
 }
 if {[llength $srams] != 4} {

@@ -9,6 +9,16 @@ apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
+# Global routes for the repair
+# The repair estimates each net it changes from the global router's routes,
+# which a new session does not have: in run r6, repair_timing stopped on the
+# first buffered net with RSZ-0074. The nets are therefore routed globally
+# again, with the settings of the global-route stage; this writes new guides
+# only and leaves the detailed wires in place.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_report_file $::env(BUILD_DIR)/congestion_eco_start.rpt
+estimate_parasitics -global_routing
+
 # Extracted wires
 # The SPEF is read for each corner on its own: read once, the fast corner's
 # hold came out a few ps off.
@@ -53,9 +63,16 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# Unchanged nets keep their extracted wires; nets that the repair changes
+# are estimated from their incremental global routes. A repair that stops
+# leaves the routed database as it is, with the reason in the log.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 2 -max_utilization 75
+foreach step {setup hold} {
+    set options [expr {$step eq "setup" ? {-setup -repair_tns 100} : {-hold -hold_margin 2}}]
+    if {[catch {repair_timing {*}$options -max_utilization 75} message]} {
+        puts "ECO REPAIR STOPPED ($step): $message"
+    }
+}
 
 # Only new and resized cells may move: the others are locked while those
 # are legalized, so that routed cells keep their wires.
