@@ -136,7 +136,7 @@ FINAL := $(B)/6_final.odb
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 signoff: $(B)/6_final.gds $(VIEWS)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(B) --out $(SIGNOFF_OUT) -j $(THREADS)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks: $(FINAL)
