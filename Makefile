@@ -36,7 +36,8 @@ INPUTS_detail := $(B)/3_3_repair.odb $(SETUP) flow/detail_place.tcl $(FLOW_SDC)
 INPUTS_cts := $(B)/3_4_place.odb $(SETUP) $(BLOCK)/clock.tcl $(FLOW_SDC)
 INPUTS_grt := $(B)/4_cts.odb $(SETUP) flow/global_route.tcl $(FLOW_SDC)
 INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl
-INPUTS_eco := $(B)/5_2_route.odb $(SETUP) flow/eco.tcl $(FLOW_SDC)
+INPUTS_extract := $(B)/5_2_route.odb $(SETUP) flow/extract.tcl
+INPUTS_eco := $(B)/5_2_route.odb $(B)/5_2_route.spef $(SETUP) flow/eco.tcl $(FLOW_SDC)
 INPUTS_final := $(B)/5_3_eco.odb $(SETUP) flow/final.tcl
 INPUTS_gds := $(B)/6_final.def flow/gds.sh
 INPUTS_views := $(B)/6_final.odb $(SETUP) flow/views.tcl $(FLOW_SDC)
@@ -99,6 +100,9 @@ $(B)/5_1_grt.odb: $(B)/hash/grt.sha
 
 $(B)/5_2_route.odb: $(B)/hash/drt.sha
 	$(call stage,drt,$(OPENROAD) flow/detail_route.tcl)
+
+$(B)/5_2_route.spef: $(B)/hash/extract.sha
+	$(call stage,extract,$(OPENROAD) flow/extract.tcl)
 
 $(B)/5_3_eco.odb: $(B)/hash/eco.sha
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl)

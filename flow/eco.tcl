@@ -9,108 +9,182 @@ apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# Global routes for the repair
-# The repair estimates each net it changes from the global router's routes,
-# which a new session does not have: in run r6, repair_timing stopped on the
-# first buffered net with RSZ-0074. The nets are therefore routed globally
-# again, with the settings of the global-route stage; this writes new guides
-# only and leaves the detailed wires in place.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -congestion_report_file $::env(BUILD_DIR)/congestion_eco_start.rpt
-estimate_parasitics -global_routing
-
 # Extracted wires
-# The SPEF is read for each corner on its own: read once, the fast corner's
-# hold came out a few ps off.
-proc extract_wires {spef} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
+# The SPEF comes from a session of its own (flow/extract.tcl):
+# extract_parasitics drops the router's patches from the database, and the
+# database saved here must keep them. It is read for each corner on its own:
+# read once, the fast corner's hold came out a few ps off.
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
 }
-extract_wires $::env(BUILD_DIR)/5_2_route.spef
 report_stage "routed, extracted"
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 
-# Each signal net's pins, masters and places before the repair
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return [lsort $pins]
-}
-proc signal_nets {} {
-    set nets {}
-    foreach net [$::block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        lappend nets $net
-    }
-    return $nets
-}
+# Places and masters before the repair
 set before {}
-foreach net [signal_nets] {
-    dict set before [$net getName] [net_signature $net]
-}
-set masters {}
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair
-# Unchanged nets keep their extracted wires; nets that the repair changes
-# are estimated from their incremental global routes. A repair that stops
-# leaves the routed database as it is, with the reason in the log.
-global_route -start_incremental
-foreach step {setup hold} {
-    set options [expr {$step eq "setup" ? {-setup -repair_tns 100} : {-hold -hold_margin 2}}]
-    if {[catch {repair_timing {*}$options -max_utilization 75} message]} {
-        puts "ECO REPAIR STOPPED ($step): $message"
+# Repair by Vt swap
+# A Vt swap keeps the cell's outline and pins, so the routed wires stay as
+# they are and the database needs no new route. Repairs that add or move
+# cells need the nets they touch routed again, and on this database that
+# failed in every form tried in r7:
+#  * repair_timing builds a buffered net's tree from its global route, and
+#    with the routes rebuilt from the routed guides it stopped with RSZ-0074
+#    on nets whose route reached one of their ten pins (_61148_, _24423_);
+#  * without the router's incremental mode, repair_timing crashed in the
+#    router (signal 11) on its first change;
+#  * with sizing, pin swaps and Vt swaps, setup was met (+1.1 ps on
+#    global-route estimates) and hold took one buffer, but the detailed
+#    router, given the 299 touched nets without wires, reported 2 to 4
+#    million violations in its first pass;
+#  * repair_timing limited to Vt swaps reached -34.9 ps, after which the
+#    database read as having unrouted nets.
+# The swap is therefore this script's own: each round takes the failing
+# setup paths on the extracted wires and swaps every LVT cell of their data
+# paths (launch register to endpoint, clock tree and registers left out) to
+# its SLVT twin. Hold is not repaired here; what is left is listed by
+# sign-off.
+proc data_path_insts {path_end} {
+    set insts {}
+    # The path's pins run from the endpoint back to the launch register and
+    # on through the clock tree; the first is the endpoint's own.
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} break
+        set inst [sta::sta_to_db_inst $cell]
+        if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeregfile)} [[$inst getMaster] getName]]} break
+        lappend insts $inst
     }
+    return [lsort -unique $insts]
+}
+proc slvt_twin {master} {
+    global dont_use_cells
+    if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} name]} {
+        return NULL
+    }
+    foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+            return NULL
+        }
+    }
+    return [[ord::get_db] findMaster $name]
+}
+set swapped_total 0
+for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    if {![llength $ends]} break
+    set worst [expr {[[lindex $ends 0] slack] * 1e12}]
+    set swapped_now 0
+    foreach path_end $ends {
+        foreach inst [data_path_insts $path_end] {
+            set twin [slvt_twin [$inst getMaster]]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            incr swapped_now
+        }
+    }
+    puts [format "Vt swap round %d: %d failing endpoints, worst %.1f ps, %d cells to SLVT" $round [llength $ends] $worst $swapped_now]
+    incr swapped_total $swapped_now
+    if {!$swapped_now} break
 }
 
-# Only new and resized cells may move: the others are locked while those
-# are legalized, so that routed cells keep their wires.
-set locked {}
+# Slew
+# The drivers of nets whose pins are over the slew limit on the extracted
+# wires (236 pins at SS in r7's first sign-off, up to 59 ps over) go to
+# SLVT as well, registers and clock cells aside: the nets cannot be buffered
+# here, and the faster flavour drives the same wires with sharper edges.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set pins [slew_violators]
+    if {![llength $pins]} break
+    set drivers {}
+    foreach pin $pins {
+        foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin]] {
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set cell [get_cells -quiet -of_objects $driver]
+                if {$cell eq ""} continue
+                lappend drivers [sta::sta_to_db_inst $cell]
+            }
+        }
+    }
+    set swapped_now 0
+    foreach inst [lsort -unique $drivers] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeregfile)} $master] || [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]} continue
+        set twin [slvt_twin [$inst getMaster]]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        incr swapped_now
+    }
+    puts "slew round $round: [llength $pins] pins over the limit, $swapped_now drivers to SLVT"
+    incr swapped_total $swapped_now
+    if {!$swapped_now} break
+}
+puts "pins over the slew limit after the swaps: [llength [slew_violators]]"
+
+# Nothing but the flavour may have changed: every cell is where it was, no
+# cell came or went, and each new master is the old one in another flavour,
+# of the same size.
+set swapped 0
+set wrong 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Wires of every net whose pins, cells or places changed are taken off, so
-# that the router lays them again.
-set touched 0
-foreach net [signal_nets] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {![dict exists $before $name]} {
+        puts "ECO: new cell $name"
+        incr wrong
+        continue
     }
-    incr touched
+    lassign [dict get $before $name] master location orient
+    set new [$inst getMaster]
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        puts "ECO: $name moved"
+        incr wrong
+    }
+    if {[$new getName] eq $master} continue
+    set old [[ord::get_db] findMaster $master]
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} old_base
+    regsub {_ASAP7_75t_(L|R|SL)$} [$new getName] {} new_base
+    if {$old_base ne $new_base || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+        puts "ECO: $name changed from $master to [$new getName], not a Vt swap"
+        incr wrong
+    }
+    incr swapped
 }
-puts "nets to route again: $touched"
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/congestion_eco.rpt
-if {$touched} {
-    detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -verbose 1
-    check_placement -verbose
-    global_connect
-    extract_wires $::env(BUILD_DIR)/5_3_eco.spef
-    report_stage "after the ECO, extracted"
-    report_worst_slack -min -digits 1
+if {[llength [$block getInsts]] != [dict size $before]} {
+    puts "ECO: [llength [$block getInsts]] cells, [dict size $before] before"
+    incr wrong
 }
+if {$wrong} {
+    error "$wrong changes of the ECO are not Vt swaps in place"
+}
+puts "cells swapped to another flavour: $swapped"
+
+# The wires are unchanged, so the extracted ones are read again, in case a
+# swap dropped a net's parasitics.
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+}
+report_stage "after the Vt-swap repair, extracted"
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+
 if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
 }

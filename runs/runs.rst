@@ -18,6 +18,11 @@ r5   d9e454d   detailed placement -4.8       -0.006     --     --       --    12
 r5   d9e454d   clock tree         -1.2       -0.001     -5.5   --       --    13,536       `r5 <r5-first-route.rst>`_
 r5   d9e454d   global route       +0.8       0          +4.8   0        --    13,549       `r5 <r5-first-route.rst>`_
 r5   2a3f4d7   detailed route     stopped    --         --     --       --    --           `r5 <r5-first-route.rst>`_
+r6   12377b4   clock tree         -6.1       -0.010     +0.2   --       --    13,515       `r6 <r6-first-clean-route.rst>`_
+r6   12377b4   global route       -3.5       0          +5.0   0        --    13,535       `r6 <r6-first-clean-route.rst>`_
+r6   12377b4   detailed route     -54.8      --         --     --       0     --           `r6 <r6-first-clean-route.rst>`_
+r7   db96515   detailed route     -54.8      -0.777     -32.9  0        0     13,535       `r7 <r7-first-signoff.rst>`_
+r7   see r7    Vt-swap ECO, GDS   +1.4       0          -32.9  --       0     13,535       `r7 <r7-first-signoff.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -25,6 +30,9 @@ hold slack over SS and FF after repair, with placement-estimated wires up to
 the clock tree and global-route wires at global route.
 
 r5's detailed route stopped on SRAM pins that lay between tracks (DRT-0255).
+r6's detailed route had no violation; its slack is with extracted wires, and
+its ECO stage stopped (RSZ-0074). r7 repeated r6 to the digit and ran the
+first whole sign-off on its GDS.
 
 The project's own checks were each run once on a bad input: `own checks
 <own-checks.rst>`_.

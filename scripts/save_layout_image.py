@@ -22,13 +22,20 @@ view.load_layer_props(layer_properties)
 # Routing layers only
 # The cells' own shapes would hide the wiring, so only the drawing layers of
 # M2 to M7 stay visible.
-shown = re.compile(r"\bM[2-7] drawing$")
+# The platform's colours are pale at this scale, so each layer gets a strong
+# colour of its own, drawn solid.
+shown = re.compile(r"\b(M[2-7]) drawing$")
+colours = {"M2": 0x1f4fd8, "M3": 0xd8261f, "M4": 0x1e9e3a, "M5": 0xe08a00, "M6": 0x8a2be2, "M7": 0x008b8b}
 visible = 0
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()
-    node.visible = bool(shown.search(node.name or ""))
-    visible += node.visible
+    match = shown.search(node.name or "")
+    node.visible = bool(match)
+    if match:
+        node.fill_color = node.frame_color = colours[match.group(1)]
+        node.dither_pattern = 0
+        visible += 1
     layers.next()
 if visible != 6:
     sys.exit(f"found {visible} of the six routing layers in {layer_properties}")
