@@ -22,7 +22,9 @@ r6   12377b4   clock tree         -6.1       -0.010     +0.2   --       --    13
 r6   12377b4   global route       -3.5       0          +5.0   0        --    13,535       `r6 <r6-first-clean-route.rst>`_
 r6   12377b4   detailed route     -54.8      --         --     --       0     --           `r6 <r6-first-clean-route.rst>`_
 r7   db96515   detailed route     -54.8      -0.777     -32.9  0        0     13,535       `r7 <r7-first-signoff.rst>`_
-r7   see r7    Vt-swap ECO, GDS   +1.4       0          -32.9  --       0     13,535       `r7 <r7-first-signoff.rst>`_
+r7   see r7    Vt-swap ECO, GDS   +1.4       0          -32.9  --       fail  13,535       `r7 <r7-first-signoff.rst>`_
+r8   cab3cbb   Vt-swap ECO, GDS   +1.4       0          -32.9  --       --    13,535       `r8 <r8-patches-kept.rst>`_
+r8   cab3cbb   whole sign-off     +1.4       0          -20.8  --       pass  13,535       `r8 <r8-patches-kept.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -32,7 +34,10 @@ the clock tree and global-route wires at global route.
 r5's detailed route stopped on SRAM pins that lay between tracks (DRT-0255).
 r6's detailed route had no violation; its slack is with extracted wires, and
 its ECO stage stopped (RSZ-0074). r7 repeated r6 to the digit and ran the
-first whole sign-off on its GDS.
+first whole sign-off on its GDS. r8 kept the router's patches, which r7's
+ECO had dropped, and passed routing, DRC and LVS; its sign-off row gives the
+sign-off's own slack over all corners and both modes, and DRC is the kit's
+deck.
 
 The project's own checks were each run once on a bad input: `own checks
 <own-checks.rst>`_.
