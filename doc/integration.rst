@@ -98,3 +98,8 @@ be counted twice. The shift mode's constraints are
 ``constraints/dtc_engine.shift.sdc`` as committed. The SRAM's timing view is
 abstract and typical only, so the models' arcs through the SRAMs are
 estimates.
+
+Run r8 (commit cab3cbb) wrote these views. They are not handed off: the
+block is not signed off, and its open misses stand in ``signoff/pending``
+(hold from ``scan_in[4]`` by up to 20.8 ps, ten slew pins, one clock leaf
+over the clock slew limit at TT, and the RTL comparison).

@@ -77,8 +77,13 @@ gatesim      24 of 24 runs on the synthesized and the final netlist
 ============ ===================================================================
 
 The figures went to ``runs/signoff.csv``. With the four failing checks listed
-in ``signoff/pending``, a second whole run on the same build gave the verdict
-in the README.
+in ``signoff/pending``, a second whole run on the same build (``--out
+build/signoff/r8b``, 24 minutes, no ``--record``) ended::
+
+    SIGNOFF OPEN dtc_engine (not signed off): 25 passed; open: rtl, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its record check passed against ``runs/signoff.csv`` (17 of 17).
 
 Report excerpts
 ---------------
