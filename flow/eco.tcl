@@ -14,13 +14,16 @@ set block [ord::get_db_block]
 # extract_parasitics drops the router's patches from the database, and the
 # database saved here must keep them. It is read for each corner on its own:
 # read once, the fast corner's hold came out a few ps off.
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+proc read_wires_and_report {stage} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+    }
+    report_stage $stage
+    report_worst_slack -min -digits 1
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+    report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 }
-report_stage "routed, extracted"
-report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+read_wires_and_report "routed, extracted"
 
 # Places and masters before the repair
 set before {}
@@ -177,13 +180,7 @@ puts "cells swapped to another flavour: $swapped"
 
 # The wires are unchanged, so the extracted ones are read again, in case a
 # swap dropped a net's parasitics.
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
-}
-report_stage "after the Vt-swap repair, extracted"
-report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+read_wires_and_report "after the Vt-swap repair, extracted"
 
 if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
