@@ -8,7 +8,7 @@ The block is **not signed off**. It is routed to GDS at its fixed outline, and t
 
 ## Targets and results
 
-Figures come from the commit and run named in each row; the runs are recorded in [runs/](runs/runs.rst). Sign-off figures are from `signoff run signoff/dtc_engine.toml -D build=build/r8`, recorded in `runs/signoff.csv`. Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates: every path into or out of an SRAM, and the SRAMs' share of power and drop.
+Figures come from the commit and run named in each row; the runs are recorded in [runs/](runs/runs.rst). Commits after cab3cbb change documents, and one gathers two repeated blocks of the ECO script into a procedure; rerun on r8's routed database, that ECO gave r8's figures to the digit (301a643). Sign-off figures are from `signoff run signoff/dtc_engine.toml -D build=build/r8`, recorded in `runs/signoff.csv`. Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates: every path into or out of an SRAM, and the SRAMs' share of power and drop.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
