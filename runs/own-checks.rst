@@ -16,6 +16,7 @@ Vt share (``report-vt``)             30% of the logic cells swapped to SLVT    e
 Floorplan (``check-floorplan``)      column A's south SRAM turned to R0        exit 1 exit 0
 Floorplan, pins on tracks            r5's own placement, north SRAMs off-track exit 1 --
 Loop slack (``report-loops``)        root registers renamed, or unclocked      exit 1 exit 0
+Loop slack, every register clocked   one root register's clock pin cut (r8)    exit 1 exit 0
 Four-state reset (``check-reset-x``) reset of ``trig_valid`` removed           exit 1 exit 0
 Clock tree (``report-clock-tree``)   placed database, no tree yet              exit 1 exit 0
 ==================================== ========================================= ====== ======
@@ -76,6 +77,25 @@ unnoticed, and the report read 95.2 ps at ``root_q[5][12]``. It also had no
 slack limit, so it now fails on negative slack. That failure has not been
 seen on a real input, since every placed and routed database so far has
 positive loop slack.
+
+The script now also holds every register of the three groups to be clocked
+by ``clk``. ``negative_unclocked_root.tcl`` takes the clock pin of
+``u_union.root_q[5][10]`` off its net in r8's final database (commit of this
+section's change, SPEF from r8's views)::
+
+    DATABASE=build/r8/6_final.odb OUTPUT_DATABASE=build/negatives/unclocked_root.odb \
+        openroad -no_init -no_splash -exit -threads 4 tests/cases/negative_unclocked_root.tcl
+    DATABASE=build/negatives/unclocked_root.odb SPEF=build/r8/views/dtc_engine.spef \
+        CLOCK_TREE_BUILT=1 SETUP=flow/dtc_engine/setup.tcl \
+        openroad -no_init -no_splash -exit -threads 4 scripts/report_loops.tcl
+
+    FAIL: u_union.root_q[5][10]_reg is not clocked by clk
+    merge loop, u_union root to root                132.6 ps  (u_union.root_q[5][13]_reg/D)
+    Error: report_loops.tcl, 83 1 loop reports failed
+
+The worst path alone would have passed, at a slightly better figure than the
+good database's 130.8 ps at ``root_q[5][10]``. On the good database the
+script passes (exit 0).
 
 Four-state reset
 ----------------

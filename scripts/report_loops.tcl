@@ -61,6 +61,19 @@ set sums [registers u_union {count_q radius_sum_q}]
 set rows [registers u_labeler {prev_label_q carry_sum_q carry_carry_q next_label_q}]
 puts "registers: [llength $roots] root, [llength $sums] sum, [llength $rows] labeler row"
 
+# Every register of the three groups is clocked: the worst path of a group
+# says nothing of a register that no clock reaches.
+set clocked {}
+foreach register [all_registers -clock [get_clocks clk]] {
+    dict set clocked [get_full_name $register] 1
+}
+foreach register [concat $roots $sums $rows] {
+    if {![dict exists $clocked [get_full_name $register]]} {
+        puts "FAIL: [get_full_name $register] is not clocked by clk"
+        incr failures
+    }
+}
+
 worst "merge loop, u_union root to root" $roots $roots
 worst "fold stage, into u_union sums" [all_registers] $sums
 worst "row loop, u_labeler row registers" $rows $rows

@@ -52,7 +52,6 @@ Open:
 - The `rtl` check: 2,536 registers of the RTL find no partner, though the final netlist holds registers of those names; the cause is not found. `equiv` and `gatesim` pass.
 - The size is 74% over the planned 50,000 instances at the smallest accepted `LABEL_ENTRIES` (the plan's Sizes section).
 - The end-of-event slot rule of the integration notes needs the top-level owner's acceptance.
-- The loop-slack report takes the worst path of each register group, so one unclocked register among many goes unseen ([runs/own-checks.rst](runs/own-checks.rst)).
 
 ## Required tools
 
