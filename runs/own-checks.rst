@@ -80,8 +80,8 @@ positive loop slack.
 
 The script now also holds every register of the three groups to be clocked
 by ``clk``. ``negative_unclocked_root.tcl`` takes the clock pin of
-``u_union.root_q[5][10]`` off its net in r8's final database (commit of this
-section's change, SPEF from r8's views)::
+``u_union.root_q[5][10]`` off its net in r8's final database (commit 49fbaa9
+for the script, SPEF from r8's views)::
 
     DATABASE=build/r8/6_final.odb OUTPUT_DATABASE=build/negatives/unclocked_root.odb \
         openroad -no_init -no_splash -exit -threads 4 tests/cases/negative_unclocked_root.tcl

@@ -5,10 +5,11 @@ r7 repeats r6 from a clean checkout (``make BUILD_DIR=build/r7 gds views``,
 eight threads; commit db96515 for the stages up to detailed route). Every
 stage up to detailed route gave r6's figures to the digit, so the flow
 repeats exactly at a fixed thread count. The ECO stage was then reworked in
-five tries on r7's routed database, and the last form (commit 5113701 plus
-the ECO of this record's commit) ran through fill, GDS and the views. The
-whole ``signoff run`` in both modes ran on that result. r8 repeats the ECO
-with the slew swaps and the router's patches kept; see its record.
+five tries on r7's routed database. The form that ran through fill, GDS and
+the views is the setup part of the ECO of commit cab3cbb: its slew swaps and
+the extraction in a session of its own came after r7's sign-off, and r8
+repeats the ECO with both. The whole ``signoff run`` in both modes ran on
+r7's GDS.
 
 Stage times
 -----------
