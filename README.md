@@ -74,4 +74,4 @@ It runs the model's tests, checks that the committed vectors match `model/gen_ca
 make signoff
 ```
 
-rebuilds everything from a clean checkout (synthesis, floorplan, placement, clock tree, routing, ECO, fill, GDS and the views, about 80 minutes on eight threads), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 20 minutes), then the project's own checks on the final database (`make own-checks`). Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `check-floorplan`, `check-scan`, `image`, `layout-image`.
+rebuilds everything from a clean checkout (synthesis, floorplan, placement, clock tree, routing, ECO, fill, GDS and the views, about 80 minutes on eight threads), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 20 minutes), then the project's own checks on the final database (`make own-checks`). Runs r7 and r8 were made with the same targets in steps (`make gds views`, then `signoff run` and `make own-checks`); `make signoff` as one command has not been run from a clean checkout yet. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `check-floorplan`, `check-scan`, `image`, `layout-image`.
