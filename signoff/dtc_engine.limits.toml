@@ -42,3 +42,8 @@ max = 382
 [[goal]]
 figure = "bench_event_latency_cycles"    # FIGURE event_latency_cycles, end-of-event to trigger word
 max = 360
+
+[[goal]]
+figure = "die_area_um2"                  # outline fixed at RTL freeze: 226.26 x 113.13 um, 2:1 at 52% starting utilization
+min = 25596
+max = 25597
