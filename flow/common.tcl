@@ -70,12 +70,36 @@ proc apply_dont_use {} {
     }
 }
 
-# Wire parasitics for placement-based estimates
-proc set_wire_parasitics {} {
+# Wire parasitics for estimates
+# The fitted model takes its per-layer values from the extraction of a routed
+# run (scripts/fit_wire_rc.py on r8, SS). Its wire resistance is lower than
+# the platform's on M2 and M3, its capacitance 6 to 24% higher on every
+# layer. The placement estimate, which sees no vias, takes the routed nets'
+# total resistance over their length, vias included: 50.2 ohm/um for data
+# nets and 45.7 for the clock, against the platform's 32.3 and 19.3 (M5).
+# The platform model stays for comparison (scripts/report_wire_gap.tcl).
+proc set_wire_parasitics {{model fitted}} {
     global platform_dir
     source $platform_dir/setRC.tcl
-    # The platform's clock estimate is 51 ohm/um, and the tree is routed on M5 and above.
-    set_wire_rc -clock -layer M5
+    if {$model eq "platform"} {
+        set_wire_rc -clock -layer M5
+        return
+    }
+    foreach {layer resistance capacitance} {
+        M2 0.02974 0.1957
+        M3 0.03130 0.1828
+        M4 0.01801 0.2152
+        M5 0.01898 0.2010
+        M6 0.01187 0.2020
+        M7 0.01250 0.1821
+    } {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {via resistance} {V1 0.0175 V2 0.0177 V3 0.0177 V4 0.0123 V5 0.0122 V6 0.0086} {
+        set_layer_rc -via $via -resistance $resistance
+    }
+    set_wire_rc -signal -resistance 0.0502 -capacitance 0.1955
+    set_wire_rc -clock -resistance 0.0457 -capacitance 0.1950
 }
 
 # Reads the SDC of one mode. The flow's own mode is the functional one with

@@ -20,14 +20,14 @@ report_worst_slack -min -digits 1
 # The placement estimate misses the detours and layer changes of the real
 # wires, so slew, setup and hold are repaired again here, and the new and
 # resized cells are legalized and their nets routed incrementally.
-repair_design
+repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 report_stage "after slew and load repair"
 
-repair_timing -setup -repair_tns 0 -max_utilization 75
+repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 0 -max_utilization 75
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_utilization 75
 global_route -start_incremental
 detailed_placement

@@ -62,15 +62,25 @@ set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-# Hold margin of the repair on global-route wires, in ps: routed hold at the
-# fast corner can read a few ps worse than the global-route estimate.
-set grt_hold_margin_ps 5
+# Margins of the repair on global-route wires
+# Timed on the same endpoints of r7 (scripts/report_wire_gap.tcl), the
+# fitted wire model read the 500 worst setup endpoints at most 11.2 ps
+# better than their extraction in nine cases of ten, and hold at FF 4.5 ps.
+# The platform's model read setup 55.5 ps better. Slew and load were not
+# measured that way and take 10%.
+set grt_setup_margin_ps 15
+set grt_hold_margin_ps 10
+set grt_slew_margin_pct 10
+set grt_cap_margin_pct 10
 # Antenna repair aims this many percent under the kit's ratio.
 set antenna_ratio_margin 20
 
 # Clock tree
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_leaf_size 16
+set clock_leaf_diameter 25
+set clock_gate_max_sinks 32
 
 # Modes
 # The flow times the functional mode with scan_en left free, so that repair
