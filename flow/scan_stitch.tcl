@@ -29,6 +29,10 @@ if {$count < $scan_chains} {
 # free clock to a gated one launches late and captures early, which is the
 # safe way round for hold. Gated registers arrive earlier than free ones
 # (run r3), so a step from gated to free never happens.
+#
+# Each chain starts at the free register nearest its scan_in pin. In r8 the
+# chains started at their stripe's south-west corner, and chain 4's first
+# flop, 85 ps late on the tree, failed hold from its port by 20.8 ps.
 proc distance {a x y} {
     expr {abs([lindex $a 1] - $x) + abs([lindex $a 2] - $y)}
 }
@@ -48,14 +52,12 @@ proc nearest {members x y} {
     return [list $best $best_distance]
 }
 
-# Orders one stripe, starting from its south-west corner
-proc order_stripe {stripe free_net} {
+# Orders one stripe, starting next to its scan_in pin
+proc order_stripe {stripe free_net x y} {
     set groups [dict create]
     foreach entry $stripe {
         dict lappend groups [lindex $entry 3] $entry
     }
-    set x [lindex [lindex $stripe 0] 1]
-    set y 0
     set order {}
     set crossings 0
     while {[dict size $groups]} {
@@ -100,9 +102,16 @@ set flops [lsort -integer -index 1 $flops]
 set chains {}
 set total_crossings 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL"} {
+        error "scan_in\[$chain\] is missing"
+    }
+    set pin [$input getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-    lassign [order_stripe [lrange $flops $first $last] $free_net] order crossings
+    lassign [order_stripe [lrange $flops $first $last] $free_net $pin_x $pin_y] order crossings
     lappend chains $order
     lappend chain_crossings $crossings
     incr total_crossings $crossings
