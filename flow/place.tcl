@@ -21,6 +21,13 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Synthesis buffers out
+# ABC buffers high fanout with strings of BUFx2 (9,139 in r8). Behind the
+# labeler's select registers five of them in a row took 60 to 100 ps each
+# on r7's worst routed paths. They are removed before placement, and the
+# repair stage buffers those nets again as trees of sized buffers.
+remove_buffers
+
 # Timing-driven placement is left off: its repair inside the placer took
 # over a quarter of an hour a pass at 50,000 cells, and the repair stage
 # that follows does the same work once.
