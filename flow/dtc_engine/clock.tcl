@@ -24,6 +24,84 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock gates swapped to LVT: $swapped"
 
+# Clock gates cloned by region
+# Seven labeler gates drive 72 to 716 registers each, spread over up to
+# 206 um of the die (r7). The tree below such a gate is three or four
+# levels deep, so the gate is clocked some 200 ps before its registers and
+# its enable loses that time, and the gated and free branches end up
+# balanced only by delay buffers. Each gate with more than
+# clock_gate_max_sinks registers is split: its registers are cut in halves
+# across the longer side of their box until each group is small enough,
+# and every group but the first gets its own copy of the gate, on the same
+# clock, enable and test enable. Each gate goes to the centre of its group.
+proc sink_groups {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [sink_groups [lrange $sorted $half end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clones 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] <= $clock_gate_max_sinks} continue
+    set index 0
+    foreach group [sink_groups $sinks $clock_gate_max_sinks] {
+        if {$index == 0} {
+            set driver $gate
+        } else {
+            set name "[$gate getName]_clone$index"
+            set driver [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                set net [[$gate findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$driver findITerm $pin] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block "${name}_gclk"]
+            [$driver findITerm GCLK] connect $net
+            incr clones
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink iterm x y
+            if {$index > 0} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $driver setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates cloned: $clones"
+detailed_placement
+
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the flops. Their rclk and wclk pins are taken off the gated
@@ -43,8 +121,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Leaf clusters
+# The automatic clustering took 30 registers over 50 um a leaf, and gated
+# branches as many as the buffer could drive. A gated leaf of 16 registers
+# over 26 by 19 um with 100 um of wire on M2 to M5 reached 123.8 ps of
+# slew at TT in r8. Smaller leaves keep the last wire short.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -balance_levels -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size $clock_leaf_size \
+    -sink_clustering_max_diameter $clock_leaf_diameter -apply_ndr none
 
 foreach entry $sram_clocks {
     lassign $entry iterm net
