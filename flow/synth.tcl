@@ -16,7 +16,29 @@ hierarchy -check -top $design_name
 # Coarse synthesis, kept hierarchical
 # Modules stay apart until after mapping so that every cell name carries its
 # instance path, which the floorplan uses to size and fill its regions.
-synth -top $design_name -run :fine -booth
+# These are the coarse steps of synth -booth, with memory -nowiden so that
+# memory_share keeps the ports of register arrays one word wide. A widened
+# array is mapped to flops named after its wide words (entry_q[1][863] holds
+# entry_q[15][107]), while the RTL check pairs registers by name, word by word
+# as the arrays are declared.
+synth -top $design_name -run :coarse
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 synth -top $design_name -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean
 
