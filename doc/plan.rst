@@ -312,10 +312,36 @@ for the LVT gate of the same footprint before the tree is built, because the
 RVT gate clocked the SRAMs 26 ps after the registers and their inputs, which
 hold 50 ps, then failed hold by up to 44 ps (run r3).
 
+The tree is built by the OpenROAD tree builder from ``clk``, with LVT buffers
+(BUFx24 at the root, BUFx12f below). It puts the clock gates on a tree of
+their own and the free registers on another, and balances the two with delay
+buffers. A gate with a deep tree below it is clocked long before its
+registers, so its enable loses that time, and the delay buffers on the free
+side add latency that the 5% derate then counts twice. Before the tree is
+built, every gate that drives more than 32 registers is therefore cloned: its
+registers are halved across the longer side of their box until each group
+holds 32 or fewer, and each group gets its own copy of the gate at its
+centre. Seven labeler gates of 72 to 716 registers became 117 more gates.
+Leaves hold at most 16 registers within 25 um, because a gated leaf of 16
+registers over 26 by 19 um reached 123.8 ps of slew at TT in r8, against the
+60 ps limit. The SRAM clock pins are taken off their gates while the tree is
+built and put back afterwards (see below).
+
+The spread of the register clock arrivals is budgeted at 50 ps at SS. At FF
+the tree runs at about 0.6 of its SS delay, so the spread is about 30 ps
+there, and the shortest paths, the scan links from one flop's output into
+the next, take about 31 ps (r9b). Hold repair then needs at most one or two
+buffers on a path, and at SS the spread costs 4% of the cycle. Trial r9b
+reached 85 ps on placement estimates, from 96 ps without the clones, and the
+routed figure is in the run table.
+
 Full scan uses eight chains, stitched after global placement. The flops are
 cut into eight stripes west to east, and each chain visits its stripe clock
 net by clock net: first the registers on the free clock, then those behind
-each clock gate in turn, always stepping to the nearest flop. Gated registers
+each clock gate in turn, always stepping to the nearest flop. Each chain
+starts at the free register nearest its ``scan_in`` pin, so that the port's
+path is short and its register is clocked near the mean arrival to which the
+input budget refers. Gated registers
 are clocked about 13 ps earlier than free ones at the median (runs r3 and r5),
 so a step from a free to a gated register leans the safe way for hold, and we
 never step the other way. Stitched by location
@@ -393,6 +419,49 @@ the units in their order without them.
 The power grid has M1 and M2 rails, M5 and M6 stripes, M7 straps, and M8 and
 M9 straps for the chip's power, with the block's supply pins on M9. A macro
 grid joins each SRAM's M4 rails to M5.
+
+Wire model and repair margins
+-----------------------------
+
+Repair before routing works on estimated wires, so the estimate must be
+close to the extraction and the rest taken as margin. With the platform's
+wire values, r7 read -3.5 ps at global route and -54.8 ps on its extracted
+wires, so the repair never saw the worst 51 ps. We fitted the wire values to
+r8's routed nets and their extraction (``scripts/fit_wire_rc.py``): per layer
+the wire resistance and capacitance, and per cut the via resistance.
+
+=========== ======================== ======================== ================
+Layer       R, fitted (platform)     C, fitted (platform)     Routed wire
+            (ohm/um)                 (fF/um)                  (um, data nets)
+=========== ======================== ======================== ================
+M2          29.7 (46.2)              0.196 (0.185)            140,842
+M3          31.3 (36.3)              0.183 (0.154)            254,103
+M4          18.0 (20.3)              0.215 (0.189)            175,935
+M5          19.0 (19.3)              0.201 (0.172)            112,778
+M6          11.9 (11.9)              0.202 (0.176)            67,270
+M7          12.5 (12.5)              0.182 (0.147)            33,973
+=========== ======================== ======================== ================
+
+Vias carry about half of the routed resistance (1.2 million cuts at 8 to
+18 ohm each), which the global-route estimate, with its few vias, does not
+see. The placement estimate therefore takes the routed nets' total
+resistance over their length, 50.2 ohm/um for data nets and 45.7 for the
+clock (the platform has 32.3 and 19.3), and 0.196 fF/um.
+
+Timed on the same endpoints of r7 (``scripts/report_wire_gap.tcl``), the
+global-route estimate read the 500 worst setup endpoints better than their
+extraction by up to these amounts in nine cases of ten:
+
+=============== ================ ================
+Check           Platform model   Fitted model
+=============== ================ ================
+Setup at SS     55.5 ps          11.2 ps
+Hold at FF      5.1 ps           4.5 ps
+=============== ================ ================
+
+The repair at global route aims at 15 ps of setup and 10 ps of hold, which
+covers those gaps with a few ps to spare, and at 10% under the slew and load
+limits. The slew gap was not measured in this way.
 
 Sizes
 -----
