@@ -50,8 +50,7 @@ foreach inst [$block getInsts] {
 # The swap is therefore this script's own: each round takes the failing
 # setup paths on the extracted wires and swaps every LVT cell of their data
 # paths (launch register to endpoint, clock tree and registers left out) to
-# its SLVT twin. Hold is not repaired here; what is left is listed by
-# sign-off.
+# its SLVT twin.
 proc data_path_insts {path_end} {
     set insts {}
     # The path's pins run from the endpoint back to the launch register and
@@ -92,6 +91,78 @@ for {set round 1} {$round <= 10} {incr round} {
         }
     }
     puts [format "Vt swap round %d: %d failing endpoints, worst %.1f ps, %d cells to SLVT" $round [llength $ends] $worst $swapped_now]
+    incr swapped_total $swapped_now
+    if {!$swapped_now} break
+}
+
+# Hold by Vt swap
+# A hold miss left on the routed wires is mended the other way round: the
+# LVT and SLVT cells of the failing path's data path go one flavour slower
+# (SLVT to LVT, LVT to RVT), one at a time, and a swap after which setup
+# fails anywhere is taken back.
+proc slower_twin {master} {
+    global dont_use_cells
+    set name [$master getName]
+    if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin] && ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} twin]} {
+        return NULL
+    }
+    if {[string match SDFH* $twin]} {
+        return [[ord::get_db] findMaster $twin]
+    }
+    foreach pattern $dont_use_cells {
+        if {[string match $pattern $twin]} {
+            return NULL
+        }
+    }
+    return [[ord::get_db] findMaster $twin]
+}
+# A scan link that runs from one flop's output straight into the next has
+# no cell between them, and there the launching flop itself goes slower.
+proc launch_register {path_end} {
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} break
+        set inst [sta::sta_to_db_inst $cell]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            return [list $inst]
+        }
+    }
+    return {}
+}
+proc hold_slack {pin} {
+    set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+    if {$path_end eq ""} {
+        error "no hold path to [get_full_name $pin]"
+    }
+    return [$path_end slack]
+}
+set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+for {set round 1} {$round <= 5} {incr round} {
+    set failing {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+        lappend failing [list [$path_end pin] [concat [data_path_insts $path_end] [launch_register $path_end]] [$path_end slack]]
+    }
+    if {![llength $failing]} break
+    set worst [expr {[lindex $failing 0 2] * 1e12}]
+    set swapped_now 0
+    set taken_back 0
+    foreach entry $failing {
+        lassign $entry pin insts
+        foreach inst $insts {
+            if {[hold_slack $pin] >= 0} break
+            set old [$inst getMaster]
+            set twin [slower_twin $old]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            if {[sta::worst_slack_cmd max] < $setup_floor} {
+                $inst swapMaster $old
+                incr taken_back
+                continue
+            }
+            incr swapped_now
+        }
+    }
+    puts [format "hold swap round %d: %d failing endpoints, worst %.1f ps, %d cells slower, %d taken back" $round [llength $failing] $worst $swapped_now $taken_back]
     incr swapped_total $swapped_now
     if {!$swapped_now} break
 }
