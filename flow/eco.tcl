@@ -76,7 +76,40 @@ proc slvt_twin {master} {
     }
     return [[ord::get_db] findMaster $name]
 }
+# Clock slew by Vt swap
+# Sign-off holds register clock pins to 60 ps of slew at TT, a corner the
+# flow does not load. In r9 a lone register near the south edge hung on a
+# trunk net 78 um from its buffer and read 62.0 ps at TT, 70.0 ps at SS. A
+# clock net whose register pins exceed clock_slew_limit_ss_ps at SS gets an
+# SLVT driver; the timing after it is read with the new clock arrivals.
 set swapped_total 0
+set flop_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[regexp {^(SDF|DFF)} [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
+        lappend flop_clock_pins $pin
+    }
+}
+set clock_drivers {}
+foreach pin $flop_clock_pins {
+    if {[get_property $pin slew_max] <= $clock_slew_limit_ss_ps} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend clock_drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+}
+set swapped_now 0
+foreach inst [lsort -unique $clock_drivers] {
+    set twin [slvt_twin [$inst getMaster]]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped_now
+}
+incr swapped_total $swapped_now
+set worst 0
+foreach pin $flop_clock_pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+puts [format "clock slew: %d drivers to SLVT, worst register clock slew at SS now %.1f ps" $swapped_now $worst]
+
 for {set round 1} {$round <= 10} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
     if {![llength $ends]} break

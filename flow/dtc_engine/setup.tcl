@@ -66,16 +66,21 @@ set min_clock_layer M4
 # Timed on the same endpoints of r7 (scripts/report_wire_gap.tcl), the
 # fitted wire model read the 500 worst setup endpoints at most 11.2 ps
 # better than their extraction in nine cases of ten, and hold at FF 4.5 ps.
-# The platform's model read setup 55.5 ps better. Slew and load were not
+# The platform's model read setup 55.5 ps better. Hold takes the largest
+# gap instead: 16.4 ps at FF in r9b, and in r9 scan_in[1] went from +9.9 ps
+# at global route to -5.9 ps at SS in sign-off. Slew and load were not
 # measured that way and take 10%.
 set grt_setup_margin_ps 15
-set grt_hold_margin_ps 10
+set grt_hold_margin_ps 20
 set grt_slew_margin_pct 10
 set grt_cap_margin_pct 10
 # Antenna repair aims this many percent under the kit's ratio.
 set antenna_ratio_margin 20
 
 # Clock tree
+# The ECO's SS threshold for register clock slew: 60 ps at TT read 1.13
+# times as much at SS on r9's worst pin.
+set clock_slew_limit_ss_ps 64
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_leaf_size 16
