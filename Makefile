@@ -15,7 +15,7 @@ BLOCK := flow/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place detail-place cts route eco final gds views signoff own-checks report-clock-tree
+.PHONY: all synth floorplan place detail-place cts route eco final gds views compare-views signoff own-checks report-clock-tree
 .PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image layout-image clean-flow FORCE
 
 all: detail-place
@@ -113,13 +113,23 @@ $(B)/6_final.odb $(B)/6_final.def &: $(B)/hash/final.sha
 $(B)/6_final.gds: $(B)/hash/gds.sha
 	$(call stage,gds,flow/gds.sh $(B)/6_final.def $@,1)
 
-# Hand-off views: netlist, abstract LEF, SPEF and SDC in one session, then
-# the Liberty of each corner in a session with only that corner loaded
-VIEWS := $(addprefix $(B)/views/$(DESIGN),.v .lef .spef .sdc _ss.lib _ff.lib)
+# Hand-off views: netlists, abstract LEF and SPEF in one session, the SDC
+# of each mode, then the Liberty of each corner in a session with only that
+# corner loaded
+VIEWS := $(addprefix $(B)/views/$(DESIGN),.v _physical.v .lef .spef _ss.spef _ff.spef _func.sdc _shift.sdc _ss.lib _ff.lib)
 $(VIEWS) &: $(B)/hash/views.sha
 	$(call stage,views_physical,VIEW=physical $(OPENROAD) flow/views.tcl)
+	$(call stage,views_func,VIEW=constraints MODE=func $(OPENROAD) flow/views.tcl)
+	$(call stage,views_shift,VIEW=constraints MODE=shift $(OPENROAD) flow/views.tcl)
 	$(call stage,views_ss,VIEW=timing CORNER=ss $(OPENROAD) flow/views.tcl)
 	$(call stage,views_ff,VIEW=timing CORNER=ff $(OPENROAD) flow/views.tcl)
+
+# Liberty views against the flat timing of the final database, per corner
+compare-views: $(VIEWS)
+	for corner in ss ff; do \
+	    BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl CORNER=$$corner SIDE=flat $(OPENROAD) scripts/compare_views.tcl > $(B)/logs/compare_flat_$$corner.log 2>&1 || { tail -20 $(B)/logs/compare_flat_$$corner.log; exit 1; }; \
+	    BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl CORNER=$$corner SIDE=model sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(B)/logs/compare_model_$$corner.log | grep -A5 '^corner'; \
+	done
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_4_pdn.odb

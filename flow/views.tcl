@@ -1,7 +1,8 @@
 # Hand-off views of the block
-# VIEW=physical writes the netlist, the abstract LEF, the SPEF and the SDC;
-# VIEW=timing with CORNER=ss or ff writes that corner's Liberty, in a session
-# with only that corner loaded.
+# VIEW=physical writes the netlists, the abstract LEF and the SPEF,
+# VIEW=constraints with MODE=func or shift that mode's SDC, and VIEW=timing
+# with CORNER=ss or ff that corner's Liberty, in a session with only that
+# corner loaded.
 source $::env(SETUP)
 set view $::env(VIEW)
 set out $::env(BUILD_DIR)/views
@@ -20,10 +21,26 @@ switch $view {
             }
         }
         write_verilog -remove_cells [concat $fillers $tap_cell] $out/$design_name.v
+        write_verilog -include_pwr_gnd $out/${design_name}_physical.v
         write_abstract_lef -bloat_occupied_layers $out/$design_name.lef
+
+        # The technology LEF gives the cuts no resistance; these are the
+        # platform's. The kit's extraction rules hold one corner, so the
+        # corners' files are copies of one extraction.
+        foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+            [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+        }
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         write_spef $out/$design_name.spef
-        write_sdc -no_timestamp $out/$design_name.sdc
+        foreach corner {ss ff} {
+            file copy -force $out/$design_name.spef $out/${design_name}_$corner.spef
+        }
+    }
+    constraints {
+        set mode $::env(MODE)
+        read_mode_sdc $mode
+        set_propagated_clock [all_clocks]
+        write_sdc -no_timestamp $out/${design_name}_$mode.sdc
     }
     timing {
         set corner $::env(CORNER)
@@ -34,6 +51,6 @@ switch $view {
         write_timing_model -library_name ${design_name}_$corner $out/${design_name}_$corner.lib
     }
     default {
-        error "VIEW must be physical or timing, not $view"
+        error "VIEW must be physical, constraints or timing, not $view"
     }
 }
