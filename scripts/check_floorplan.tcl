@@ -25,19 +25,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { return [expr {double($value) / $::dbu}] }
 
-# Utilization
-# Through global placement and the stitch only taps and the placer's few
-# slew buffers are added, so cells and SRAMs over the core stay within a
-# point or two of the floorplan's utilization.
+# Utilization at the start
+# Read from the floorplan's database: placement removes the synthesis
+# buffers (2.7 points of the core in r9) and repair adds others.
+set start [odb::dbDatabase_create]
+if {[odb::read_db $start $build/2_4_pdn.odb] eq "NULL"} {
+    error "cannot read $build/2_4_pdn.odb"
+}
 set area 0.0
-foreach inst [$block getInsts] {
+foreach inst [[[$start getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP"} continue
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-check {abs($utilization - 52.0) <= 2.0} [format "utilization %.1f%% of the core (52%% +- 2)" $utilization]
+check {abs($utilization - 52.0) <= 2.0} [format "starting utilization %.1f%% of the core (52%% +- 2)" $utilization]
 set die [$block getDieArea]
 check {[$die dx] == 2 * [$die dy]} [format "die %.2f x %.2f um is 2:1, long east-west" [microns [$die dx]] [microns [$die dy]]]
 
