@@ -25,6 +25,12 @@ r7   db96515   detailed route     -54.8      -0.777     -32.9  0        0     13
 r7   see r7    Vt-swap ECO, GDS   +1.4       0          -32.9  --       fail  13,535       `r7 <r7-first-signoff.rst>`_
 r8   cab3cbb   Vt-swap ECO, GDS   +1.4       0          -32.9  --       --    13,535       `r8 <r8-patches-kept.rst>`_
 r8   cab3cbb   whole sign-off     +1.4       0          -20.8  --       pass  13,535       `r8 <r8-patches-kept.rst>`_
+r9a  see r9a   global route       -0.4       0          +5.1   0        --    13,910       `r9a <r9-trials.rst>`_
+r9b  see r9a   global route       +15.1      0          +10.0  0        --    14,051       `r9b <r9-trials.rst>`_
+r9b  see r9a   Vt-swap ECO        +9.4       0          +0.9   --       0     14,051       `r9b <r9-trials.rst>`_
+r9   5141aca   global route       +15.1      0          +9.9   0        --    14,109       `r9 <r9-clean-checkout.rst>`_
+r9   5141aca   whole sign-off     +17.1      0          -5.9   --       pass  14,109       `r9 <r9-clean-checkout.rst>`_
+r10  8faa19d   detailed route     stopped    --         --     --       --    --           `r10 <r9-clean-checkout.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
