@@ -10,21 +10,32 @@ boundary and what the chip must provide.
 Pins
 ----
 
-========== ===== ====== ====== ================================== =====================
-Pin        Dir   Width  Edge   Budget in ``func``                 Driver or load
-========== ===== ====== ====== ================================== =====================
-clk        in    1      south  1.176 ns, centre of the edge       BUFx2 driver
-rst_n      in    1      south  input delay 470 ps                 BUFx2 driver
-trk_valid  in    1      west   input delay 470 ps                 BUFx2 driver
-trk_eoe    in    1      west   input delay 470 ps                 BUFx2 driver
-trk_data   in    96     west   input delay 470 ps                 BUFx2 driver
-trig_valid out   1      east   output delay 588 ps                10 fF load
-trig_data  out   64     east   output delay 588 ps                10 fF load
-scan_en    in    1      south  held at 0 in ``func``              BUFx2 driver
-scan_in    in    8      south  ``shift`` mode only (10 ns)        BUFx2 driver
-scan_out   out   8      south  ``shift`` mode only (10 ns)        10 fF load
-VDD, VSS   inout --     M9     supply straps                      --
-========== ===== ====== ====== ================================== =====================
+========== ===== ====== ====== ===== ============================ =====================
+Pin        Dir   Width  Edge   Layer Budget in ``func``           Driver or load
+========== ===== ====== ====== ===== ============================ =====================
+clk        in    1      south  M5    1.176 ns, centre of the edge BUFx2 driver
+rst_n      in    1      south  M5    input delay 470 ps           BUFx2 driver
+trk_valid  in    1      west   M4    input delay 470 ps           BUFx2 driver
+trk_eoe    in    1      west   M4    input delay 470 ps           BUFx2 driver
+trk_data   in    96     west   M4    input delay 470 ps           BUFx2 driver
+trig_valid out   1      east   M4    output delay 588 ps          10 fF load
+trig_data  out   64     east   M4    output delay 588 ps          10 fF load
+scan_en    in    1      south  M5    held at 0 in ``func``        BUFx2 driver
+scan_in    in    8      south  M5    ``shift`` mode only (10 ns)  BUFx2 driver
+scan_out   out   8      south  M5    ``shift`` mode only (10 ns)  10 fF load
+VDD, VSS   inout --     --     M9    supply straps                --
+========== ===== ====== ====== ===== ============================ =====================
+
+What the block leaves of each budget, as the worst slack on the final
+database of run r11 (commit 6d3c02f) with its extraction, in ps:
+
+=============== ============ =========== ============ ===========
+Pins            Setup, SS    Hold, SS    Setup, FF    Hold, FF
+=============== ============ =========== ============ ===========
+``trk_*``       388.9        61.4        507.7        26.3
+``rst_n``       434.9        115.2       545.4        43.9
+``trig_*``      304.7        93.3        435.6        40.7
+=============== ============ =========== ============ ===========
 
 Port delays count from the mean clock arrival at the block's registers, so the
 chip's clock tree must reach ``clk`` at the latency the block's timing model
@@ -75,31 +86,81 @@ What the chip must provide
 Views
 -----
 
-``make gds`` and ``make views`` write the hand-off views from the final
-database into ``build/dtc_engine/`` and its ``views/`` folder:
+``make views`` writes the hand-off views from the final database into
+``build/dtc_engine/views/``, and ``make gds`` the layout:
 
 =================================== ============================================
 File                                View
 =================================== ============================================
-``6_final.gds``                     Layout, SRAMs as empty cells of their LEF
-``views/dtc_engine.lef``            Abstract with pins and obstructions
-``views/dtc_engine.v``              Netlist without fillers and taps
-``views/dtc_engine.spef``           Parasitics extracted from the routed wires
-``views/dtc_engine.sdc``            Functional constraints as timed after the tree
-``views/dtc_engine_ss.lib``         Timing model at SS
-``views/dtc_engine_ff.lib``         Timing model at FF
+``6_final.gds`` (one level up)      Layout, SRAMs as empty cells of their LEF
+``dtc_engine.lef``                  Abstract: pins on their edges and layers,
+                                    obstructions on M1 to M7, supply pins on M9
+``dtc_engine.v``                    Logical netlist, without fillers and taps
+``dtc_engine_physical.v``           Physical netlist with taps, fillers and
+                                    supply connections, for the chip's LVS
+``dtc_engine_ss.spef``,             Parasitics of the routed wires, with the
+``dtc_engine_ff.spef``              platform's via resistance
+``dtc_engine_func.sdc``,            Constraints of each mode as timed after the
+``dtc_engine_shift.sdc``            tree, written out in full
+``dtc_engine_ss.lib``               Timing model at SS
+``dtc_engine_ff.lib``               Timing model at FF
 =================================== ============================================
 
-Each Liberty file is written in a session with only its own corner loaded,
-because with both loaded the fast model took the slow clock-to-output. The
-models are written without the input driver of our SDC, since a timing model
-would count that driver into every arc and the chip's own driver would then
-be counted twice. The shift mode's constraints are
-``constraints/dtc_engine.shift.sdc`` as committed. The SRAM's timing view is
-abstract and typical only, so the models' arcs through the SRAMs are
-estimates.
+The kit's extraction rules hold one corner, so the two SPEF files are copies
+of one extraction, as in sign-off. Each Liberty file is written in a session
+with only its own corner loaded, because with both loaded the fast model took
+the slow clock-to-output. The models are written without the input driver of
+our SDC, since a timing model would count that driver into every arc and the
+chip's own driver would then be counted twice. The SDC files refer to a
+register inside the block for the port budgets (``-reference_pin``), so they
+serve with the netlist and SPEF, not with the Liberty models.
 
-Run r8 (commit cab3cbb) wrote these views. They are not handed off: the
-block is not signed off, and its open misses stand in ``signoff/pending``
-(hold from ``scan_in[4]`` by up to 20.8 ps, ten slew pins, one clock leaf
-over the clock slew limit at TT, and the RTL comparison).
+``make compare-views`` checks the models against the block. It times a top
+with one instance of each model under the block's budgets, moved onto an
+ideal clock by the clock arrival at the budgets' reference register, and
+compares each port group's worst slack with the flat timing of the final
+database (run r11, commit 6d3c02f), in ps:
+
+====== ========= ========== ========== ========== ========== ========== ==========
+Corner Pins      Setup,     Setup,     Model      Hold,      Hold,      Model
+                 flat       model      minus flat flat       model      minus flat
+====== ========= ========== ========== ========== ========== ========== ==========
+SS     ``trk_*`` 388.9      430.8      +42.0      61.4       100.4      +39.0
+SS     ``rst_n`` 434.9      474.1      +39.2      115.2      153.7      +38.5
+SS     ``trig_*`` 304.7     311.2      +6.5       93.3       110.3      +17.0
+FF     ``trk_*`` 507.7      534.3      +26.6      26.3       51.8       +25.5
+FF     ``rst_n`` 545.4      569.8      +24.4      43.9       68.7       +24.8
+FF     ``trig_*`` 435.6     437.8      +2.2       40.7       46.5       +5.8
+====== ========= ========== ========== ========== ========== ========== ==========
+
+The models read every group optimistic, the inputs by 40 ps at SS and 25 ps
+at FF in both setup and hold. That the shift is the same for setup and hold
+points to the clock latency that the model takes for its input registers
+rather than to the data arcs, and we have not found its cause. Until it is
+found, the chip should time the block's boundary flat (netlist and SPEF) or
+take these differences off the models' slack. Every figure that involves the
+SRAMs rests on their typical-only abstract view and is an estimate.
+
+Clock, power and estimates
+--------------------------
+
+The chip's tree drives ``clk`` at the centre of the south edge on M5. The
+block's own tree takes it to the registers, and the port budgets refer to
+the arrival at one register near the mean: 346.7 ps at SS, 253.5 ps at TT
+and 201.8 ps at FF (run r11, from ``clk`` with its BUFx2 driver). The chip's
+tree must reach ``clk`` balanced against its own registers with that
+latency. The block draws 27.8 mW at TT on the workload run, about 40 mA at
+0.7 V, and its own static drop is 1.24% on VDD and 0.91% on VSS.
+The supply enters on the M9 straps (1.6 um wide, 21.6 um pitch), which sit
+on M8 straps of the same size. The block's drop is counted from ideal
+supplies on its M9 pins, so the chip's own drop to those pins comes on top.
+The SRAMs' power (2.5 mW each) and timing are estimates from their abstract
+views, and so are the power, the drop and every path through an SRAM.
+
+Open assumptions
+----------------
+
+* The end-of-event slot rule in "What the chip must provide" awaits the
+  top-level owner's acceptance.
+* The difference between the Liberty models and flat timing at the inputs
+  is not explained.

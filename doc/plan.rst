@@ -332,8 +332,11 @@ the tree runs at about 0.6 of its SS delay, so the spread is about 30 ps
 there, and the shortest paths, the scan links from one flop's output into
 the next, take about 31 ps (r9b). Hold repair then needs at most one or two
 buffers on a path, and at SS the spread costs 4% of the cycle. Trial r9b
-reached 85 ps on placement estimates, from 96 ps without the clones, and the
-routed figure is in the run table.
+reached 85 ps on placement estimates, from 96 ps without the clones. Routed,
+r11 spreads over 96.5 ps (r8: 99.6 ps), so the budget is not met. The
+registers of one gate lie within a few ps of each other, and the spread
+comes from the gates' own arrivals, which the tree builder balances against
+the free registers as a whole rather than gate by gate.
 
 Full scan uses eight chains, stitched after global placement. The flops are
 cut into eight stripes west to east, and each chain visits its stripe clock

@@ -15,6 +15,8 @@ Scan shift (``check-scan``)          chain 0 cut at flop 644, SI tied low      e
 Vt share (``report-vt``)             30% of the logic cells swapped to SLVT    exit 1 exit 0
 Floorplan (``check-floorplan``)      column A's south SRAM turned to R0        exit 1 exit 0
 Floorplan, pins on tracks            r5's own placement, north SRAMs off-track exit 1 --
+Floorplan, starting utilization      utilization read on r9's stitched         exit 1 exit 0
+                                     database (49.3%), synthesis buffers out
 Loop slack (``report-loops``)        root registers renamed, or unclocked      exit 1 exit 0
 Loop slack, every register clocked   one root register's clock pin cut (r8)    exit 1 exit 0
 Four-state reset (``check-reset-x``) reset of ``trig_valid`` removed           exit 1 exit 0
@@ -120,3 +122,21 @@ Clock tree
 On r3's placed database, before the tree, every register hangs on the
 ``clk`` port net and the report fails (``u_labeler...CLK hangs on the clk port
 net: no clock tree``). On r3's and r5's tree it passes.
+
+Starting utilization
+--------------------
+
+Once placement removed the synthesis buffers, the floorplan check read the
+utilization on the stitched database, 49.3% of the core, and failed CI
+(clean clone of commit 6d3c02f) against 52% +- 2. It now reads the
+floorplan's own database, 52.2% on the same build, and passes.
+
+Reports without a pass mark
+---------------------------
+
+``scripts/fit_wire_rc.py``, ``scripts/report_wire_gap.tcl`` and
+``scripts/compare_views.tcl`` measure and print; they judge nothing. Each
+stops with an error where its input is incomplete (a net missing from the
+SPEF, an endpoint or a port group without a path, no reference register in
+the SDC). Those error paths were not exercised on a bad input.
+

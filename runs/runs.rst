@@ -31,6 +31,8 @@ r9b  see r9a   Vt-swap ECO        +9.4       0          +0.9   --       0     14
 r9   5141aca   global route       +15.1      0          +9.9   0        --    14,109       `r9 <r9-clean-checkout.rst>`_
 r9   5141aca   whole sign-off     +17.1      0          -5.9   --       pass  14,109       `r9 <r9-clean-checkout.rst>`_
 r10  8faa19d   detailed route     stopped    --         --     --       --    --           `r10 <r9-clean-checkout.rst>`_
+r11  6d3c02f   global route       +13.8      0          +17.7  0        --    14,298       `r11 <r11-closing.rst>`_
+r11  6d3c02f   whole sign-off     +8.9       0          +6.8   --       pass  14,298       `r11 <r11-closing.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -47,3 +49,11 @@ deck.
 
 The project's own checks were each run once on a bad input: `own checks
 <own-checks.rst>`_.
+
+r9a and r9b were trials from r7's floorplan database, stage by stage, to
+judge the wire model, the buffer trees and the clock gate clones at global
+route; r9b was also routed. r9 and r11 are each one ``make signoff`` from a
+clean checkout on an empty build folder. r10 was stopped in detailed route
+when r9's sign-off showed what it would miss. r11 is the closing run: its
+sign-off fails only the clock slew of one register pin (60.5 ps at TT).
+
