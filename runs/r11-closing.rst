@@ -82,5 +82,34 @@ threshold of 64 ps at SS assumed that TT reads SS / 1.13, as r9's pin did;
 here it read SS / 1.10. No swap is left on that net, and a cell added after
 routing cannot be routed back in this flow (r7). The tree must give the
 flop a leaf of its own, or the leaf limit must hold at the trunks too. The
-miss stands in ``signoff/pending``; a second whole run with it listed and
-``--record`` is given below.
+miss stands in ``signoff/pending``.
+
+With that row listed, a second whole run on the same build (``signoff run
+signoff/dtc_engine.toml -D build=build/dtc_engine --out
+build/signoff/record -j 8 --record``, commit a32f2b9, whose changes since
+6d3c02f are documents, the pending list and the CI floorplan check) ended::
+
+    SIGNOFF OPEN dtc_engine (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote r11's figures to ``runs/signoff.csv``.
+
+Own checks
+----------
+
+``make own-checks`` on the final database (``make signoff`` stops at the
+failed sign-off, so it was run next, on the same build):
+
+============================== ===============================================
+Check                          Result on r11
+============================== ===============================================
+Scan shift                     pass: 8 chains of 1,177 to 1,178 flops
+Four-state reset               pass: reset and workload runs
+Clock tree                     insertion 371.7 ps median, spread 96.5 ps at SS
+Merge loop, fold, row loop     +236.9 ps, +27.3 ps, +149.7 ps (routed, SS)
+SLVT share                     1.9% (1,674 of 88,216 cells)
+Utilization                    58.8% of the core (cells and SRAMs), 59.2%
+                               with taps
+============================== ===============================================
+
+The latency is fixed at 350 cycles in every bench run, within the 360 of
+the specification.

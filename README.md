@@ -4,7 +4,7 @@
 
 ![Placement of run r11: west strip (input, configuration, extrapolation, histograms) blue, channel (fill, event control, labeler, queues) green, label table red, resolve and output purple, SRAMs orange, clock and repair buffers grey](runs/images/r11_placement.png)
 
-The block is **not signed off**, by one register clock pin. One `make signoff` from a clean checkout (run r11, commit 6d3c02f) built it to GDS and the views and ran the whole `signoff run` in both modes (`func`, `shift`) at every corner: setup and hold are met at every corner, and slew, load, routing, DRC, LVS, IR, equivalence, the RTL comparison and gate-level simulation pass. The one miss is the clock slew at `reset_n_q_reg/CLK`, 60.5 ps at TT against 60 ps. It stands in `signoff/pending` with the planned-size deviation. The RTL is frozen at commit e68cedc.
+The block is **not signed off**, by one register clock pin. One `make signoff` from a clean checkout (run r11, commit 6d3c02f) built it to GDS and the views and ran the whole `signoff run` in both modes (`func`, `shift`) at every corner: setup and hold are met at every corner, and slew, load, routing, DRC, LVS, IR, equivalence, the RTL comparison and gate-level simulation pass. The one miss is the clock slew at `reset_n_q_reg/CLK`, 60.5 ps at TT against 60 ps. It stands in `signoff/pending` with the planned-size deviation, and with it listed the whole run ends `SIGNOFF OPEN` (27 passed, `clocks` open; figures recorded in `runs/signoff.csv`). The project's own checks pass on the same database. The RTL is frozen at commit e68cedc.
 
 ## Targets and results
 
