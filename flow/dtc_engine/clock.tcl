@@ -135,6 +135,63 @@ foreach entry $sram_clocks {
     $iterm connect $net
 }
 
+# Registers left on the trunk
+# The clustering leaves a lone register far from the others on a trunk net.
+# In r11 reset_n_q_reg, placed beside the rst_n pin, hung 77 um from a trunk
+# buffer and reached 60.5 ps of clock slew at TT against 60. Each register
+# clock pin on a net that also drives clock buffers or gates, and that lies
+# farther than a leaf's diameter from the net's driver, gets a leaf buffer
+# of its own beside it, so that the long wire is driven by the trunk and the
+# register by a short one.
+proc clock_driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+set trunk_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver_of $net]
+    if {$driver eq "NULL"} continue
+    set stages 0
+    set far {}
+    lassign [[$driver getInst] getLocation] dx dy
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+            incr stages
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance > $clock_leaf_diameter} {
+            lappend far [list $iterm $x $y $distance]
+        }
+    }
+    if {$stages == 0} continue
+    foreach entry $far {
+        lassign $entry iterm x y distance
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set name "clkleaf_trunk_$trunk_leaves"
+        set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
+            [expr {$y / double([$block getDbUnitsPerMicron])}]]
+        insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin] \
+            -location $location -buffer_name $name -net_name ${name}_net
+        # insert_buffer appends a number to the net name
+        set leaf_net [$iterm getNet]
+        $leaf_net setSigType CLOCK
+        puts [format "trunk leaf %s on %s for %s, %.1f um from %s" $name \
+            [$leaf_net getName] $pin $distance [[$driver getInst] getName]]
+        incr trunk_leaves
+    }
+}
+puts "registers given a leaf off the trunk: $trunk_leaves"
+
 # Constraints again, now against the built tree
 # Port delays count from the mean clock arrival at the registers, which only
 # exists once the tree does.
