@@ -5,7 +5,10 @@
 # worst setup and hold slack, the clock arrival at the register that the
 # port budgets refer to, and a top netlist holding one instance of the block.
 # SIDE=model times that top with the Liberty view alone, under the same
-# budgets moved onto an ideal clock, and prints both sides. The flat side
+# budgets moved onto an ideal clock, and prints both sides. Flat timing
+# refers a budget to the reference register's derated arrival, the late one
+# where the port launches a setup path or captures a hold path and the early
+# one otherwise, so the model side takes the same figures. The flat side
 # runs in openroad, the model side in sta. Fails when a group
 # has no path on either side.
 source $::env(SETUP)
@@ -51,9 +54,14 @@ if {$::env(SIDE) eq "flat"} {
     sta::worst_slack_cmd max
     set rising [clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
     set mean_ps [expr {[dict get $rising clk $corner] * 1e12}]
+    set vertex [lindex [$reference vertices] 0]
+    set late_ps [expr {[dict get [::clock_arrival::edges $vertex rise max] [list clk $corner rise]] * 1e12}]
+    set early_ps [expr {[dict get [::clock_arrival::edges $vertex rise min] [list clk $corner rise]] * 1e12}]
 
     set out [open $work/flat_$corner.txt w]
     puts $out "mean_arrival $mean_ps"
+    puts $out "late_arrival $late_ps"
+    puts $out "early_arrival $early_ps"
     foreach {name entry} $groups {
         lassign $entry direction ports
         puts $out "$name [group_slacks $ports $direction]"
@@ -94,6 +102,8 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 set mean [dict get $flat mean_arrival]
+set late [dict get $flat late_arrival]
+set early [dict get $flat early_arrival]
 
 read_liberty $views/${design_name}_$corner.lib
 read_verilog $work/top.v
@@ -106,13 +116,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 set_load 10 [all_outputs]
 set inputs [get_ports {trk_valid trk_eoe trk_data[*] rst_n}]
-set_input_delay -clock clk -max [expr {470 + $mean}] $inputs
-set_input_delay -clock clk -min $mean $inputs
+set_input_delay -clock clk -max [expr {470 + $late}] $inputs
+set_input_delay -clock clk -min $early $inputs
 set outputs [get_ports {trig_valid trig_data[*]}]
-set_output_delay -clock clk -max [expr {588 - $mean}] $outputs
-set_output_delay -clock clk -min [expr {-$mean}] $outputs
+set_output_delay -clock clk -max [expr {588 - $early}] $outputs
+set_output_delay -clock clk -min [expr {-$late}] $outputs
 
-puts [format "corner %s, clock arrival at the budgets' reference register %.1f ps" $corner $mean]
+puts [format "corner %s, clock arrival at the budgets' reference register %.1f ps (early %.1f, late %.1f)" $corner $mean $early $late]
 puts [format "%-8s %10s %10s %10s   %10s %10s %10s" group "setup flat" model difference "hold flat" model difference]
 foreach {name entry} $groups {
     lassign $entry direction ports
