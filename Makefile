@@ -124,12 +124,14 @@ $(VIEWS) &: $(B)/hash/views.sha
 	$(call stage,views_ss,VIEW=timing CORNER=ss $(OPENROAD) flow/views.tcl)
 	$(call stage,views_ff,VIEW=timing CORNER=ff $(OPENROAD) flow/views.tcl)
 
-# Liberty views against the flat timing of the final database, per corner
+# Liberty views against the flat timing of the final database, per corner,
+# with the derates of the SDC and with none
 compare-views: $(VIEWS)
-	for corner in ss ff; do \
-	    BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl CORNER=$$corner SIDE=flat $(OPENROAD) scripts/compare_views.tcl > $(B)/logs/compare_flat_$$corner.log 2>&1 || { tail -20 $(B)/logs/compare_flat_$$corner.log; exit 1; }; \
-	    BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl CORNER=$$corner SIDE=model sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(B)/logs/compare_model_$$corner.log | grep -A5 '^corner'; \
-	done
+	for corner in ss ff; do for nominal in 0 1; do \
+	    log=$$corner$$( [ $$nominal = 1 ] && echo _nominal || true ); \
+	    BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl CORNER=$$corner NOMINAL=$$nominal SIDE=flat $(OPENROAD) scripts/compare_views.tcl > $(B)/logs/compare_flat_$$log.log 2>&1 || { tail -20 $(B)/logs/compare_flat_$$log.log; exit 1; }; \
+	    BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl CORNER=$$corner NOMINAL=$$nominal SIDE=model sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(B)/logs/compare_model_$$log.log | grep -A5 '^corner'; \
+	done; done
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_4_pdn.odb

@@ -7,12 +7,18 @@
 # SIDE=model times that top with the Liberty view alone, under the same
 # budgets moved onto an ideal clock, and prints both sides. Flat timing
 # refers a budget to the reference register's derated arrival, the late one
-# where the port launches a setup path or captures a hold path and the early
-# one otherwise, so the model side takes the same figures. The flat side
+# in setup and the early one in hold, at inputs and outputs alike, so the
+# model side takes the same figures.
+#
+# With NOMINAL=1 the flat side sets every derate to 1. write_timing_model
+# writes nominal arcs, so this tells the part of a difference that comes
+# from the on-chip-variation derate from the rest. The flat side
 # runs in openroad, the model side in sta. Fails when a group
 # has no path on either side.
 source $::env(SETUP)
 set corner $::env(CORNER)
+set nominal [expr {[info exists ::env(NOMINAL)] && $::env(NOMINAL) eq "1"}]
+set label [expr {$nominal ? "${corner}_nominal" : $corner}]
 set views $::env(BUILD_DIR)/views
 set work $::env(BUILD_DIR)/compare_views
 file mkdir $work
@@ -43,6 +49,14 @@ if {$::env(SIDE) eq "flat"} {
     set ::clock_tree_built 1
     set ::dtc_views 1
     read_mode_sdc func
+    if {$nominal} {
+        foreach type {-cell_delay -net_delay} {
+            set_timing_derate -early 1.0 $type
+            set_timing_derate -late 1.0 $type
+        }
+        set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$macro_name]
+        set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$macro_name]
+    }
     set_propagated_clock [all_clocks]
     read_spef $views/$design_name.spef
 
@@ -58,7 +72,7 @@ if {$::env(SIDE) eq "flat"} {
     set late_ps [expr {[dict get [::clock_arrival::edges $vertex rise max] [list clk $corner rise]] * 1e12}]
     set early_ps [expr {[dict get [::clock_arrival::edges $vertex rise min] [list clk $corner rise]] * 1e12}]
 
-    set out [open $work/flat_$corner.txt w]
+    set out [open $work/flat_$label.txt w]
     puts $out "mean_arrival $mean_ps"
     puts $out "late_arrival $late_ps"
     puts $out "early_arrival $early_ps"
@@ -96,7 +110,7 @@ if {$::env(SIDE) eq "flat"} {
 
 # Model side
 set flat {}
-set channel [open $work/flat_$corner.txt]
+set channel [open $work/flat_$label.txt]
 foreach line [split [string trim [read $channel]] \n] {
     dict set flat [lindex $line 0] [lrange $line 1 end]
 }
@@ -119,10 +133,11 @@ set inputs [get_ports {trk_valid trk_eoe trk_data[*] rst_n}]
 set_input_delay -clock clk -max [expr {470 + $late}] $inputs
 set_input_delay -clock clk -min $early $inputs
 set outputs [get_ports {trig_valid trig_data[*]}]
-set_output_delay -clock clk -max [expr {588 - $early}] $outputs
-set_output_delay -clock clk -min [expr {-$late}] $outputs
+set_output_delay -clock clk -max [expr {588 - $late}] $outputs
+set_output_delay -clock clk -min [expr {-$early}] $outputs
 
-puts [format "corner %s, clock arrival at the budgets' reference register %.1f ps (early %.1f, late %.1f)" $corner $mean $early $late]
+puts [format "corner %s, %s flat timing, clock arrival at the budgets' reference register %.1f ps (early %.1f, late %.1f)" \
+    $corner [expr {$nominal ? "nominal" : "derated"}] $mean $early $late]
 puts [format "%-8s %10s %10s %10s   %10s %10s %10s" group "setup flat" model difference "hold flat" model difference]
 foreach {name entry} $groups {
     lassign $entry direction ports
