@@ -15,7 +15,7 @@ BLOCK := flow/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place detail-place cts route eco final gds views compare-views signoff own-checks report-clock-tree
+.PHONY: all synth floorplan place detail-place cts route eco final gds views compare-views signoff own-checks report-clock-tree report-clock-groups
 .PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image layout-image clean-flow FORCE
 
 all: detail-place
@@ -212,6 +212,9 @@ report-vt: $(PLACED)
 
 report-clock-tree: $(PLACED)
 	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_clock_tree.tcl
+
+report-clock-groups: $(PLACED)
+	DATABASE=$(PLACED) SPEF=$(SPEF) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_clock_groups.tcl
 
 report-utilization: $(PLACED)
 	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_utilization.tcl
