@@ -39,27 +39,11 @@ proc late_arrival {pin} {
     return $best
 }
 
-# The clock gate above a clock pin, walking back through buffers, or free
+# The clock gate above a clock pin, or free below the port
+source [file join [file dirname [info script]] clock_walk.tcl]
 proc gate_above {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {$net eq "NULL"} { return none }
-        if {[llength [$net getBTerms]]} { return free }
-        set driver NULL
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set driver $term; break }
-        }
-        if {$driver eq "NULL"} { return none }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
-        set input NULL
-        foreach term [$inst getITerms] {
-            if {[$term isInputSignal]} { set input $term; break }
-        }
-        if {$input eq "NULL"} { return none }
-        set net [$input getNet]
-    }
-    return none
+    set found [clock_gate_of $iterm]
+    return [expr {$found eq "port" ? "free" : $found}]
 }
 
 proc timing_pin {inst_name pin} {

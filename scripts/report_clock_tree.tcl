@@ -35,28 +35,12 @@ proc fail {message} {
     }
 }
 
-# The first clock gate, macro or port met walking back through buffers and
-# inverters from a clock pin
+# The first clock gate or port met walking back through buffers and
+# inverters from a clock pin: gate, port or none
+source [file join [file dirname [info script]] clock_walk.tcl]
 proc clock_source {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {$net eq "NULL"} { return none }
-        if {[llength [$net getBTerms]]} { return port }
-        set driver NULL
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set driver $term; break }
-        }
-        if {$driver eq "NULL"} { return none }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return gate }
-        set input NULL
-        foreach term [$inst getITerms] {
-            if {[$term isInputSignal]} { set input $term; break }
-        }
-        if {$input eq "NULL"} { return none }
-        set net [$input getNet]
-    }
-    return none
+    set found [clock_gate_of $iterm]
+    return [expr {$found in {port none} ? $found : "gate"}]
 }
 
 # Rise arrivals of a clock pin, late and early, per corner, in ps
