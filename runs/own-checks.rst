@@ -134,9 +134,10 @@ floorplan's own database, 52.2% on the same build, and passes.
 Reports without a pass mark
 ---------------------------
 
-``scripts/fit_wire_rc.py``, ``scripts/report_wire_gap.tcl`` and
-``scripts/compare_views.tcl`` measure and print; they judge nothing. Each
-stops with an error where its input is incomplete (a net missing from the
-SPEF, an endpoint or a port group without a path, no reference register in
-the SDC). Those error paths were not exercised on a bad input.
+``scripts/fit_wire_rc.py``, ``scripts/report_wire_gap.tcl``,
+``scripts/compare_views.tcl`` and ``scripts/report_clock_groups.tcl``
+measure and print; they judge nothing. Each stops with an error where its
+input is incomplete (a net missing from the SPEF, an endpoint or a port
+group without a path, no reference register in the SDC, no register with a
+clock arrival). Those error paths were not exercised on a bad input.
 

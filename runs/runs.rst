@@ -33,6 +33,9 @@ r9   5141aca   whole sign-off     +17.1      0          -5.9   --       pass  14
 r10  8faa19d   detailed route     stopped    --         --     --       --    --           `r10 <r9-clean-checkout.rst>`_
 r11  6d3c02f   global route       +13.8      0          +17.7  0        --    14,298       `r11 <r11-closing.rst>`_
 r11  6d3c02f   whole sign-off     +8.9       0          +6.8   --       pass  14,298       `r11 <r11-closing.rst>`_
+r12  9a46c77   global route       +8.7       0          +19.3  0        --    14,301       `r12 <r12-release.rst>`_
+r12  9a46c77   whole sign-off     +16.3      0          +10.4  --       pass  14,301       `r12 <r12-release.rst>`_
+r12a see r12a  global route       +15.8      0          +18.4  0        --    14,295       `r12a <r12a-trial.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -54,6 +57,9 @@ r9a and r9b were trials from r7's floorplan database, stage by stage, to
 judge the wire model, the buffer trees and the clock gate clones at global
 route; r9b was also routed. r9 and r11 are each one ``make signoff`` from a
 clean checkout on an empty build folder. r10 was stopped in detailed route
-when r9's sign-off showed what it would miss. r11 is the closing run: its
-sign-off fails only the clock slew of one register pin (60.5 ps at TT).
+when r9's sign-off showed what it would miss. r11's sign-off failed only
+the clock slew of one register pin (60.5 ps at TT). r12, another
+``make signoff`` from a clean checkout, gave that register a leaf and is the
+closing and release run: ``SIGNOFF PASS``. r12a was a trial of the clock
+tree from r12's placement, judged at global route.
 
