@@ -26,9 +26,9 @@ R6   125 tracks in 5 clusters needed 65 labels      serious as Kept as a stated 
 R7   From an all-ones start the first scan          serious    Reset clears the labeler's row registers and the queues      Bench run ``reset``, and the same run in
      deposited 255 tracks into entry 63                                                                                     four states (``make check-reset-x``)
 R8   A segmented minimum over 32 positions does     serious    A blob takes the label of its leftmost previous run, whose   Loop-slack script: row loop +230 ps placed
-     not fit the row loop (1,379 ps)                           one-hot select is formed a stage ahead                       (r3), +150 ps routed (r11)
+     not fit the row loop (1,379 ps)                           one-hot select is formed a stage ahead                       (r3), +159 ps routed (r12)
 R9   The fold, not the relink, was the longest      serious    The fold is a feed-forward stage one cycle after the relink  Loop-slack script: fold +9 ps placed (r3),
-     path of the merge loop                                                                                                 +27 ps routed (r11); bench run
+     path of the merge loop                                                                                                 +26 ps routed (r12); bench run
                                                                                                                             ``deposits`` (chained merges)
 R10  The centre-east region held the table and the  serious    The queues sit in the channel beside the labeler, and each   Plan and runs r2, r3 (region areas)
      queues at 88%                                             region is sized from its synthesized cell area

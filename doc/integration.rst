@@ -27,14 +27,15 @@ VDD, VSS   inout --     --     M9    supply straps                --
 ========== ===== ====== ====== ===== ============================ =====================
 
 What the block leaves of each budget, as the worst slack on the final
-database of run r11 (commit 6d3c02f) with its extraction, in ps:
+database of run r12 (commit 9a46c77) with its extraction, the SDC as the
+views are written (no input driver) and the derates, in ps:
 
 =============== ============ =========== ============ ===========
 Pins            Setup, SS    Hold, SS    Setup, FF    Hold, FF
 =============== ============ =========== ============ ===========
-``trk_*``       388.9        61.4        507.7        26.3
-``rst_n``       434.9        115.2       545.4        43.9
-``trig_*``      304.7        93.3        435.6        40.7
+``trk_*``       387.5        63.6        505.8        28.4
+``rst_n``       423.0        107.1       542.5        44.9
+``trig_*``      299.3        95.3        434.4        40.2
 =============== ============ =========== ============ ===========
 
 Port delays count from the mean clock arrival at the block's registers, so the
@@ -119,35 +120,55 @@ serve with the netlist and SPEF, not with the Liberty models.
 with one instance of each model under the block's budgets, moved onto an
 ideal clock by the clock arrival at the budgets' reference register, and
 compares each port group's worst slack with the flat timing of the final
-database (run r11, commit 6d3c02f), in ps:
+database. Flat timing refers a budget to that register's late arrival in
+setup and its early arrival in hold, so the model side takes the same
+figures. It runs twice at each corner: with the SDC's derates in the flat
+timing, and with every derate set to 1. Run r12 (commit 9a46c77), in ps:
 
-====== ========= ========== ========== ========== ========== ========== ==========
-Corner Pins      Setup,     Setup,     Model      Hold,      Hold,      Model
-                 flat       model      minus flat flat       model      minus flat
-====== ========= ========== ========== ========== ========== ========== ==========
-SS     ``trk_*`` 388.9      430.8      +42.0      61.4       100.4      +39.0
-SS     ``rst_n`` 434.9      474.1      +39.2      115.2      153.7      +38.5
-SS     ``trig_*`` 304.7     311.2      +6.5       93.3       110.3      +17.0
-FF     ``trk_*`` 507.7      534.3      +26.6      26.3       51.8       +25.5
-FF     ``rst_n`` 545.4      569.8      +24.4      43.9       68.7       +24.8
-FF     ``trig_*`` 435.6     437.8      +2.2       40.7       46.5       +5.8
-====== ========= ========== ========== ========== ========== ========== ==========
+====== ======= ========== ====== ====== ========== ===== ===== ==========
+Corner Flat    Pins       Setup, Setup, Model      Hold, Hold, Model
+       derates            flat   model  minus flat flat  model minus flat
+====== ======= ========== ====== ====== ========== ===== ===== ==========
+SS     5%      ``trk_*``  387.5  409.8  +22.4      63.6  82.4  +18.9
+SS     5%      ``rst_n``  423.0  445.2  +22.1      107.1 128.4 +21.3
+SS     5%      ``trig_*`` 299.3  326.0  +26.7      95.3  132.4 +37.0
+SS     none    ``trk_*``  423.7  423.7  0.0        95.7  95.7  0.0
+SS     none    ``rst_n``  459.0  459.0  0.0        141.6 141.6 0.0
+SS     none    ``trig_*`` 311.4  312.1  +0.7       100.8 119.1 +18.4
+FF     5%      ``trk_*``  505.8  519.3  +13.5      28.4  41.1  +12.7
+FF     5%      ``rst_n``  542.5  555.2  +12.7      44.9  57.9  +13.0
+FF     5%      ``trig_*`` 434.4  450.0  +15.6      40.2  59.5  +19.3
+FF     none    ``trk_*``  528.6  528.6  0.0        49.9  49.9  0.0
+FF     none    ``rst_n``  564.5  564.5  0.0        66.7  66.7  0.0
+FF     none    ``trig_*`` 440.1  440.8  +0.7       42.7  50.6  +7.9
+====== ======= ========== ====== ====== ========== ===== ===== ==========
 
-The models read every group optimistic, the inputs by 40 ps at SS and 25 ps
-at FF in both setup and hold. That the shift is the same for setup and hold
-points to the clock latency that the model takes for its input registers
-rather than to the data arcs, and we have not found its cause. Until it is
-found, the chip should time the block's boundary flat (netlist and SPEF) or
-take these differences off the models' slack. Every figure that involves the
-SRAMs rests on their typical-only abstract view and is an estimate.
+With no derate, the inputs match to 0.0 ps at both corners. The models are
+written with the SDC's derates loaded, but ``write_timing_model`` writes
+nominal arcs, so the whole difference at the inputs is the 5% on-chip
+variation of the block's own clock and data paths: 19 to 22 ps at SS, 13 ps
+at FF. At the outputs, setup differs by 0.7 ps with no derate, and hold
+reads 18.4 ps (SS) and 7.9 ps (FF) optimistic, because a model's
+clock-to-output arc carries one delay, the late one, for both analyses. The
+chip should therefore either time the block's boundary flat (netlist and
+SPEF) or take from the models' slack at least the derated differences of
+this table: 23 ps of setup and 22 ps of hold at the inputs, 27 ps of setup
+and 37 ps of hold at the outputs, at SS, and 14, 13, 16 and 20 ps at FF.
+Every figure that involves the SRAMs rests on their typical-only abstract
+view and is an estimate.
+
+The comparison's first form, on r11, took the mean reference arrival for
+both analyses and so also carried the reference register's own derate,
+about 20 ps at SS; that is why r11's notes showed 40 ps at the inputs and
+left the cause open.
 
 Clock, power and estimates
 --------------------------
 
 The chip's tree drives ``clk`` at the centre of the south edge on M5. The
 block's own tree takes it to the registers, and the port budgets refer to
-the arrival at one register near the mean: 346.7 ps at SS, 253.5 ps at TT
-and 201.8 ps at FF (run r11, from ``clk`` with its BUFx2 driver). The chip's
+the arrival at one register near the mean: 350.3 ps at SS, 256.0 ps at TT
+and 204.0 ps at FF (run r12, from ``clk`` with its BUFx2 driver). The chip's
 tree must reach ``clk`` balanced against its own registers with that
 latency. The block draws 27.8 mW at TT on the workload run, about 40 mA at
 0.7 V, and its own static drop is 1.24% on VDD and 0.91% on VSS.
@@ -162,5 +183,5 @@ Open assumptions
 
 * The end-of-event slot rule in "What the chip must provide" awaits the
   top-level owner's acceptance.
-* The difference between the Liberty models and flat timing at the inputs
-  is not explained.
+* The Liberty models carry no on-chip-variation derate (Views): the chip
+  takes the differences above from their slack or times the boundary flat.

@@ -335,23 +335,25 @@ clock slew at TT against 60 ps; it is the only such register.
 
 The spread of the register clock arrivals is budgeted at 50 ps at SS. At FF
 the tree runs at about 0.6 of its SS delay, so the spread is about 30 ps
-there, and the shortest paths, the scan links from one flop's output into
-the next, take about 31 ps (r9b). Hold repair then needs at most one or two
+there, and the shortest paths, the scan links from one flop's output into the
+next, take about 31 ps (r9b). Hold repair then needs at most one or two
 buffers on a path, and at SS the spread costs 4% of the cycle. The budget is
-not met: r11 spreads over 96.5 ps routed (r8: 99.6 ps). On r12's clock tree
-stage (placement estimates, late arrivals at SS with the derates) the
-registers spread over 92.1 ps, from 363.1 to 455.2 ps, and the free
-registers alone over 69.0 ps. The registers of one leaf lie within a few ps
-of each other; the leaves differ. Each fourth-level trunk net drives up to
-ten leaf buffers and a dummy load over as much as 66 by 31 um, so a leaf
-buffer at its far end sees a slow input edge: on ``clknet_4_6_0_clk_regs``
-the far leaf buffer takes 85.5 ps against 37.2 ps for a near one. Eight
-union gates of seven registers each arrive 47 to 52 ps before the median,
-and the latest merge-queue gates up to 40 ps after it: the gates' own clock pins
-differ by 64 ps, from 278 to 343 ps. The tree builder's ``-distance_between_buffers 30``, which buffers the
-long trunk wires, brought the same stage to 67.0 ps (trial r12a, median
-arrival 5 ps later); it came after r12 had started and is not in the
-released flow.
+not met: r12 spreads over 96.0 ps routed (r11: 96.5 ps, r8: 99.6 ps). ``make
+report-clock-groups`` on r12's final database and SPEF places it: the free
+registers span 44.1 ps and the gated ones 96.0 ps, and the clock gates' own
+clock pins are reached between 240.4 and 307.0 ps. The registers of each gate
+lie within a few ps of each other; the earliest are eight union gates of seven
+registers (325 to 329 ps), the latest merge-queue and deposit-queue gates (up
+to 421 ps). The tree builder balances the gates against the free registers as
+a whole, not gate by gate. On the clock tree stage's placement estimates the
+same report reads 92.1 ps, and there the free registers span 69.0 ps as well:
+each fourth-level trunk net drives up to ten leaf buffers and a dummy load
+over as much as 66 by 31 um, and on ``clknet_4_6_0_clk_regs`` the far leaf
+buffer takes 85.5 ps against 37.2 ps for a near one. The tree builder's
+``-distance_between_buffers 30``, which buffers the long trunk wires, brought
+that stage to 67.0 ps (trial r12a, median arrival 5 ps later); it was not
+routed, so what it does to the gates' routed arrivals is not known, and it is
+not in the released flow.
 
 Full scan uses eight chains, stitched after global placement. The flops are
 cut into eight stripes west to east, and each chain visits its stripe clock

@@ -2,21 +2,21 @@
 
 `dtc_engine` is the displaced-track clustering engine of a Level-1 track-trigger chip, hardened as one flat ASAP7 block on one clock at 850 MHz (1.176 ns). It takes the tracks of one phi sector, bins every displaced track at its estimated production point in a grid of 256 phi rows by 32 radius bins held in four `fakeregfile_128x64` two-clock SRAMs, finds the 8-connected clusters with a row labeler and a union engine in flip-flops, and sends one 64-bit trigger word exactly 350 cycles after each event ends.
 
-![Placement of run r11: west strip (input, configuration, extrapolation, histograms) blue, channel (fill, event control, labeler, queues) green, label table red, resolve and output purple, SRAMs orange, clock and repair buffers grey](runs/images/r11_placement.png)
+![Placement of run r12: west strip (input, configuration, extrapolation, histograms) blue, channel (fill, event control, labeler, queues) green, label table red, resolve and output purple, SRAMs orange, clock and repair buffers grey](runs/images/r12_placement.png)
 
-The block is **not signed off**, by one register clock pin. One `make signoff` from a clean checkout (run r11, commit 6d3c02f) built it to GDS and the views and ran the whole `signoff run` in both modes (`func`, `shift`) at every corner: setup and hold are met at every corner, and slew, load, routing, DRC, LVS, IR, equivalence, the RTL comparison and gate-level simulation pass. The one miss is the clock slew at `reset_n_q_reg/CLK`, 60.5 ps at TT against 60 ps. It stands in `signoff/pending` with the planned-size deviation, and with it listed the whole run ends `SIGNOFF OPEN` (27 passed, `clocks` open; figures recorded in `runs/signoff.csv`). The project's own checks pass on the same database. The RTL is frozen at commit e68cedc.
+The block is **signed off**. One `make signoff` from a clean checkout on an empty build folder (run r12, commit 9a46c77) built it to GDS and the views, ran the whole `signoff run` in both modes (`func`, `shift`) at every corner and ended `SIGNOFF PASS` (29 passed), and the project's own checks pass on the same database. The RTL is frozen at commit e68cedc. `signoff run --release` passes on the same build, and the release is tagged `v1.0` (see Release 1.0). What stays open is below: none of it is a sign-off item.
 
 ## Targets and results
 
-Figures come from run r11 (commit 6d3c02f), recorded in [runs/r11-closing.rst](runs/r11-closing.rst); the run table is [runs/runs.rst](runs/runs.rst). Commits after 6d3c02f change documents, the pending list, the CI floorplan check and the record of figures (`runs/signoff.csv`), none of them a flow stage. Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates: every path into or out of an SRAM, and the SRAMs' share of power and drop.
+Figures come from run r12 (commit 9a46c77), recorded in [runs/r12-release.rst](runs/r12-release.rst); the run table is [runs/runs.rst](runs/runs.rst). Commits after 9a46c77 change documents, reports, the view comparison (with its Makefile target) and the record of figures (`runs/signoff.csv`), none of them an input or a recipe of a flow stage, so they rebuild the same database. Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates: every path into or out of an SRAM, and the SRAMs' share of power and drop.
 
-| Target | Limit | Result on r11 |
+| Target | Limit | Result on r12 |
 |---|---|---|
-| Clock, setup, SS/TT/FF, both modes | 1.176 ns, 5% OCV | met, worst +8.9 ps (SS, func) |
-| Hold, SS/TT/FF, both modes | no negative slack | met, worst +6.8 ps (FF) |
-| Slew and load | Liberty and SDC limits | met, worst slew 317.8 ps of 320 at SS |
-| Clock slew at the registers | 60 ps at TT | 1 of 9,423 pins over: 60.5 ps at `reset_n_q_reg/CLK` |
-| Port skew | 58.8 ps | 46.1 ps |
+| Clock, setup, SS/TT/FF, both modes | 1.176 ns, 5% OCV | met, worst +16.3 ps (SS, func) |
+| Hold, SS/TT/FF, both modes | no negative slack | met, worst +10.4 ps (FF) |
+| Slew and load | Liberty and SDC limits | met, worst slew 318.5 ps of 320 at SS |
+| Clock slew at the registers | 60 ps at TT | met, worst 49.2 ps |
+| Port skew | 58.8 ps | 46.5 ps |
 | Routing, DRC, LVS | no violation | pass; detailed route 0 violations |
 | Signals on M1 to M7, power to M9 | no overflow | global route on M2 to M7 with no overflow |
 | IR drop | 2% a rail | VDD 1.24%, VSS 0.91% (estimate, since SRAM power is) |
@@ -26,30 +26,35 @@ Figures come from run r11 (commit 6d3c02f), recorded in [runs/r11-closing.rst](r
 | Coverage | 90% lines and branches | 99.8% lines, 99.3% branches |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) |
 | Gate-level simulation | bench on both netlists | 24 of 24 runs pass |
-| Final netlist against the RTL | proof | `rtl` and `equiv` pass; 16 of 9,881 `rtl` points rest on random runs |
-| Size | 100,000 cells at most; plan 50,000 | 83,110 cells synthesized, 88,216 placed |
-| SLVT share | at most 25% of cells | 1.9% (1,674 of 88,216) |
+| Final netlist against the RTL | proof | `rtl` and `equiv` pass; 10 of 9,881 `rtl` registers rest on random runs |
+| Size | 100,000 cells at most; plan 50,000 | 83,110 cells synthesized, 88,242 placed |
+| SLVT share | at most 25% of cells | 2.0% (1,768 of 88,242) |
 | Outline | 2:1 at 52% starting utilization | die 226.26 x 113.13 um (25,597 um2), 52.2% at the floorplan, 58.8% routed |
-| Merge loop and fold, labeler row loop | slack reported, no multicycle | merge loop +236.9 ps, fold +27.3 ps, row loop +149.7 ps (routed, SS) |
-| Clock tree | one tree from `clk` | register insertion 371.7 ps median, spread 96.5 ps at SS (plan: 50 ps) |
+| Merge loop and fold, labeler row loop | slack reported, no multicycle | merge loop +213.9 ps, fold +26.2 ps, row loop +159.4 ps (routed, SS) |
+| Clock tree | one tree from `clk` | register insertion 374.5 ps median, spread 96.0 ps at SS (plan: 50 ps) |
 | Scan, 8 chains | shift through every chain | all 8 chains (1,177 to 1,178 flops) shift a walking one |
 | Reset in four states | no control output unknown after reset | reset and workload runs pass under Icarus |
 
 ## Closed and open
 
 Closed:
+- Sign-off: `SIGNOFF PASS` from one `make signoff` on a clean checkout (r12), and again with `--record` on the same build.
 - The specification ([doc/interface.rst](doc/interface.rst)), the plan with its floorplan, clocking, wire model and margins ([doc/plan.rst](doc/plan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst)).
 - The bit-exact model in `model/`, the RTL frozen at e68cedc with `LABEL_ENTRIES` = 48, and its self-checking bench (`tb/dtc_engine_tb.sv`).
-- The flow in `flow/` from synthesis to GDS and the views, rebuilt by one `make signoff` from a clean checkout: synthesis that keeps register arrays one word wide (so the `rtl` check pairs every register), synthesis buffers removed before placement, scan chains that start next to their ports, clock gates cloned by region, a wire model fitted to the extraction with repair margins from the measured gap, global route with repair, detailed route, and an ECO by Vt swap (setup, hold, slew, clock slew) that keeps every wire.
-- The project's own checks on r11's final database, each seen failing once on a bad input ([runs/own-checks.rst](runs/own-checks.rst)).
+- The flow in `flow/` from synthesis to GDS and the views: synthesis that keeps register arrays one word wide (so the `rtl` check pairs every register), synthesis buffers removed before placement, scan chains that start next to their ports, clock gates cloned by region, a leaf of its own for any register left on a trunk net, a wire model fitted to the extraction with repair margins from the measured gap, global route with repair, detailed route, and an ECO by Vt swap (setup, hold, slew, clock slew) that keeps every wire.
+- The hand-off views (`make views`) and their comparison with flat timing (`make compare-views`). With the derates taken off, the input groups match to 0.0 ps: the models carry no on-chip-variation derate, and their clock-to-output arcs carry one delay for setup and hold. The integration notes (Views) give what the chip takes off the models' slack: up to 27 ps of setup and 37 ps of hold at SS.
+- The project's own checks on r12's final database, each seen failing once on a bad input ([runs/own-checks.rst](runs/own-checks.rst)).
 
 Open:
-- Clock slew: `reset_n_q_reg` sits alone by `rst_n` on a trunk net 78 um from its buffer; the tree must give it a leaf ([runs/r11-closing.rst](runs/r11-closing.rst)).
-- The register clock arrivals spread over 96.5 ps at SS, against the plan's 50 ps. The clock gates themselves arrive up to 70 ps apart ([runs/r9-trials.rst](runs/r9-trials.rst)).
-- The Liberty views read the input groups 25 to 42 ps optimistic against flat timing; the cause is not found (the integration notes' Views section).
-- No cell can be added after routing: an ECO that adds cells was not scripted again, since the margins before routing left nothing to add but the one clock pin.
-- The size is 76% over the planned 50,000 instances (the plan's Sizes section).
+- The register clock arrivals spread over 96.0 ps at SS, against the plan's 50 ps. Routed, the clock gates' own clock pins are reached 66.7 ps apart, and the tree builder balances the gates against the free registers as a whole. Buffering the long trunk wires took the clock tree stage from 92.1 to 67.0 ps in trial r12a, which was not routed ([runs/r12a-trial.rst](runs/r12a-trial.rst)).
+- The worst data slew is 318.5 ps against 320 ps at SS: met, with 1.5 ps left.
+- No cell can be added after routing: an ECO that adds cells was not scripted again, since the margins before routing left nothing to add.
+- The size is 76% over the planned 50,000 instances (the plan's Sizes section; listed in `signoff/pending` as the project's own row).
 - The end-of-event slot rule needs the top-level owner's acceptance.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its layout and views are those of run r12, one `make signoff` from a clean checkout of commit 9a46c77 on an empty build folder, which ended `SIGNOFF PASS` (29 passed) with the own checks passing. The tagged commit changes no stage input since 9a46c77: documents, reports, the view comparison and `runs/signoff.csv`, which `signoff run --record` wrote from r12. On the tagged commit, `signoff run signoff/dtc_engine.toml -D build=build/dtc_engine --out build/signoff/release -j 8 --release` on r12's build gave `SIGNOFF PASS dtc_engine: 29 passed` with the release bars and nothing open. The figures above and in the integration notes are r12's.
 
 ## Required tools
 
@@ -64,7 +69,7 @@ Open:
 make ci
 ```
 
-It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 634 s (commit 27ea029), sharing the machine with a flow run.
+It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 813 s (commit 5d63d27), sharing the machine with a flow run.
 
 ## Building the block
 
@@ -72,4 +77,4 @@ It runs the model's tests, checks that the committed vectors match `model/gen_ca
 make signoff
 ```
 
-rebuilds everything from a clean checkout (synthesis, floorplan, placement, clock tree, routing, ECO, fill, GDS and the views, about 95 minutes on eight threads), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 16 minutes), then the project's own checks on the final database (`make own-checks`). Run r11 is one such command on an empty build folder. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, `compare-views`, and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `check-floorplan`, `check-scan`, `image`, `layout-image`.
+rebuilds everything from a clean checkout (synthesis, floorplan, placement, clock tree, routing, ECO, fill, GDS and the views, about 95 minutes on eight threads), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 16 minutes), then the project's own checks on the final database (`make own-checks`). Run r12 is one such command on an empty build folder. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, `compare-views`, and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `report-clock-groups`, `check-floorplan`, `check-scan`, `image`, `layout-image`.
