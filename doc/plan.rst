@@ -351,9 +351,10 @@ each fourth-level trunk net drives up to ten leaf buffers and a dummy load
 over as much as 66 by 31 um, and on ``clknet_4_6_0_clk_regs`` the far leaf
 buffer takes 85.5 ps against 37.2 ps for a near one. The tree builder's
 ``-distance_between_buffers 30``, which buffers the long trunk wires, brought
-that stage to 67.0 ps (trial r12a, median arrival 5 ps later); it was not
-routed, so what it does to the gates' routed arrivals is not known, and it is
-not in the released flow.
+that stage to 67.0 ps and the routed, extracted design to 63.6 ps with the
+gates' own pins 53.9 ps apart (trial r12a, 10 ps more insertion), but hold
+read -3.5 ps before the ECO against +6.6 ps in r12, after 494 more hold
+buffers at global route. It is not in the released flow.
 
 Full scan uses eight chains, stitched after global placement. The flops are
 cut into eight stripes west to east, and each chain visits its stripe clock

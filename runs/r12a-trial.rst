@@ -4,8 +4,10 @@ r12a: trunk wires buffered (trial)
 A trial from r12's detailed placement (``3_4_place.odb``, the same file to
 the byte), run by hand with four threads while r12 was routing: the clock
 tree step of commit 9a46c77 with ``-distance_between_buffers 30`` added to
-``clock_tree_synthesis``, then ``flow/global_route.tcl`` of the same commit.
-It was not routed.
+``clock_tree_synthesis``, then ``flow/global_route.tcl``,
+``flow/detail_route.tcl`` and ``flow/extract.tcl`` of the same commit (the
+last two with eight threads, after r12 had finished). It got no ECO, fill
+or sign-off.
 
 Why
 ---
@@ -56,16 +58,27 @@ Hold buffers at global route                 2,503        2,997
 Overflow at global route                     0            0
 ============================================ ============ ============
 
-Routed, r12 looks different (the same report on its final database and
-SPEF): the free registers span 44.1 ps, the gated ones 96.0 ps, and the
-clock gates' own clock pins 240.4 to 307.0 ps. The estimates at the clock
-tree stage make the long trunk wires look worse than the routed wires are,
-and the gates' arrivals are the larger part of the routed spread.
+Routed and extracted, before any ECO (``make report-clock-tree`` and
+``report-clock-groups`` on ``5_2_route.odb`` with ``5_2_route.spef`` of
+each run; detailed route of r12a ended with 0 violations):
 
-The spread falls by a quarter at the clock tree stage and global route
-reads 7 ps more setup, but the hold repair inserted 494 more buffers, so
-the narrower spread did not shorten the hold repair; we have not found
-why. The trial came after r12 had started, is not in the released flow,
-and was not routed, so its routed spread is not known; since the routed
-spread comes mostly from the gates, a narrower trunk alone may not reach the
-budget of 50 ps.
+============================================ ============ ============
+Figure, routed                               r12          r12a
+============================================ ============ ============
+Register spread at SS                        96.0 ps      63.6 ps
+Free registers' spread                       44.1 ps      39.8 ps
+Clock gates' own clock pins, spread          66.7 ps      53.9 ps
+Median register insertion at SS              374.5 ps     384.4 ps
+Setup, extracted                             +16.3 ps     +13.1 ps
+Hold, extracted                              +6.6 ps      -3.5 ps
+============================================ ============ ============
+
+In r12 the routed spread comes mostly from the gates: the free registers
+span 44.1 ps, the gated ones 96.0 ps, and the gates' own clock pins 240.4
+to 307.0 ps. Buffering the trunk wires narrows all three, and the whole
+spread by a third, for 10 ps more insertion. Hold, though, reads -3.5 ps
+before the ECO, against +6.6 ps in r12, and the hold repair at global route
+inserted 494 more buffers; we have not found why a narrower spread asked
+for more hold repair. The ECO's Vt swaps were not run on r12a, so whether
+they mend that hold is not known. The trial is not in the released flow,
+and neither run meets the budget of 50 ps.

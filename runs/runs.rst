@@ -36,6 +36,7 @@ r11  6d3c02f   whole sign-off     +8.9       0          +6.8   --       pass  14
 r12  9a46c77   global route       +8.7       0          +19.3  0        --    14,301       `r12 <r12-release.rst>`_
 r12  9a46c77   whole sign-off     +16.3      0          +10.4  --       pass  14,301       `r12 <r12-release.rst>`_
 r12a see r12a  global route       +15.8      0          +18.4  0        --    14,295       `r12a <r12a-trial.rst>`_
+r12a see r12a  detailed route     +13.1      --         -3.5   --       0     --           `r12a <r12a-trial.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -61,5 +62,5 @@ when r9's sign-off showed what it would miss. r11's sign-off failed only
 the clock slew of one register pin (60.5 ps at TT). r12, another
 ``make signoff`` from a clean checkout, gave that register a leaf and is the
 closing and release run: ``SIGNOFF PASS``. r12a was a trial of the clock
-tree from r12's placement, judged at global route.
+tree from r12's placement, routed and extracted but given no ECO.
 

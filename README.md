@@ -46,7 +46,7 @@ Closed:
 - The project's own checks on r12's final database, each seen failing once on a bad input ([runs/own-checks.rst](runs/own-checks.rst)).
 
 Open:
-- The register clock arrivals spread over 96.0 ps at SS, against the plan's 50 ps. Routed, the clock gates' own clock pins are reached 66.7 ps apart, and the tree builder balances the gates against the free registers as a whole. Buffering the long trunk wires took the clock tree stage from 92.1 to 67.0 ps in trial r12a, which was not routed ([runs/r12a-trial.rst](runs/r12a-trial.rst)).
+- The register clock arrivals spread over 96.0 ps at SS, against the plan's 50 ps. Routed, the clock gates' own clock pins are reached 66.7 ps apart, and the tree builder balances the gates against the free registers as a whole. Buffering the long trunk wires took the routed spread to 63.6 ps in trial r12a, but its hold read -3.5 ps before any ECO, and it is not in the released flow ([runs/r12a-trial.rst](runs/r12a-trial.rst)).
 - The worst data slew is 318.5 ps against 320 ps at SS: met, with 1.5 ps left.
 - No cell can be added after routing: an ECO that adds cells was not scripted again, since the margins before routing left nothing to add.
 - The size is 76% over the planned 50,000 instances (the plan's Sizes section; listed in `signoff/pending` as the project's own row).
