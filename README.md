@@ -4,7 +4,7 @@
 
 ![Placement of run r12: west strip (input, configuration, extrapolation, histograms) blue, channel (fill, event control, labeler, queues) green, label table red, resolve and output purple, SRAMs orange, clock and repair buffers grey](runs/images/r12_placement.png)
 
-The block is **signed off**. One `make signoff` from a clean checkout on an empty build folder (run r12, commit 9a46c77) built it to GDS and the views, ran the whole `signoff run` in both modes (`func`, `shift`) at every corner and ended `SIGNOFF PASS` (29 passed), and the project's own checks pass on the same database. The RTL is frozen at commit e68cedc. `signoff run --release` passes on the same build, and the release is tagged `v1.0` (see Release 1.0). What stays open is below: none of it is a sign-off item.
+The block is **signed off**. One `make signoff` from a clean checkout on an empty build folder (run r12, commit 9a46c77) built it to GDS and the views, ran the whole `signoff run` in both modes (`func`, `shift`) at every corner and ended `SIGNOFF PASS` (29 passed), and the project's own checks pass on the same database. The RTL is frozen at commit e68cedc. `signoff run --release` passes on the same build, and release 1.0 is commit 10bbc9f (see Releases). What stays open is below: none of it is a sign-off item.
 
 ## Targets and results
 
@@ -52,9 +52,15 @@ Open:
 - The size is 76% over the planned 50,000 instances (the plan's Sizes section; listed in `signoff/pending` as the project's own row).
 - The end-of-event slot rule needs the top-level owner's acceptance.
 
+## Releases
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 10bbc9f | r12 (built from 9a46c77) | `SIGNOFF PASS`, 29 passed, with `--release` |
+
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layout and views are those of run r12, one `make signoff` from a clean checkout of commit 9a46c77 on an empty build folder, which ended `SIGNOFF PASS` (29 passed) with the own checks passing. The tagged commit changes no stage input since 9a46c77: documents, reports, the view comparison and `runs/signoff.csv`, which `signoff run --record` wrote from r12. On the tagged commit, `signoff run signoff/dtc_engine.toml -D build=build/dtc_engine --out build/signoff/release -j 8 --release` on r12's build gave `SIGNOFF PASS dtc_engine: 29 passed` with the release bars and nothing open. The figures above and in the integration notes are r12's.
+Release 1.0 is commit 10bbc9f. Its layout and views are those of run r12, one `make signoff` from a clean checkout of commit 9a46c77 on an empty build folder, which ended `SIGNOFF PASS` (29 passed) with the own checks passing. Commit 10bbc9f changes no stage input since 9a46c77: documents, reports, the view comparison and `runs/signoff.csv`, which `signoff run --record` wrote from r12. On 10bbc9f, `signoff run signoff/dtc_engine.toml -D build=build/dtc_engine --out build/signoff/release -j 8 --release` on r12's build gave `SIGNOFF PASS dtc_engine: 29 passed` with the release bars and nothing open. The figures above and in the integration notes are r12's.
 
 ## Required tools
 
