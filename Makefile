@@ -15,8 +15,9 @@ BLOCK := flow/$(DESIGN)
 SETUP := $(BLOCK)/setup.tcl flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place detail-place cts route eco final gds views compare-views signoff own-checks report-clock-tree report-clock-groups
+.PHONY: all synth floorplan place detail-place cts route eco final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
 .PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image layout-image clean-flow FORCE
+.PHONY: publish-views
 
 all: detail-place
 
@@ -33,7 +34,7 @@ INPUTS_place := $(B)/2_4_pdn.odb $(SETUP) flow/place.tcl $(FLOW_SDC)
 INPUTS_stitch := $(B)/3_1_place.odb $(SETUP) flow/scan_stitch.tcl
 INPUTS_repair := $(B)/3_2_stitch.odb $(SETUP) flow/repair.tcl $(FLOW_SDC)
 INPUTS_detail := $(B)/3_3_repair.odb $(SETUP) flow/detail_place.tcl $(FLOW_SDC)
-INPUTS_cts := $(B)/3_4_place.odb $(SETUP) $(BLOCK)/clock.tcl $(FLOW_SDC)
+INPUTS_cts := $(B)/3_4_place.odb $(SETUP) $(BLOCK)/clock.tcl $(BLOCK)/clock_balance.tcl $(FLOW_SDC)
 INPUTS_grt := $(B)/4_cts.odb $(SETUP) flow/global_route.tcl $(FLOW_SDC)
 INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl
 INPUTS_extract := $(B)/5_2_route.odb $(SETUP) flow/extract.tcl
@@ -133,6 +134,19 @@ compare-views: $(VIEWS)
 	    BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl CORNER=$$corner NOMINAL=$$nominal SIDE=model sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(B)/logs/compare_model_$$log.log | grep -A5 '^corner'; \
 	done; done
 
+# Committed views
+# The views of the release run's build go into views/ for the sign-off's
+# rebuilt check. The target has no prerequisites, so that pointing B at a
+# finished run copies its files and never restarts its flow.
+PUBLISHED_VIEWS := $(addprefix $(DESIGN),.lef _ss.lib _ff.lib _func.sdc _shift.sdc)
+
+publish-views:
+	@for view in $(PUBLISHED_VIEWS); do \
+	    test -f $(B)/views/$$view || { echo "missing view: $(B)/views/$$view"; exit 1; }; \
+	done
+	mkdir -p views
+	cp $(addprefix $(B)/views/,$(PUBLISHED_VIEWS)) views/
+
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_4_pdn.odb
 place: $(B)/3_2_stitch.odb
@@ -215,6 +229,9 @@ report-clock-tree: $(PLACED)
 
 report-clock-groups: $(PLACED)
 	DATABASE=$(PLACED) SPEF=$(SPEF) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_clock_groups.tcl
+
+report-scan-enable: $(PLACED)
+	DATABASE=$(PLACED) SPEF=$(SPEF) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_scan_enable.tcl
 
 report-utilization: $(PLACED)
 	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_utilization.tcl

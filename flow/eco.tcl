@@ -217,6 +217,9 @@ proc slew_violators {} {
     }
     return [lsort -unique $pins]
 }
+# The rounds work to eco_slew_margin_pct under the kit's limit, so that a
+# later metal change on a repaired net does not put it over again.
+set_max_transition [expr {$slew_limit_ps * (1 - $eco_slew_margin_pct / 100.0)}] [current_design]
 for {set round 1} {$round <= 3} {incr round} {
     set pins [slew_violators]
     if {![llength $pins]} break
@@ -243,6 +246,8 @@ for {set round 1} {$round <= 3} {incr round} {
     incr swapped_total $swapped_now
     if {!$swapped_now} break
 }
+puts "pins over the slew margin after the swaps: [llength [slew_violators]]"
+set_max_transition $slew_limit_ps [current_design]
 puts "pins over the slew limit after the swaps: [llength [slew_violators]]"
 
 # Nothing but the flavour may have changed: every cell is where it was, no

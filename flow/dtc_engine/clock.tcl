@@ -25,29 +25,29 @@ foreach inst [$block getInsts] {
 puts "SRAM clock gates swapped to LVT: $swapped"
 
 # Clock gates cloned by region
-# Seven labeler gates drive 72 to 716 registers each, spread over up to
-# 206 um of the die (r7). The tree below such a gate is three or four
-# levels deep, so the gate is clocked some 200 ps before its registers and
-# its enable loses that time, and the gated and free branches end up
-# balanced only by delay buffers. Each gate with more than
-# clock_gate_max_sinks registers is split: its registers are cut in halves
-# across the longer side of their box until each group is small enough,
-# and every group but the first gets its own copy of the gate, on the same
-# clock, enable and test enable. Each gate goes to the centre of its group.
-proc sink_groups {sinks limit} {
-    if {[llength $sinks] <= $limit} {
-        return [list $sinks]
-    }
+# Every gate drives its registers directly, with no tree of its own below
+# it, so a gate serves at most clock_gate_max_sinks registers within
+# clock_gate_max_span um (width plus height of their box), which the
+# strongest single-height gate, ICGx5, drives within the leaf slew. Larger
+# groups are halved across the longer side of their box, and every half
+# but the first gets its own copy of the gate, on the same clock, enable
+# and test enable, at the centre of its registers.
+proc sink_groups {sinks limit span} {
+    global dbu
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+        return [list $sinks]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [sink_groups [lrange $sorted $half end] $limit]]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [sink_groups [lrange $sorted $half end] $limit $span]]
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -65,9 +65,9 @@ foreach gate $gates {
         lassign [[$iterm getInst] getLocation] x y
         lappend sinks [list $iterm $x $y]
     }
-    if {[llength $sinks] <= $clock_gate_max_sinks} continue
+    if {![llength $sinks]} continue
     set index 0
-    foreach group [sink_groups $sinks $clock_gate_max_sinks] {
+    foreach group [sink_groups $sinks $clock_gate_max_sinks $clock_gate_max_span] {
         if {$index == 0} {
             set driver $gate
         } else {
@@ -121,28 +121,58 @@ foreach inst [$block getInsts] {
     }
 }
 
+# No tree below the gates
+# The tree builder would give each gated net a root buffer and two BUFx24
+# below it (1,382 BUFx24 in r12, a quarter of the clock power), and clock
+# the gate well ahead of its registers. Its nets are skipped instead, so
+# each gate sits at the level of a leaf buffer and drives its registers
+# itself. The gates start at ICGx4 and are sized after the tree is built.
+set gate_start [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst && ![[[$iterm getInst] getMaster] isBlock]} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        lappend gated_nets [$net getName]
+        $inst swapMaster $gate_start
+    }
+}
+set_cts_config -skip_nets $gated_nets
+puts "gated nets left to their gates: [llength $gated_nets]"
+
 # Leaf clusters
 # The automatic clustering took 30 registers over 50 um a leaf, and gated
 # branches as many as the buffer could drive. A gated leaf of 16 registers
 # over 26 by 19 um with 100 um of wire on M2 to M5 reached 123.8 ps of
-# slew at TT in r8. Smaller leaves keep the last wire short.
+# slew at TT in r8. Smaller leaves keep the last wire short. The gates'
+# clock pins, which the tree builder puts on a tree of their own, are
+# clustered in the same way.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_leaf_size \
-    -sink_clustering_max_diameter $clock_leaf_diameter -apply_ndr none
+    -sink_clustering_max_diameter $clock_leaf_diameter \
+    -macro_clustering_size $clock_leaf_size -macro_clustering_max_diameter $clock_leaf_diameter \
+    -apply_ndr none
 
 foreach entry $sram_clocks {
     lassign $entry iterm net
     $iterm connect $net
 }
 
-# Registers left on the trunk
-# The clustering leaves a lone register far from the others on a trunk net.
-# In r11 reset_n_q_reg, placed beside the rst_n pin, hung 77 um from a trunk
-# buffer and reached 60.5 ps of clock slew at TT against 60. Each register
-# clock pin on a net that also drives clock buffers or gates, and that lies
-# farther than a leaf's diameter from the net's driver, gets a leaf buffer
-# of its own beside it, so that the long wire is driven by the trunk and the
-# register by a short one.
+# Sinks left on the trunk
+# The clustering leaves a lone register or gate far from the others on a
+# trunk net. In r11 reset_n_q_reg, placed beside the rst_n pin, hung 77 um
+# from a trunk buffer and reached 60.5 ps of clock slew at TT against 60.
+# Each register or gate clock pin on a net that also drives clock buffers
+# gets a leaf buffer of its own beside it, so that a long wire is driven by
+# the trunk and the sink by a short one, one level down like its
+# neighbours.
 proc clock_driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -157,30 +187,29 @@ foreach net [$block getNets] {
     set driver [clock_driver_of $net]
     if {$driver eq "NULL"} continue
     set stages 0
-    set far {}
+    set sinks {}
     lassign [[$driver getInst] getLocation] dx dy
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver} continue
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock]} continue
-        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+        if {[string match BUF* [$master getName]]} {
             incr stages
             continue
         }
+        if {[string match clkload* [[$iterm getInst] getName]]} continue
         lassign [[$iterm getInst] getLocation] x y
         set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}]
-        if {$distance > $clock_leaf_diameter} {
-            lappend far [list $iterm $x $y $distance]
-        }
+        lappend sinks [list $iterm $x $y $distance]
     }
     if {$stages == 0} continue
-    foreach entry $far {
+    foreach entry $sinks {
         lassign $entry iterm x y distance
         set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         set name "clkleaf_trunk_$trunk_leaves"
         set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
             [expr {$y / double([$block getDbUnitsPerMicron])}]]
-        insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin] \
+        insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [string map {\[ \\[ \] \\]} $pin]] \
             -location $location -buffer_name $name -net_name ${name}_net
         # insert_buffer appends a number to the net name
         set leaf_net [$iterm getNet]
@@ -190,7 +219,7 @@ foreach net [$block getNets] {
         incr trunk_leaves
     }
 }
-puts "registers given a leaf off the trunk: $trunk_leaves"
+puts "sinks given a leaf off the trunk: $trunk_leaves"
 
 # Constraints again, now against the built tree
 # Port delays count from the mean clock arrival at the registers, which only
@@ -199,6 +228,9 @@ set ::clock_tree_built 1
 read_mode_sdc flow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_stage "clock tree, as built"
+report_checks -path_delay max -format full_clock_expanded -digits 1
+source $block_dir/clock_balance.tcl
 report_clock_skew
 report_stage "clock tree"
 

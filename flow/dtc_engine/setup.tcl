@@ -74,6 +74,10 @@ set grt_setup_margin_ps 15
 set grt_hold_margin_ps 20
 set grt_slew_margin_pct 10
 set grt_cap_margin_pct 10
+# The ECO's slew rounds aim this many percent under the kit's slew limit,
+# Liberty's max_transition of 320 ps on the cells at SS.
+set slew_limit_ps 320
+set eco_slew_margin_pct 5
 # Antenna repair aims this many percent under the kit's ratio.
 set antenna_ratio_margin 20
 
@@ -85,7 +89,14 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_leaf_size 16
 set clock_leaf_diameter 25
-set clock_gate_max_sinks 32
+set clock_gate_max_sinks 8
+set clock_gate_max_span 30
+# Leaf drivers are sized so that their registers' late arrival at SS comes
+# nearest the median of all registers, with the slew on the placement
+# estimate kept under clock_leaf_slew_ps.
+set clock_leaf_slew_ps 50
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_leaf_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
 
 # Modes
 # The flow times the functional mode with scan_en left free, so that repair
