@@ -152,12 +152,13 @@ puts "gated nets left to their gates: [llength $gated_nets]"
 # branches as many as the buffer could drive. A gated leaf of 16 registers
 # over 26 by 19 um with 100 um of wire on M2 to M5 reached 123.8 ps of
 # slew at TT in r8. Smaller leaves keep the last wire short. The gates'
-# clock pins, which the tree builder puts on a tree of their own, are
-# clustered in the same way.
+# clock pins, which the tree builder puts on a tree of their own, go 8 to a
+# leaf: in 16s that tree stopped a level short of the registers' tree, with
+# up to 17 leaves on a last net of about 100 um (trial r13a).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_leaf_size \
     -sink_clustering_max_diameter $clock_leaf_diameter \
-    -macro_clustering_size $clock_leaf_size -macro_clustering_max_diameter $clock_leaf_diameter \
+    -macro_clustering_size $clock_gate_leaf_size -macro_clustering_max_diameter $clock_leaf_diameter \
     -apply_ndr none
 
 foreach entry $sram_clocks {

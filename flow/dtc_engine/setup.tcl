@@ -89,6 +89,7 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_leaf_size 16
 set clock_leaf_diameter 25
+set clock_gate_leaf_size 8
 set clock_gate_max_sinks 8
 set clock_gate_max_span 30
 # Leaf drivers are sized so that their registers' late arrival at SS comes
