@@ -64,9 +64,12 @@ proc data_path_insts {path_end} {
     }
     return [lsort -unique $insts]
 }
+# Repair also places RVT cells, such as the BUFx24 that drove 95 clock gate
+# test enables in r13 at 326 ps of slew, so both LVT and RVT cells have an
+# SLVT twin.
 proc slvt_twin {master} {
     global dont_use_cells
-    if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} name]} {
+    if {![regsub {_ASAP7_75t_[LR]$} [$master getName] {_ASAP7_75t_SL} name]} {
         return NULL
     }
     foreach pattern $dont_use_cells {
