@@ -20,6 +20,10 @@ report_worst_slack -min -digits 1
 # The placement estimate misses the detours and layer changes of the real
 # wires, so slew, setup and hold are repaired again here, and the new and
 # resized cells are legalized and their nets routed incrementally.
+# A fanout limit for this repair only: in r13 a BUFx24 drove 95 clock gate
+# test enables over 33 by 46 um, which global route read under the slew
+# margin and the extraction at 326 ps, over the limit.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
 global_route -start_incremental
 detailed_placement
