@@ -228,7 +228,7 @@ report-clock-tree: $(PLACED)
 	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_clock_tree.tcl
 
 report-clock-groups: $(PLACED)
-	DATABASE=$(PLACED) SPEF=$(SPEF) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_clock_groups.tcl
+	DATABASE=$(PLACED) SPEF=$(SPEF) ROUTE=$(ROUTE) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_clock_groups.tcl
 
 report-scan-enable: $(PLACED)
 	DATABASE=$(PLACED) SPEF=$(SPEF) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_scan_enable.tcl

@@ -312,49 +312,82 @@ for the LVT gate of the same footprint before the tree is built, because the
 RVT gate clocked the SRAMs 26 ps after the registers and their inputs, which
 hold 50 ps, then failed hold by up to 44 ps (run r3).
 
-The tree is built by the OpenROAD tree builder from ``clk``, with LVT buffers
-(BUFx24 at the root, BUFx12f below). It puts the clock gates on a tree of
-their own and the free registers on another, and balances the two with delay
-buffers. A gate with a deep tree below it is clocked long before its
-registers, so its enable loses that time, and the delay buffers on the free
-side add latency that the 5% derate then counts twice. Before the tree is
-built, every gate that drives more than 32 registers is therefore cloned: its
-registers are halved across the longer side of their box until each group
-holds 32 or fewer, and each group gets its own copy of the gate at its
-centre. Seven labeler gates of 72 to 716 registers became 117 more gates.
-Leaves hold at most 16 registers within 25 um, because a gated leaf of 16
-registers over 26 by 19 um reached 123.8 ps of slew at TT in r8, against the
-60 ps limit. The SRAM clock pins are taken off their gates while the tree is
-built and put back afterwards (see below).
+Every register is clocked through exactly one leaf driver below the trunk:
+its clock gate if it is gated, a leaf buffer if it is free. Nothing is
+buffered below a gate. The structure, from the ``clk`` pin down:
 
-After the tree is built, a register that the clustering left on a trunk
-net, farther than a leaf's diameter (25 um) from the net's driver, gets a
-BUFx12f leaf of its own beside it. In r11, ``reset_n_q_reg``, placed beside
-the ``rst_n`` pin, hung 77 um from a trunk buffer and reached 60.5 ps of
-clock slew at TT against 60 ps; it is the only such register.
+================== ======================================= ==================
+Level              What it drives                          Cells
+================== ======================================= ==================
+Root and trunk     an H-tree on M4 to M7, split by the     BUFx24 root,
+                   tree builder into the gates' tree and   BUFx12f and BUFx24
+                   the free registers' tree                branches
+Free tree root     one or more delay buffers, as many as   BUFx12f
+                   bring the free registers' median to
+                   the gated registers'
+Leaves             16 register or 8 gate clock pins within BUFx4f to BUFx16f,
+                   25 um each                              sized for balance
+Clock gates        8 registers within 30 um (width plus    ICGx1 to ICGx5,
+                   height) each, at their centre           sized for balance
+================== ======================================= ==================
+
+The gates are cloned before the tree is built. Each RTL gate's registers are
+halved across the longer side of their box until every group holds 8 or
+fewer within 30 um, and every group gets its own copy of the gate, on the
+same clock, enable and test enable. ICGx5, the strongest gate of one row
+height, drives 8 such registers with about 40 ps of slew on the placement
+estimate, where 14 registers over a wider box gave 70 ps. The gated nets
+are then left out of the tree (``set_cts_config -skip_nets``), so that the
+tree builder neither buffers them nor clocks a gate ahead of its registers.
+In r12 it gave every gate a root BUFx24 and two more below it, 1,382 BUFx24
+that drew 2.8 mW, more than the clock pins of the registers they served.
+The larger ICGs (the DC variants) are not used, since their clock pin is
+2.7 times as heavy and loads the leaf above them.
+
+The tree builder clusters the gates' clock pins 8 within 25 um, where by
+default it takes 4 over up to 67 um. With 16 to a leaf, as for the
+registers, the gates' tree came out one level shallower than the registers'
+tree, and its last nets drove up to 17 leaves over about 100 um (trial
+r13a).
+A register or gate that the clustering leaves on a trunk net gets a leaf
+buffer of its own beside it, so that it sits one level down like its
+neighbours. In r11 ``reset_n_q_reg``, placed beside the ``rst_n`` pin, hung
+77 um from a trunk buffer and reached 60.5 ps of clock slew at TT against
+60 ps.
+
+Balance is then set by size, on the placement estimate at SS. The leaves of
+the gates' tree are timed at each of seven sizes and each takes the size
+that brings its gates' clock pins nearest their common median. A gated
+register lies one gate below such a leaf, a free one one buffer below its
+own, so the free registers come about a gate's delay early; delay buffers go
+in at the root of the free tree, one at a time, while each brings the two
+medians closer. Last, every clock gate (ICGx1 to ICGx5, all with the same
+clock pin load) and every free leaf buffer is timed at each size and takes
+the one that brings its registers nearest the median of all registers,
+within 50 ps of slew. Every step keeps the leaves' loads and the clock
+pins' capacitance, so the trunk above does not move much.
 
 The spread of the register clock arrivals is budgeted at 50 ps at SS. At FF
 the tree runs at about 0.6 of its SS delay, so the spread is about 30 ps
 there, and the shortest paths, the scan links from one flop's output into the
 next, take about 31 ps (r9b). Hold repair then needs at most one or two
-buffers on a path, and at SS the spread costs 4% of the cycle. The budget is
-not met: r12 spreads over 96.0 ps routed (r11: 96.5 ps, r8: 99.6 ps). ``make
-report-clock-groups`` on r12's final database and SPEF places it: the free
-registers span 44.1 ps and the gated ones 96.0 ps, and the clock gates' own
-clock pins are reached between 240.4 and 307.0 ps. The registers of each gate
-lie within a few ps of each other; the earliest are eight union gates of seven
-registers (325 to 329 ps), the latest merge-queue and deposit-queue gates (up
-to 421 ps). The tree builder balances the gates against the free registers as
-a whole, not gate by gate. On the clock tree stage's placement estimates the
-same report reads 92.1 ps, and there the free registers span 69.0 ps as well:
-each fourth-level trunk net drives up to ten leaf buffers and a dummy load
-over as much as 66 by 31 um, and on ``clknet_4_6_0_clk_regs`` the far leaf
-buffer takes 85.5 ps against 37.2 ps for a near one. The tree builder's
-``-distance_between_buffers 30``, which buffers the long trunk wires, brought
-that stage to 67.0 ps and the routed, extracted design to 63.6 ps with the
-gates' own pins 53.9 ps apart (trial r12a, 10 ps more insertion), but hold
-read -3.5 ps before the ECO against +6.6 ps in r12, after 494 more hold
-buffers at global route. It is not in the released flow.
+buffers on a path, and at SS the spread costs 4% of the cycle. In r12 the
+registers spread over 96.0 ps routed, and the spread arose in the trunk of
+the gates' tree: the inputs of its leaves were 72.5 ps apart, the free
+registers' leaf inputs 33.1 ps (run record "r12 clock tree, measured"). With
+the structure above, trial r13c on r12's placement came to 72.5 ps on the
+clock tree stage's estimate and 52.9 ps on global-route wires, with a
+median of 332.9 ps, against r12's 98.9 and 394.3 ps on the same wires. We
+expect the routed spread near 55 ps and the median near 310 ps, since in
+r13 the routed median came 29 ps under the global-route one. What is left
+is the trunk of the free registers' tree, whose last nets drive up to 11
+leaves over up to 96 um, so that their far leaves come 40 to 50 ps after
+the near ones, more than sizing a leaf can take back.
+
+The clock power follows the cells. Leaving out the 1,382 BUFx24 takes back
+about 2.8 mW and their 0.25 mW of wire at TT, and 1,431 gates in place of
+468 add about 0.5 mW, so we expect the clock at about 5 mW against 7.4 mW in
+r12.
 
 Full scan uses eight chains, stitched after global placement. The flops are
 cut into eight stripes west to east, and each chain visits its stripe clock

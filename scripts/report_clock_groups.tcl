@@ -1,7 +1,8 @@
 # Register clock arrivals by group: where the spread comes from
 #
 # For every register, the late rise arrival of its clock at SS, with the
-# derates, on placement estimates or on the SPEF given (SPEF=...). Prints the
+# derates, on placement estimates, on global-route wires (ROUTE=global) or
+# on the SPEF given (SPEF=...). Prints the
 # percentiles of all registers, then one line per clock gate (its registers'
 # count, earliest, median and latest arrival, and the gate's own clock pin)
 # and per leaf net of the free registers, sorted by median. A report, with
@@ -14,6 +15,14 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
+} elseif {[info exists ::env(ROUTE)] && $::env(ROUTE) eq "global"} {
+    # The databases keep no global route, so it is routed again as the
+    # global route stage does, without its repairs.
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+    pin_access
+    global_route
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
