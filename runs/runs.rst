@@ -37,6 +37,10 @@ r12  9a46c77   global route       +8.7       0          +19.3  0        --    14
 r12  9a46c77   whole sign-off     +16.3      0          +10.4  --       pass  14,301       `r12 <r12-release.rst>`_
 r12a see r12a  global route       +15.8      0          +18.4  0        --    14,295       `r12a <r12a-trial.rst>`_
 r12a see r12a  detailed route     +13.1      --         -3.5   --       0     --           `r12a <r12a-trial.rst>`_
+r13a 9b18cab   global route       +4.9       0          +19.0  0        --    14,009       `r13a <r13-clock-attempts.rst>`_
+r13  9b18cab   whole sign-off     +18.9      0          +8.4   --       fail  12,791       `r13 <r13-clock-attempts.rst>`_
+r13b see r13b  global route       +0.7       0          +19.2  0        --    13,986       `r13b <r13-clock-attempts.rst>`_
+r13c 9ff3e5c   global route       +13.2      0          +18.8  0        --    14,029       `r13c <r13-clock-attempts.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -62,5 +66,10 @@ when r9's sign-off showed what it would miss. r11's sign-off failed only
 the clock slew of one register pin (60.5 ps at TT). r12, another
 ``make signoff`` from a clean checkout, gave that register a leaf and is the
 closing and release run: ``SIGNOFF PASS``. r12a was a trial of the clock
-tree from r12's placement, routed and extracted but given no ECO.
+tree from r12's placement, routed and extracted but given no ECO. r13a, r13b
+and r13c were the three attempts at the clock spread for release 1.1, each
+from r12's placement through global route; r13 is r13a's flow as one
+``make signoff`` from a clean checkout, which failed the slew of 12 clock
+gate test enables. The area of r13 is the sign-off's cell area, the others
+the design area at global route.
 
