@@ -84,6 +84,33 @@ What the chip must provide
   rail, with each SRAM taken as 2.5 mW (an estimate, since the SRAM model is
   abstract). The chip's own drop to the block's pins comes on top.
 
+Scan enable from the test controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds ``scan_en`` by case analysis in both modes, so the tree that
+takes it to the scan flops and to the clock gates' test enables is timed in
+neither. ``make report-scan-enable`` times it in the shift mode with the case
+analysis lifted, at SS with the SDC's derates, on the final database of run
+r12 (commit 9a46c77) and its SPEF. ``scan_en`` enters at 841.3 ps, the 470 ps
+input delay after the clock at the budgets' reference register, and reaches
+its last SE pin at 2,197.5 ps. Against the 10 ns shift period the worst setup
+slack is 7,923.9 ps, at a clock gate. The test controller must therefore
+change ``scan_en`` no later than 470 + 7,924 = 8,394 ps after the ``clk`` edge
+at the block's registers, and not before that edge, which leaves the scan
+flops 58.7 ps of hold. The tree alone takes 1,356 ps, more than the functional
+cycle of 1,176 ps, so ``scan_en`` may switch only in a cycle at the shift
+period.
+
+============ ===== ============== ========== =========== ==========
+SE pins      Count Latest arrival Worst slew Setup slack Hold slack
+============ ===== ============== ========== =========== ==========
+Scan flops   9,423 2,197.5        227.6      7,977.9     58.7
+Clock gates  468   2,197.0        274.1      7,923.9     334.1
+============ ===== ============== ========== =========== ==========
+
+Figures are in ps. The clock gates have the worst setup because their own
+clock pins are reached earlier than the registers'.
+
 Views
 -----
 
@@ -115,6 +142,14 @@ our SDC, since a timing model would count that driver into every arc and the
 chip's own driver would then be counted twice. The SDC files refer to a
 register inside the block for the port budgets (``-reference_pin``), so they
 serve with the netlist and SPEF, not with the Liberty models.
+
+The LEF, the two Liberty models and the two SDC files of run r12 are
+committed in ``views/``, copied from its build by ``make publish-views``, and
+the sign-off's ``rebuilt`` check compares them with the views of the build
+it judges. The SPEF, the GDS and the two netlists are not committed, and the
+release's run record gives their SHA-256. ``make views`` after ``make final``
+rebuilds every view, and ``make gds`` the layout, while ``make signoff``
+builds both before it signs off.
 
 ``make compare-views`` checks the models against the block. It times a top
 with one instance of each model under the block's budgets, moved onto an
