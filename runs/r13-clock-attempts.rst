@@ -97,8 +97,8 @@ Figure                              r12      Att. 1   Att. 2   Att. 3
 Spread, clock tree stage estimate   92.1     88.4     95.2     72.5
 Spread, global-route wires          98.9     62.2     70.8     52.9
 Median, global-route wires          394.3    333.0    330.8    332.9
-Spread, routed and extracted        96.0     73.8     --       see r14
-Median, routed and extracted        374.5    303.9    --       see r14
+Spread, routed and extracted        96.0     73.8     --       59.3
+Median, routed and extracted        374.5    303.9    --       305.5
 Setup after global route repair     +8.7     +4.9     +0.7     +13.2
 Hold after global route repair      +19.3    +19.0    +19.2    +18.8
 Hold buffers, clock tree stage      1,183    1,385    1,493    1,778
@@ -113,3 +113,36 @@ one gate more often, and clones are sized apart. We have not traced it
 further. The spread that is left comes from the free registers' trunk
 (routed, the free leaves spread over 52 ps in r13), which attempt 2 did not
 mend.
+
+r14: attempt 3 with the fanout limit, one make signoff
+------------------------------------------------------
+
+``make signoff`` ran from a clean checkout of 9ff3e5c on an empty build
+folder and was stopped in the clock tree stage when r13 showed the slew
+miss. The same build folder then went on from a clean checkout of 2e4f716
+(the ECO's RVT twins and the fanout limit at global route). The stages up
+to the clock tree have the same inputs by content in both commits, so make
+kept them, and the clock tree stage's database is the one that 9ff3e5c's
+run wrote, the same to the digit as trial r13c's figures. Global route,
+routing, ECO, views and sign-off ran at 2e4f716 on eight threads.
+
+The fanout limit put 829 buffers into 440 nets at global route, and the
+repair there then ended at -6.3 ps of setup (r13c: +13.2). The sign-off
+ended ``SIGNOFF FAIL: 27 passed; failed: electrical, record``:
+
+* ``electrical``: 11 pins over 320 ps at SS, worst ``u_union.g11756/A2``
+  at 342.4 ps. The clock gates' test enables now pass. The ECO's slew
+  round left 11 pins over the limit and 37 over its 5% margin, on nets
+  whose drivers have no faster twin. A post-route ECO that adds buffers is
+  what these need, and it is not scripted.
+* ``record``: the figures moved from r12's, as in r13.
+
+Everything else passed: setup +12.4 ps (SS), hold +4.7 ps (SS) and +9.5 ps
+(FF), register clock slew 36.6 ps at TT, port skew 19.5 ps, IR drop 1.25%,
+89,003 cells. The clock drew 6.35 mW of 26.76 mW at TT (r12: 7.37 of
+27.77). Routed and extracted, the registers spread over 59.3 ps (48.9 ps
+from the 1st to the 99th percentile) with a median of 305.5 ps (r12: 96.0
+and 374.5). The own checks were not run, since the sign-off failed.
+
+Release 1.1 is not made: r14 is better than r12 in spread, insertion and
+clock power, but it is not signed off. Release 1.0 stays.

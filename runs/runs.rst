@@ -41,6 +41,8 @@ r13a 9b18cab   global route       +4.9       0          +19.0  0        --    14
 r13  9b18cab   whole sign-off     +18.9      0          +8.4   --       fail  12,791       `r13 <r13-clock-attempts.rst>`_
 r13b see r13b  global route       +0.7       0          +19.2  0        --    13,986       `r13b <r13-clock-attempts.rst>`_
 r13c 9ff3e5c   global route       +13.2      0          +18.8  0        --    14,029       `r13c <r13-clock-attempts.rst>`_
+r14  2e4f716   global route       -6.3       -0.022     +18.7  0        --    14,067       `r14 <r13-clock-attempts.rst>`_
+r14  2e4f716   whole sign-off     +12.4      0          +4.7   --       fail  12,849       `r14 <r13-clock-attempts.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -71,5 +73,7 @@ and r13c were the three attempts at the clock spread for release 1.1, each
 from r12's placement through global route; r13 is r13a's flow as one
 ``make signoff`` from a clean checkout, which failed the slew of 12 clock
 gate test enables. The area of r13 is the sign-off's cell area, the others
-the design area at global route.
+the design area at global route. r14 is r13c's flow with a fanout limit
+at global route, one ``make signoff`` resumed at 2e4f716 from the clock
+tree stage of a clean build, which failed the slew of 11 data pins.
 
