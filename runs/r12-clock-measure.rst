@@ -109,3 +109,19 @@ ps, is ``scan_in[3]`` through an input buffer to ``reset_n_q_reg/SI``. The
 placement estimate read that wire at 49.0 ps and the extraction at 15.7 ps,
 so global route saw enough slack and added no buffer, where r12 had one.
 That is a wire-estimate miss on one port path, not an effect of the tree.
+
+Release files
+-------------
+
+The files of r12 that are not committed, by SHA-256:
+
+======================= ================================================================
+File                    SHA-256
+======================= ================================================================
+6_final.gds             71795fcdd694d27299ce128605a7ff08acd443e426b1c000627d67aa9c144088
+dtc_engine.v            ede8ddc98efa5ecba43ae81942d499fb6257b79a45f04b939b72e31c9399ce2c
+dtc_engine_physical.v   d92ed0bf7c52041433e0913e44d03ced484b48ab39b9707091963eb04bab9ee9
+dtc_engine.spef         6627886e34591e81a41dfa407f181ee8aa466d10dab5b51f6af0b0523b13a85f
+======================= ================================================================
+
+The SS and FF SPEF files are copies of ``dtc_engine.spef``.
