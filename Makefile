@@ -12,7 +12,28 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 B := $(BUILD_DIR)
 BLOCK := flow/$(DESIGN)
-SETUP := $(BLOCK)/setup.tcl flow/common.tcl
+
+# Flow release
+# FLOW_RELEASE=1.0 builds release 1.0's stages, kept in flow/release-1.0,
+# and FLOW_RELEASE=1.1 the candidate in flow/ and flow/$(DESIGN)/.
+FLOW_RELEASE ?= 1.0
+ifeq ($(FLOW_RELEASE),1.0)
+RELEASE_DIR := flow/release-1.0
+SETUP_TCL := $(RELEASE_DIR)/setup.tcl
+CLOCK_TCL := $(RELEASE_DIR)/clock.tcl
+CLOCK_INPUTS := $(CLOCK_TCL)
+GRT_TCL := $(RELEASE_DIR)/global_route.tcl
+ECO_TCL := $(RELEASE_DIR)/eco.tcl
+else ifeq ($(FLOW_RELEASE),1.1)
+SETUP_TCL := $(BLOCK)/setup.tcl
+CLOCK_TCL := $(BLOCK)/clock.tcl
+CLOCK_INPUTS := $(CLOCK_TCL) $(BLOCK)/clock_balance.tcl
+GRT_TCL := flow/global_route.tcl
+ECO_TCL := flow/eco.tcl
+else
+$(error FLOW_RELEASE must be 1.0 or 1.1)
+endif
+SETUP := $(SETUP_TCL) flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route eco final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
@@ -34,11 +55,11 @@ INPUTS_place := $(B)/2_4_pdn.odb $(SETUP) flow/place.tcl $(FLOW_SDC)
 INPUTS_stitch := $(B)/3_1_place.odb $(SETUP) flow/scan_stitch.tcl
 INPUTS_repair := $(B)/3_2_stitch.odb $(SETUP) flow/repair.tcl $(FLOW_SDC)
 INPUTS_detail := $(B)/3_3_repair.odb $(SETUP) flow/detail_place.tcl $(FLOW_SDC)
-INPUTS_cts := $(B)/3_4_place.odb $(SETUP) $(BLOCK)/clock.tcl $(BLOCK)/clock_balance.tcl $(FLOW_SDC)
-INPUTS_grt := $(B)/4_cts.odb $(SETUP) flow/global_route.tcl $(FLOW_SDC)
+INPUTS_cts := $(B)/3_4_place.odb $(SETUP) $(CLOCK_INPUTS) $(FLOW_SDC)
+INPUTS_grt := $(B)/4_cts.odb $(SETUP) $(GRT_TCL) $(FLOW_SDC)
 INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl
 INPUTS_extract := $(B)/5_2_route.odb $(SETUP) flow/extract.tcl
-INPUTS_eco := $(B)/5_2_route.odb $(B)/5_2_route.spef $(SETUP) flow/eco.tcl $(FLOW_SDC)
+INPUTS_eco := $(B)/5_2_route.odb $(B)/5_2_route.spef $(SETUP) $(ECO_TCL) $(FLOW_SDC)
 INPUTS_final := $(B)/5_3_eco.odb $(SETUP) flow/final.tcl
 INPUTS_gds := $(B)/6_final.def flow/gds.sh
 INPUTS_views := $(B)/6_final.odb $(SETUP) flow/views.tcl $(FLOW_SDC)
@@ -55,7 +76,7 @@ define stage
 	@mkdir -p $(B)/logs
 	@echo "[$(1)] $(B)/logs/$(1).log"
 	@start=$$(date +%s); \
-	if ! BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl THREADS=$(THREADS) $(2) > $(B)/logs/$(1).log 2>&1; then \
+	if ! BUILD_DIR=$(B) SETUP=$(SETUP_TCL) THREADS=$(THREADS) $(2) > $(B)/logs/$(1).log 2>&1; then \
 	    tail -25 $(B)/logs/$(1).log; echo "[$(1)] failed"; exit 1; \
 	fi; \
 	echo "$(1) $$(( $$(date +%s) - start )) s, $(if $(3),$(3),$(THREADS)) threads" | tee -a $(B)/logs/times.txt
@@ -94,10 +115,10 @@ $(B)/3_4_place.odb: $(B)/hash/detail.sha
 
 # Clock tree, routing and GDS
 $(B)/4_cts.odb: $(B)/hash/cts.sha
-	$(call stage,cts,$(OPENROAD) $(BLOCK)/clock.tcl)
+	$(call stage,cts,$(OPENROAD) $(CLOCK_TCL))
 
 $(B)/5_1_grt.odb: $(B)/hash/grt.sha
-	$(call stage,grt,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,grt,$(OPENROAD) $(GRT_TCL))
 
 $(B)/5_2_route.odb: $(B)/hash/drt.sha
 	$(call stage,drt,$(OPENROAD) flow/detail_route.tcl)
@@ -106,7 +127,7 @@ $(B)/5_2_route.spef: $(B)/hash/extract.sha
 	$(call stage,extract,$(OPENROAD) flow/extract.tcl)
 
 $(B)/5_3_eco.odb: $(B)/hash/eco.sha
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(OPENROAD) $(ECO_TCL))
 
 $(B)/6_final.odb $(B)/6_final.def &: $(B)/hash/final.sha
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
@@ -130,8 +151,8 @@ $(VIEWS) &: $(B)/hash/views.sha
 compare-views: $(VIEWS)
 	for corner in ss ff; do for nominal in 0 1; do \
 	    log=$$corner$$( [ $$nominal = 1 ] && echo _nominal || true ); \
-	    BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl CORNER=$$corner NOMINAL=$$nominal SIDE=flat $(OPENROAD) scripts/compare_views.tcl > $(B)/logs/compare_flat_$$log.log 2>&1 || { tail -20 $(B)/logs/compare_flat_$$log.log; exit 1; }; \
-	    BUILD_DIR=$(B) SETUP=$(BLOCK)/setup.tcl CORNER=$$corner NOMINAL=$$nominal SIDE=model sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(B)/logs/compare_model_$$log.log | grep -A5 '^corner'; \
+	    BUILD_DIR=$(B) SETUP=$(SETUP_TCL) CORNER=$$corner NOMINAL=$$nominal SIDE=flat $(OPENROAD) scripts/compare_views.tcl > $(B)/logs/compare_flat_$$log.log 2>&1 || { tail -20 $(B)/logs/compare_flat_$$log.log; exit 1; }; \
+	    BUILD_DIR=$(B) SETUP=$(SETUP_TCL) CORNER=$$corner NOMINAL=$$nominal SIDE=model sta -no_init -no_splash -exit scripts/compare_views.tcl 2>&1 | tee $(B)/logs/compare_model_$$log.log | grep -A5 '^corner'; \
 	done; done
 
 # Committed views
@@ -216,25 +237,25 @@ ci-early: $(B)/3_2_stitch.odb
 PLACED ?= $(B)/3_4_place.odb
 
 check-floorplan: $(PLACED)
-	BUILD_DIR=$(B) DATABASE=$(PLACED) LEGAL=1 SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	BUILD_DIR=$(B) DATABASE=$(PLACED) LEGAL=1 SETUP=$(SETUP_TCL) $(OPENROAD) scripts/check_floorplan.tcl
 
 report-loops: $(PLACED)
-	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_loops.tcl
+	DATABASE=$(PLACED) SETUP=$(SETUP_TCL) $(OPENROAD) scripts/report_loops.tcl
 
 report-vt: $(PLACED)
-	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_vt.tcl
+	DATABASE=$(PLACED) SETUP=$(SETUP_TCL) $(OPENROAD) scripts/report_vt.tcl
 
 report-clock-tree: $(PLACED)
-	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_clock_tree.tcl
+	DATABASE=$(PLACED) SETUP=$(SETUP_TCL) $(OPENROAD) scripts/report_clock_tree.tcl
 
 report-clock-groups: $(PLACED)
-	DATABASE=$(PLACED) SPEF=$(SPEF) ROUTE=$(ROUTE) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_clock_groups.tcl
+	DATABASE=$(PLACED) SPEF=$(SPEF) ROUTE=$(ROUTE) SETUP=$(SETUP_TCL) $(OPENROAD) scripts/report_clock_groups.tcl
 
 report-scan-enable: $(PLACED)
-	DATABASE=$(PLACED) SPEF=$(SPEF) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_scan_enable.tcl
+	DATABASE=$(PLACED) SPEF=$(SPEF) SETUP=$(SETUP_TCL) $(OPENROAD) scripts/report_scan_enable.tcl
 
 report-utilization: $(PLACED)
-	DATABASE=$(PLACED) SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/report_utilization.tcl
+	DATABASE=$(PLACED) SETUP=$(SETUP_TCL) $(OPENROAD) scripts/report_utilization.tcl
 
 # Scan shift of the netlist and the bench in four states
 DATABASE ?= $(PLACED)
@@ -246,7 +267,7 @@ check-reset-x:
 	RTL_FILES="$(RTL_FILES)" scripts/reset_x_sim.sh
 
 image: $(PLACED)
-	DATABASE=$(PLACED) BOXES=$(B)/placement_boxes.txt SETUP=$(BLOCK)/setup.tcl $(OPENROAD) scripts/save_image.tcl
+	DATABASE=$(PLACED) BOXES=$(B)/placement_boxes.txt SETUP=$(SETUP_TCL) $(OPENROAD) scripts/save_image.tcl
 	$(PYTHON_EXE) scripts/save_image.py $(B)/placement_boxes.txt $(B)/placement.png
 
 layout-image: $(B)/6_final.gds
