@@ -1,6 +1,7 @@
 # Scan chains stitched by location
 source $::env(SETUP)
 load_stage $::env(BUILD_DIR)/3_1_place.odb
+source $block_dir/clock_gates.tcl
 
 set block [ord::get_db_block]
 set flops {}
@@ -22,10 +23,11 @@ if {$count < $scan_chains} {
 # Chain order
 # The flops are cut into equal vertical stripes, one chain each, west to
 # east. Within a stripe a chain visits the flops clock net by clock net:
-# first the registers on the free clock, then those behind each clock gate,
-# the next gate being the one with a flop nearest to where the chain stands,
-# and within a net always the nearest flop next. A link that stays on one
-# clock net sees the balanced skew of one gate's leaves; the step from the
+# first the registers on the free clock, then those behind each clock gate
+# clone, the next clone being the one with a flop nearest to where the chain
+# stands, and within a net always the nearest flop next. The gates are
+# cloned before the ordering, so a link that stays on one clock net has one
+# driver at both ends and next to no skew; the step from the
 # free clock to a gated one launches late and captures early, which is the
 # safe way round for hold. Gated registers arrive earlier than free ones
 # (run r3), so a step from gated to free never happens.
