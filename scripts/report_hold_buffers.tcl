@@ -7,7 +7,8 @@
 # driver of their clock net (a gate clone or a leaf buffer). A scan link is
 # an SI endpoint whose buffer traces back, through buffers only, to a scan
 # flop's QN. Timing on placement estimates, or on SPEF=<file>. With
-# LIST=<file>, writes one line per buffer. A report, with no pass mark: it
+# LIST=<file>, writes one line per buffer, and with LINKS_ONLY=1 it stops
+# after the scan links. A report, with no pass mark: it
 # fails when it finds no hold buffer or cannot trace one.
 source $::env(SETUP)
 load_stage $::env(DATABASE)
@@ -239,6 +240,9 @@ dict for {relation number} $links {
 }
 puts [format "scan link length %.0f um (cell to cell), SI net HPWL %.0f um" \
     [expr {$link_length / double($dbu)}] [expr {$si_hpwl / double($dbu)}]]
+if {[info exists ::env(LINKS_ONLY)] && $::env(LINKS_ONLY)} {
+    exit
+}
 
 set list_file ""
 if {[info exists ::env(LIST)] && $::env(LIST) ne ""} {
