@@ -71,17 +71,21 @@ Hold buffers, clock tree stage      1,778      1,444
 Scan-link buffers, clock tree       1,222      832
 of them between clones of one gate  883        42
 Hold buffers, global route          3,243      2,883
+Scan-link buffers, global route     2,802      2,472
 Setup after clock tree repair       -11.7      -6.6
 Hold after clock tree repair        +4.4       +4.9
 Setup after global route repair     -6.3       +13.8
 Hold after global route repair      +18.7      +19.1
 Spread, global-route wires          52.1       67.5
 Spread, 1st to 99th percentile      44.4       43.6
+Spread on r14h's global route db    --         66.4
 Shift simulation                    --         pass
 =================================== ========== ==========
 
 The buffers fell by 694 over both stages, to 4,327, against r12's 4,194.
-Scan links now cross clock drivers at every change of clone, 790 of them
+At global route 1,231 of r14h's 2,472 scan-link buffers have one clock
+driver at both ends, where the 20 ps margin alone asks for them. Scan links
+now cross clock drivers at every change of clone, 790 of them
 buffered at the clock tree stage with the capture clock 7.5 ps late on
 average. The wider spread is the free tree, not the clones: the three
 latest groups are free leaves, up to 375.9 ps against r14's 358.6 ps. The
