@@ -25,6 +25,11 @@ report_worst_slack -min -digits 1
 # margin and the extraction at 326 ps, over the limit.
 set_max_fanout 32 [current_design]
 repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
+# repair_design splits a net over the fanout limit with its smallest buffer
+# and leaves the new net's slew as it is. In r14 such a BUFx2 drove 32 loads
+# over 102 um, 342 ps at sign-off. A second pass, on the same estimates,
+# finds about 60 nets over the margin and sizes or buffers them.
+repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/congestion_repair_design.rpt
@@ -33,6 +38,9 @@ report_stage "after slew and load repair"
 
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 0 -max_utilization 75
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_utilization 75
+# Hold buffers and resized cells load nets that repair_design left within
+# its margin, so slew and load are repaired once more.
+repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/congestion_repair_timing.rpt
