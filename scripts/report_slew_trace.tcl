@@ -1,22 +1,16 @@
 # Slew of the pins over a threshold, traced back through the stages
 #
-# Run with tclsh or openroad and no STAGE, the script runs one OpenROAD
-# session per stage whose database is given, at SS only, and writes
-# OUT/<stage>.tsv for each and the table OUT/slew_trace.rst. The pins are
-# those over THRESHOLD_PS (default 304) in the last stage given, unless PINS
-# names a file with one pin a line (a sign-off max_slew.rpt is read too).
-#
-#   PLACED    3_4_place.odb, placement estimate
-#   CTS       4_cts.odb, placement estimate
-#   DESIGN    4_cts.odb again, global routed and repaired by repair_design
-#             as the global route stage does, on global-route estimates
-#   GRT       5_1_grt.odb, routed globally again, global-route estimates
-#   ROUTED    5_2_route.odb with ROUTED_SPEF
-#   ECO       5_3_eco.odb with ROUTED_SPEF
-#   FINAL     6_final.odb with FINAL_SPEF (the sign-off's own extraction)
-#
-# SIGNOFF_REPORT, a sign-off max_slew.rpt, adds its slews as a column.
-# DESIGN_DB saves the database of the DESIGN stage there.
+# Run with no STAGE, the script opens one OpenROAD session per stage
+# database given (PLACED, CTS, DESIGN, GRT, ROUTED, ECO, FINAL), times it
+# at SS only, writes OUT/<stage>.tsv and then the table OUT/slew_trace.rst.
+# Up to the clock tree the wires are placement estimates. GRT is routed
+# globally again, and DESIGN takes the clock tree database through global
+# route's first part, up to its repair_design and incremental route (saved
+# to DESIGN_DB if set). ROUTED and ECO read ROUTED_SPEF, FINAL reads
+# FINAL_SPEF, the sign-off's own extraction. The pins are those over
+# THRESHOLD_PS (304) at the last stage unless PINS lists them, and
+# SIGNOFF_REPORT adds the slews of a sign-off max_slew.rpt. PER_NET=1 keeps
+# each net's worst pin, REUSE=1 keeps the stage tables already in OUT.
 
 set script [file normalize [info script]]
 set stage_order {PLACED CTS DESIGN GRT ROUTED ECO FINAL}
@@ -115,11 +109,12 @@ if {![info exists ::env(STAGE)]} {
     }
     set env(PINS) $pin_file
     foreach stage $stages {
+        if {[env_or REUSE 0] && [file exists $out/$stage.tsv]} continue
         set env(STAGE) $stage
         puts "stage $stage"
         exec openroad -no_init -no_splash -exit -threads $threads $script > $out/$stage.log 2>@1
     }
-    unset env(STAGE)
+    unset -nocomplain env(STAGE)
 
     # Table
     set pins {}
@@ -139,7 +134,19 @@ if {![info exists ::env(STAGE)]} {
         dict set tables $stage [read_tsv $out/$stage.tsv]
     }
     set last [lindex $given end]
-    set columns {Pin Net Driver Fanout "Length (um)"}
+    # How a driver came about, from the names the repairs give their cells
+    proc driver_origin {name} {
+        foreach {pattern origin} {
+            fanout* "fanout repeater" load_slew* "slew repeater" wire* "wire repeater"
+            hold* "hold buffer" rebuffer* "setup rebuffer" split* "load split" clone* "setup clone"
+        } {
+            if {[string match $pattern $name]} {
+                return $origin
+            }
+        }
+        return netlist
+    }
+    set columns {Pin Net Driver Fanout "Length (um)" "Driver from"}
     foreach stage $given {
         lappend columns [dict get $stage_titles $stage]
     }
@@ -151,6 +158,16 @@ if {![info exists ::env(STAGE)]} {
         set final [dict get $tables $last $pin]
         set row [list $pin [dict get $final net] "[dict get $final driver] ([dict get $final master])" \
             [dict get $final fanout] [dict get $final length]]
+        set origin "[driver_origin [dict get $final driver]], before [dict get $stage_titles [lindex $given 0]]"
+        foreach stage $given {
+            if {[dict exists $tables $stage $pin] && [dict get $tables $stage $pin driver] eq [dict get $final driver]} {
+                if {$stage ne [lindex $given 0]} {
+                    set origin "[driver_origin [dict get $final driver]], [dict get $stage_titles $stage]"
+                }
+                break
+            }
+        }
+        lappend row $origin
         foreach stage $given {
             set cell "-"
             if {[dict exists $tables $stage $pin]} {
@@ -169,6 +186,26 @@ if {![info exists ::env(STAGE)]} {
             lappend row [expr {[dict exists $signoff_slews $pin] ? [format %.1f [dict get $signoff_slews $pin]] : "-"}]
         }
         lappend rows $row
+    }
+
+    # One row per net, its worst pin at the last stage, when PER_NET is set
+    if {[env_or PER_NET 0]} {
+        set worst {}
+        set counts {}
+        foreach pin $pins row $rows {
+            set net [lindex $row 1]
+            dict incr counts $net
+            set slew [dict get $tables $last $pin slew]
+            if {![dict exists $worst $net] || $slew > [lindex [dict get $worst $net] 0]} {
+                dict set worst $net [list $slew $row]
+            }
+        }
+        set rows {}
+        dict for {net entry} $worst {
+            set row [lindex $entry 1]
+            lset row 0 "[lindex $row 0] (worst of [dict get $counts $net])"
+            lappend rows $row
+        }
     }
 
     # RST grid table
@@ -244,7 +281,6 @@ switch $stage {
             detailed_placement
             global_route -end_incremental
             estimate_parasitics -global_routing
-            unset_max_fanout [current_design]
             report_stage "after slew and load repair"
             if {[env_or DESIGN_DB ""] ne ""} {
                 save_stage $::env(DESIGN_DB)
