@@ -43,6 +43,7 @@ r13b see r13b  global route       +0.7       0          +19.2  0        --    13
 r13c 9ff3e5c   global route       +13.2      0          +18.8  0        --    14,029       `r13c <r13-clock-attempts.rst>`_
 r14  2e4f716   global route       -6.3       -0.022     +18.7  0        --    14,067       `r14 <r13-clock-attempts.rst>`_
 r14  2e4f716   whole sign-off     +12.4      0          +4.7   --       fail  12,849       `r14 <r13-clock-attempts.rst>`_
+r14s c26bf0e   global route       -7.1       -0.023     +18.7  0        --    14,108       `r14s <r14-slew-trace.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
