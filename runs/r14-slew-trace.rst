@@ -135,6 +135,16 @@ enable pins, on BUFx16f and BUFx12f repeaters with 9 to 14 loads) and
 286 ps (``_08293_``, unchanged). The incremental routes wrote no
 congestion report.
 
+Routed globally again, the trial's database has 43 pins over 288 ps on
+four nets. The 5 over 320 ps (342 ps at worst) are ``fill_write_mask[38]``,
+a NOR2x1 with 4 loads and 25.4 fF of wire, which the stage's own session
+read under 304 ps: the route from scratch is longer than the incremental
+one. 27 pins are on ``net9992``, another fanout repeater's BUFx2 with 32
+loads, at 290 ps, which the second pass took only just under the margin.
+On r14's ``net9719`` the estimate read 14% under the extraction, so a
+BUFx2 net left at 288 ps may route over the limit. Neither is settled
+without routing the trial.
+
 The fix does not win back the setup that the fanout limit cost (r13c ended
 global route at +13.2 ps). The limit splits 440 nets for the sake of one
 class of net, the scan enable and test enable trees, and it is these
