@@ -15,7 +15,9 @@ BLOCK := flow/$(DESIGN)
 
 # Flow release
 # FLOW_RELEASE=1.0 builds release 1.0's stages, kept in flow/release-1.0,
-# and FLOW_RELEASE=1.1 the candidate in flow/ and flow/$(DESIGN)/.
+# and FLOW_RELEASE=1.1 the candidate in flow/ and flow/$(DESIGN)/, which
+# clones the clock gates before the scan stitch and adds the ECO stage that
+# adds cells (eco_cells) after the Vt swaps.
 FLOW_RELEASE ?= 1.0
 ifeq ($(FLOW_RELEASE),1.0)
 RELEASE_DIR := flow/release-1.0
@@ -24,19 +26,27 @@ CLOCK_TCL := $(RELEASE_DIR)/clock.tcl
 CLOCK_INPUTS := $(CLOCK_TCL)
 GRT_TCL := $(RELEASE_DIR)/global_route.tcl
 ECO_TCL := $(RELEASE_DIR)/eco.tcl
+STITCH_TCL := $(RELEASE_DIR)/scan_stitch.tcl
+STITCH_INPUTS := $(STITCH_TCL)
+FINAL_TCL := $(RELEASE_DIR)/final.tcl
+FINAL_INPUT := $(B)/5_3_eco.odb
 else ifeq ($(FLOW_RELEASE),1.1)
 SETUP_TCL := $(BLOCK)/setup.tcl
 CLOCK_TCL := $(BLOCK)/clock.tcl
 CLOCK_INPUTS := $(CLOCK_TCL) $(BLOCK)/clock_balance.tcl
 GRT_TCL := flow/global_route.tcl
 ECO_TCL := flow/eco.tcl
+STITCH_TCL := flow/scan_stitch.tcl
+STITCH_INPUTS := $(BLOCK)/clock_gates.tcl $(STITCH_TCL)
+FINAL_TCL := flow/final.tcl
+FINAL_INPUT := $(B)/5_4_eco_cells.odb
 else
 $(error FLOW_RELEASE must be 1.0 or 1.1)
 endif
 SETUP := $(SETUP_TCL) flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
-.PHONY: all synth floorplan place detail-place cts route eco final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
+.PHONY: all synth floorplan place detail-place cts route eco eco-cells final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
 .PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image layout-image clean-flow FORCE
 .PHONY: publish-views
 
@@ -52,7 +62,7 @@ INPUTS_floorplan := $(B)/2_1_scan.odb $(B)/instances.txt $(SETUP) $(BLOCK)/floor
 INPUTS_tap := $(B)/2_2_floorplan.odb $(SETUP) flow/tap.tcl
 INPUTS_pdn := $(B)/2_3_tap.odb $(SETUP) $(BLOCK)/pdn.tcl
 INPUTS_place := $(B)/2_4_pdn.odb $(SETUP) flow/place.tcl $(FLOW_SDC)
-INPUTS_stitch := $(B)/3_1_place.odb $(SETUP) $(BLOCK)/clock_gates.tcl flow/scan_stitch.tcl
+INPUTS_stitch := $(B)/3_1_place.odb $(SETUP) $(STITCH_INPUTS)
 INPUTS_repair := $(B)/3_2_stitch.odb $(SETUP) flow/repair.tcl $(FLOW_SDC)
 INPUTS_detail := $(B)/3_3_repair.odb $(SETUP) flow/detail_place.tcl $(FLOW_SDC)
 INPUTS_cts := $(B)/3_4_place.odb $(SETUP) $(CLOCK_INPUTS) $(FLOW_SDC)
@@ -60,7 +70,8 @@ INPUTS_grt := $(B)/4_cts.odb $(SETUP) $(GRT_TCL) $(FLOW_SDC)
 INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl
 INPUTS_extract := $(B)/5_2_route.odb $(SETUP) flow/extract.tcl
 INPUTS_eco := $(B)/5_2_route.odb $(B)/5_2_route.spef $(SETUP) $(ECO_TCL) $(FLOW_SDC)
-INPUTS_final := $(B)/5_3_eco.odb $(SETUP) flow/final.tcl
+INPUTS_eco_cells := $(B)/5_3_eco.odb $(B)/5_2_route.spef $(SETUP) flow/eco_cells.tcl $(FLOW_SDC)
+INPUTS_final := $(FINAL_INPUT) $(SETUP) $(FINAL_TCL)
 INPUTS_gds := $(B)/6_final.def flow/gds.sh
 INPUTS_views := $(B)/6_final.odb $(SETUP) flow/views.tcl $(FLOW_SDC)
 
@@ -105,7 +116,7 @@ $(B)/3_1_place.odb: $(B)/hash/place.sha
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 
 $(B)/3_2_stitch.odb: $(B)/hash/stitch.sha
-	$(call stage,stitch,$(OPENROAD) flow/scan_stitch.tcl)
+	$(call stage,stitch,$(OPENROAD) $(STITCH_TCL))
 
 $(B)/3_3_repair.odb: $(B)/hash/repair.sha
 	$(call stage,repair,$(OPENROAD) flow/repair.tcl)
@@ -129,8 +140,11 @@ $(B)/5_2_route.spef: $(B)/hash/extract.sha
 $(B)/5_3_eco.odb: $(B)/hash/eco.sha
 	$(call stage,eco,$(OPENROAD) $(ECO_TCL))
 
+$(B)/5_4_eco_cells.odb: $(B)/hash/eco_cells.sha
+	$(call stage,eco_cells,$(OPENROAD) flow/eco_cells.tcl)
+
 $(B)/6_final.odb $(B)/6_final.def &: $(B)/hash/final.sha
-	$(call stage,final,$(OPENROAD) flow/final.tcl)
+	$(call stage,final,$(OPENROAD) $(FINAL_TCL))
 
 $(B)/6_final.gds: $(B)/hash/gds.sha
 	$(call stage,gds,flow/gds.sh $(B)/6_final.def $@,1)
@@ -175,6 +189,7 @@ detail-place: $(B)/3_4_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_2_route.odb
 eco: $(B)/5_3_eco.odb
+eco-cells: $(B)/5_4_eco_cells.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 views: $(VIEWS)

@@ -1,6 +1,6 @@
 # Fill and final database
 source $::env(SETUP)
-load_stage $::env(BUILD_DIR)/5_3_eco.odb
+load_stage $::env(BUILD_DIR)/5_4_eco_cells.odb
 
 # Fillers in every Vt flavour
 # A filler must match the implant of the cells beside it: with LVT fillers
