@@ -331,10 +331,12 @@ Clock gates        8 registers within 30 um (width plus    ICGx1 to ICGx5,
                    height) each, at their centre           sized for balance
 ================== ======================================= ==================
 
-The gates are cloned before the tree is built. Each RTL gate's registers are
+The gates are cloned on the global placement, ahead of the scan stitch, so
+that the chains can be ordered by clone. Each RTL gate's registers are
 halved across the longer side of their box until every group holds 8 or
 fewer within 30 um, and every group gets its own copy of the gate, on the
-same clock, enable and test enable. ICGx5, the strongest gate of one row
+same clock, enable and test enable. The clones are legalized with the rest
+of the cells at detailed placement. ICGx5, the strongest gate of one row
 height, drives 8 such registers with about 40 ps of slew on the placement
 estimate, where 14 registers over a wider box gave 70 ps. The gated nets
 are then left out of the tree (``set_cts_config -skip_nets``), so that the
@@ -392,7 +394,7 @@ r12.
 Full scan uses eight chains, stitched after global placement. The flops are
 cut into eight stripes west to east, and each chain visits its stripe clock
 net by clock net: first the registers on the free clock, then those behind
-each clock gate in turn, always stepping to the nearest flop. Each chain
+each clock gate clone in turn, always stepping to the nearest flop. Each chain
 starts at the free register nearest its ``scan_in`` pin, so that the port's
 path is short and its register is clocked near the mean arrival to which the
 input budget refers. Gated registers
@@ -402,7 +404,11 @@ never step the other way. Stitched by location
 alone, about 6,900 links crossed between clock-gate leaves, and most of the
 hold buffers went on them (run r3). In clock-net order the chains change net
 699 times, and the clock tree needed 1,206 hold buffers instead of 6,146 (run
-r5). The ASAP7 scan flop has only an inverted output and no reset, and our
+r5). With the gates cloned after the stitch, 2,264 of the 9,415 links in
+r14 stepped from one clone of a gate to another, and 883 of the clock tree
+stage's 1,222 scan-link hold buffers sat on such steps. Cloned before the
+stitch, trial r14h needed 4,327 hold buffers over the clock tree and global
+route stages, against r14's 5,021 (run record "r14h: hold buffers traced"). The ASAP7 scan flop has only an inverted output and no reset, and our
 resets are synchronous, so the scan swap is a script on the database. The
 shift mode times the chains at 10 ns with ``scan_en`` held at 1.
 
@@ -513,9 +519,24 @@ Setup at SS     55.5 ps          11.2 ps
 Hold at FF      5.1 ps           4.5 ps
 =============== ================ ================
 
-The repair at global route aims at 15 ps of setup and 10 ps of hold, which
-covers those gaps with a few ps to spare, and at 10% under the slew and load
-limits. The slew gap was not measured in this way.
+The repair at global route aims at 15 ps of setup, which covers that gap
+with a few ps to spare, and at 20 ps of hold. The hold margin was 10 ps up
+to r9, where the path from ``scan_in[1]`` to its chain's first flop read
++9.9 ps at global route and lost 15.8 ps on its extraction. Slew and load
+are repaired to 10% under their limits. A fanout limit of 32 applies to that
+repair, and ``repair_design`` splits such a net with its smallest buffer
+without coming back to the new net's slew, so it runs a second time at
+once, and a third time after hold repair, whose buffers load nets already
+repaired. In r14, with one pass, two such BUFx2 drove 32 loads each over 86
+and 102 um and routed at up to 342 ps against 320 (run record "r14: where
+the slew misses come from").
+
+After routing, two ECO stages work on the extracted wires. The first swaps
+the Vt of cells in place, which keeps every wire: failing setup paths to
+SLVT, failing hold paths one flavour slower, and the drivers of nets over
+5% under the slew limit to SLVT. The second inserts and resizes buffers
+where a swap cannot mend a pin, legalizes only those cells and routes only
+their nets again.
 
 Sizes
 -----
