@@ -240,48 +240,77 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 }
 
 # Detailed route
-# The router first routes only the nets whose wires were destroyed. On r14
-# that never came clean: it stopped with DRT-1231 on the scan enable pins of
-# two flops 20 um from any change, and once their wires were destroyed too,
-# it kept 50 shorts between the rerouted nets and wires of untouched nets
-# through every iteration and three rounds of ripping those up. If the
-# incremental route fails either way, every signal wire is destroyed and the
-# whole design is routed again on its guides, which the global route of the
-# ECO has kept for every net.
+# On this routed database the router can stop with DRT-1231 (a pin without
+# access point) on nets that the repair did not touch, here the scan enable
+# nets of two flops (r14). It can also leave shorts between a rerouted net
+# and wires it may not rip up: in r14 50 violations stayed from the third
+# iteration to the last. Either way the wires of the nets named are destroyed
+# too and the route is run again, the earlier attempts with few iterations.
+# A pin that stops the route twice, or violations left after the last
+# attempt, fail the stage.
 set drc_report $::env(BUILD_DIR)/eco_cells_drc.rpt
-file delete -force $drc_report
-utl::teeStringBegin
-set failed [catch {
-    detailed_route -output_drc $drc_report -save_guide_updates -verbose 1 -droute_end_iter 5
-} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-    puts "incremental route stopped: $message"
-    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $output]]
-    puts "incremental route stopped on [llength $pins] pins without access point"
-    set violations -1
-} else {
-    set violations [drt::detailed_route_num_drvs]
-    puts "incremental route: $violations violations after 5 iterations"
-}
-if {$violations} {
+set attempts 4
+set stopped_pins {}
+for {set attempt 1} {1} {incr attempt} {
+    set iterations [expr {$attempt < $attempts ? 5 : 64}]
+    file delete -force $drc_report
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $drc_report -save_guide_updates -verbose 1 -droute_end_iter $iterations
+    } message]
+    set output [utl::teeStringEnd]
+
+    set names {}
+    if {$failed} {
+        set pins {}
+        foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+            lappend pins $name
+        }
+        set pins [lsort -unique $pins]
+        if {![llength $pins] || $attempt >= $attempts} {
+            error "detailed route failed: $message"
+        }
+        foreach name $pins {
+            if {[lsearch -exact $stopped_pins $name] >= 0} {
+                error "detailed route stopped twice on pin $name"
+            }
+            lappend stopped_pins $name
+            regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+                error "detailed route stopped on $name, which is not in the database"
+            }
+            lappend names [[[$inst findITerm $pin_name] getNet] getName]
+        }
+        puts "route attempt $attempt stopped on [join $pins { }] (DRT-1231)"
+    } else {
+        set violations [drt::detailed_route_num_drvs]
+        puts "route attempt $attempt: $violations violations after $iterations iterations"
+        if {!$violations} break
+        if {$attempt >= $attempts} {
+            error "$violations detailed-route violations after the ECO, see $drc_report"
+        }
+        set report [open $drc_report]
+        foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+            lappend names $name
+        }
+        close $report
+    }
+
     set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name in the database"
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr destroyed
         }
+        dict set touched $name 1
     }
-    puts "full route: wires destroyed on $destroyed nets, routed again on their guides"
-    file delete -force $drc_report
-    detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    puts "full route: $violations violations"
-    if {$violations} {
-        error "$violations detailed-route violations after the ECO, see $drc_report"
-    }
+    puts "route attempt $attempt: wires destroyed on $destroyed more nets: [join [lsort -unique $names] { }]"
 }
 if {[check_antennas -report_file $::env(BUILD_DIR)/eco_cells_antennas.rpt]} {
     error "antenna violations after the ECO"
