@@ -18,7 +18,7 @@ BLOCK := flow/$(DESIGN)
 # and FLOW_RELEASE=1.1 the candidate in flow/ and flow/$(DESIGN)/, which
 # clones the clock gates before the scan stitch and adds the ECO stage that
 # adds cells (eco_cells) after the Vt swaps.
-FLOW_RELEASE ?= 1.0
+FLOW_RELEASE ?= 1.1
 ifeq ($(FLOW_RELEASE),1.0)
 RELEASE_DIR := flow/release-1.0
 SETUP_TCL := $(RELEASE_DIR)/setup.tcl

@@ -27,15 +27,15 @@ VDD, VSS   inout --     --     M9    supply straps                --
 ========== ===== ====== ====== ===== ============================ =====================
 
 What the block leaves of each budget, as the worst slack on the final
-database of run r12 (commit 9a46c77) with its extraction, the SDC as the
+database of run r16 (commit 883cfdc, release 1.1) with its extraction, the SDC as the
 views are written (no input driver) and the derates, in ps:
 
 =============== ============ =========== ============ ===========
 Pins            Setup, SS    Hold, SS    Setup, FF    Hold, FF
 =============== ============ =========== ============ ===========
-``trk_*``       387.5        63.6        505.8        28.4
-``rst_n``       423.0        107.1       542.5        44.9
-``trig_*``      299.3        95.3        434.4        40.2
+``trk_*``       390.3        60.2        516.6        18.4
+``rst_n``       452.8        88.2        565.9        27.4
+``trig_*``      302.4        102.8       428.8        51.7
 =============== ============ =========== ============ ===========
 
 Port delays count from the mean clock arrival at the block's registers, so the
@@ -91,21 +91,22 @@ Sign-off holds ``scan_en`` by case analysis in both modes, so the tree that
 takes it to the scan flops and to the clock gates' test enables is timed in
 neither. ``make report-scan-enable`` times it in the shift mode with the case
 analysis lifted, at SS with the SDC's derates, on the final database of run
-r12 (commit 9a46c77) and its SPEF. ``scan_en`` enters at 841.3 ps, the 470 ps
-input delay after the clock at the budgets' reference register, and reaches
-its last SE pin at 2,197.5 ps. Against the 10 ns shift period the worst setup
-slack is 7,923.9 ps, at a clock gate. The test controller must therefore
-change ``scan_en`` no later than 470 + 7,924 = 8,394 ps after the ``clk`` edge
-at the block's registers, and not before that edge, which leaves the scan
-flops 58.7 ps of hold. The tree alone takes 1,356 ps, more than the functional
-cycle of 1,176 ps, so ``scan_en`` may switch only in a cycle at the shift
-period.
+r16 (commit 883cfdc) and its SPEF. ``scan_en`` arrives at the port at 778.0
+ps and reaches its last SE pin at 3,504.8 ps, 2,726.8 ps inside the block.
+Against the 10 ns shift period the worst setup slack is 6,636.8 ps, at a
+clock gate. The test controller must therefore change ``scan_en`` no later
+than about 6.6 ns after the ``clk`` edge at the block's registers, and not
+before that edge, which leaves the scan flops 86.7 ps of hold. The tree takes
+more than two functional cycles of 1,176 ps, so ``scan_en`` may switch only
+in a cycle at the shift period. In release 1.0 (r12) the tree took 1,356 ps:
+in 1.1 the 1,438 gate clones load it, and global route splits it with
+fanout repeaters.
 
 ============ ===== ============== ========== =========== ==========
 SE pins      Count Latest arrival Worst slew Setup slack Hold slack
 ============ ===== ============== ========== =========== ==========
-Scan flops   9,423 2,197.5        227.6      7,977.9     58.7
-Clock gates  468   2,197.0        274.1      7,923.9     334.1
+Scan flops   9,423 3,504.8        278.3      6,666.9     86.7
+Clock gates  1,438 3,479.6        278.2      6,636.8     157.9
 ============ ===== ============== ========== =========== ==========
 
 Figures are in ps. The clock gates have the worst setup because their own
@@ -143,7 +144,7 @@ chip's own driver would then be counted twice. The SDC files refer to a
 register inside the block for the port budgets (``-reference_pin``), so they
 serve with the netlist and SPEF, not with the Liberty models.
 
-The LEF, the two Liberty models and the two SDC files of run r12 are
+The LEF, the two Liberty models and the two SDC files of run r16 are
 committed in ``views/``, copied from its build by ``make publish-views``, and
 the sign-off's ``rebuilt`` check compares them with the views of the build
 it judges. The SPEF, the GDS and the two netlists are not committed, and the
@@ -158,37 +159,37 @@ compares each port group's worst slack with the flat timing of the final
 database. Flat timing refers a budget to that register's late arrival in
 setup and its early arrival in hold, so the model side takes the same
 figures. It runs twice at each corner: with the SDC's derates in the flat
-timing, and with every derate set to 1. Run r12 (commit 9a46c77), in ps:
+timing, and with every derate set to 1. Run r16 (commit 883cfdc), in ps:
 
 ====== ======= ========== ====== ====== ========== ===== ===== ==========
 Corner Flat    Pins       Setup, Setup, Model      Hold, Hold, Model
        derates            flat   model  minus flat flat  model minus flat
 ====== ======= ========== ====== ====== ========== ===== ===== ==========
-SS     5%      ``trk_*``  387.5  409.8  +22.4      63.6  82.4  +18.9
-SS     5%      ``rst_n``  423.0  445.2  +22.1      107.1 128.4 +21.3
-SS     5%      ``trig_*`` 299.3  326.0  +26.7      95.3  132.4 +37.0
-SS     none    ``trk_*``  423.7  423.7  0.0        95.7  95.7  0.0
-SS     none    ``rst_n``  459.0  459.0  0.0        141.6 141.6 0.0
-SS     none    ``trig_*`` 311.4  312.1  +0.7       100.8 119.1 +18.4
-FF     5%      ``trk_*``  505.8  519.3  +13.5      28.4  41.1  +12.7
-FF     5%      ``rst_n``  542.5  555.2  +12.7      44.9  57.9  +13.0
-FF     5%      ``trig_*`` 434.4  450.0  +15.6      40.2  59.5  +19.3
-FF     none    ``trk_*``  528.6  528.6  0.0        49.9  49.9  0.0
-FF     none    ``rst_n``  564.5  564.5  0.0        66.7  66.7  0.0
-FF     none    ``trig_*`` 440.1  440.8  +0.7       42.7  50.6  +7.9
+SS     5%      ``trk_*``  390.3  411.0  +20.7      60.2  76.9  +16.7
+SS     5%      ``rst_n``  452.8  471.3  +18.5      88.2  106.0 +17.8
+SS     5%      ``trig_*`` 302.4  326.6  +24.2      102.8 140.0 +37.2
+SS     none    ``trk_*``  422.7  422.7  0.0        87.7  87.7  0.0
+SS     none    ``rst_n``  483.0  483.0  0.0        116.9 116.9 0.0
+SS     none    ``trig_*`` 314.3  314.9  +0.6       108.6 129.2 +20.5
+FF     5%      ``trk_*``  516.6  529.2  +12.6      18.4  30.3  +11.9
+FF     5%      ``rst_n``  565.9  576.6  +10.7      27.4  38.4  +10.9
+FF     5%      ``trig_*`` 428.8  442.7  +13.9      51.7  71.8  +20.1
+FF     none    ``trk_*``  536.7  536.7  0.0        37.3  37.3  0.0
+FF     none    ``rst_n``  584.1  584.1  0.0        45.3  45.3  0.0
+FF     none    ``trig_*`` 434.7  435.3  +0.5       54.8  64.9  +10.1
 ====== ======= ========== ====== ====== ========== ===== ===== ==========
 
 With no derate, the inputs match to 0.0 ps at both corners. The models are
 written with the SDC's derates loaded, but ``write_timing_model`` writes
 nominal arcs, so the whole difference at the inputs is the 5% on-chip
-variation of the block's own clock and data paths: 19 to 22 ps at SS, 13 ps
-at FF. At the outputs, setup differs by 0.7 ps with no derate, and hold
-reads 18.4 ps (SS) and 7.9 ps (FF) optimistic, because a model's
+variation of the block's own clock and data paths: 17 to 21 ps at SS, 11 to
+13 ps at FF. At the outputs, setup differs by 0.6 ps with no derate, and hold
+reads 20.5 ps (SS) and 10.1 ps (FF) optimistic, because a model's
 clock-to-output arc carries one delay, the late one, for both analyses. The
 chip should therefore either time the block's boundary flat (netlist and
 SPEF) or take from the models' slack at least the derated differences of
-this table: 23 ps of setup and 22 ps of hold at the inputs, 27 ps of setup
-and 37 ps of hold at the outputs, at SS, and 14, 13, 16 and 20 ps at FF.
+this table: 21 ps of setup and 18 ps of hold at the inputs, 25 ps of setup
+and 38 ps of hold at the outputs, at SS, and 13, 12, 14 and 21 ps at FF.
 Every figure that involves the SRAMs rests on their typical-only abstract
 view and is an estimate.
 
@@ -202,11 +203,11 @@ Clock, power and estimates
 
 The chip's tree drives ``clk`` at the centre of the south edge on M5. The
 block's own tree takes it to the registers, and the port budgets refer to
-the arrival at one register near the mean: 350.3 ps at SS, 256.0 ps at TT
-and 204.0 ps at FF (run r12, from ``clk`` with its BUFx2 driver). The chip's
-tree must reach ``clk`` balanced against its own registers with that
-latency. The block draws 27.8 mW at TT on the workload run, about 40 mA at
-0.7 V, and its own static drop is 1.24% on VDD and 0.91% on VSS.
+the arrival at one register near the mean: 281.4 ps at SS (run r16, from
+``clk`` with its BUFx2 driver; 350.3 ps in release 1.0). The chip's tree
+must reach ``clk`` balanced against its own registers with that latency.
+The block draws 26.7 mW at TT on the workload run, about 38 mA at 0.7 V,
+and its own static drop is 1.25% on VDD and 0.92% on VSS.
 The supply enters on the M9 straps (1.6 um wide, 21.6 um pitch), which sit
 on M8 straps of the same size. The block's drop is counted from ideal
 supplies on its M9 pins, so the chip's own drop to those pins comes on top.

@@ -146,3 +146,9 @@ and 374.5). The own checks were not run, since the sign-off failed.
 
 Release 1.1 is not made: r14 is better than r12 in spread, insertion and
 clock power, but it is not signed off. Release 1.0 stays.
+
+r14's placement and layout:
+
+.. image:: images/r14_placement.png
+
+.. image:: images/r14_layout.png

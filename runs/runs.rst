@@ -44,6 +44,11 @@ r13c 9ff3e5c   global route       +13.2      0          +18.8  0        --    14
 r14  2e4f716   global route       -6.3       -0.022     +18.7  0        --    14,067       `r14 <r13-clock-attempts.rst>`_
 r14  2e4f716   whole sign-off     +12.4      0          +4.7   --       fail  12,849       `r14 <r13-clock-attempts.rst>`_
 r14s c26bf0e   global route       -7.1       -0.023     +18.7  0        --    14,108       `r14s <r14-slew-trace.rst>`_
+r14h f52da0f   global route       +13.8      0          +19.1  0        --    14,011       `r14h <r14h-hold-buffers.rst>`_
+r14e 883cfdc   ECO, cells added   +12.4      0          +9.7   --       50    --           `r14e <r14e-eco-cells.rst>`_
+r15  3179612   whole sign-off     +16.3      0          +10.4  --       pass  14,301       `r15 <r15-release-1.0-rebuild.rst>`_
+r16  883cfdc   global route       +13.5      0          +19.1  0        --    14,029       `r16 <r16-release-1.1.rst>`_
+r16  883cfdc   whole sign-off     +22.2      0          +9.5   --       pass  12,811       `r16 <r16-release-1.1.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -77,4 +82,12 @@ gate test enables. The area of r13 is the sign-off's cell area, the others
 the design area at global route. r14 is r13c's flow with a fanout limit
 at global route, one ``make signoff`` resumed at 2e4f716 from the clock
 tree stage of a clean build, which failed the slew of 11 data pins.
+r14s, r14h and r14e were trials on r14's databases: global route's slew
+passes, the gates cloned before the scan stitch (through global route),
+and the ECO stage that adds cells, whose detailed route kept 50 violations
+(the DRC column). r15 rebuilt release 1.0 from main with
+``FLOW_RELEASE=1.0`` and matched r12. r16 is one ``make signoff
+FLOW_RELEASE=1.1`` from a clean checkout on an empty build folder and is
+release 1.1; its sign-off row is the ``--release`` run on its build, and
+its area the sign-off's cell area.
 
