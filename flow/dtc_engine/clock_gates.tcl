@@ -82,3 +82,7 @@ foreach gate $gates {
     }
 }
 puts "clock gates cloned: $clones"
+
+# New gates join the supplies here, since the stitched database is checked
+# for unconnected supply pins before repair would connect them.
+global_connect
