@@ -27,8 +27,11 @@ figures (for example ``power_mw: 26.707, recorded as 27.774``). They fail
 by design on any run that changes the layout. ``signoff run --record`` on
 r16's build then wrote ``runs/signoff.csv``, ``make publish-views`` copied
 r16's views into ``views/`` (the LEF is unchanged, the Liberty and SDC
-files differ), and ``--release`` ran on the release commit. The own checks
-passed on r16's final database::
+files differ), and ``--release`` on r16's build at commit 9874a6e ended::
+
+    SIGNOFF PASS dtc_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks passed on r16's final database::
 
     SCAN CHECK PASS
     RESET X CHECK PASS
@@ -147,6 +150,19 @@ dtc_engine.spef         4ac2af1ca13ff363ad09272d8858896f509e0e65afe44878ec0deb15
 ======================= ================================================================
 
 The SS and FF SPEF files are copies of ``dtc_engine.spef``.
+
+Found after the release
+-----------------------
+
+CI on commit 9874a6e failed its supply check on the stitched database::
+
+    FAIL: 2166 supply pins are unconnected
+
+These are the supply pins of the 1,083 clock gate clones, which 1.1 makes
+in the stitch stage and which the repair stage connected one stage later.
+Sign-off's ``grid`` and ``lvs`` checks on r16's final database passed, so
+the layout is not affected. Commit 88596c4 connects them in the stitch
+stage, and run r17 builds main from there.
 
 What was not run
 ----------------

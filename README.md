@@ -4,13 +4,15 @@
 
 ![Layout of run r16, release 1.1](runs/images/r16_layout.png)
 
-The block is **signed off** as release 1.1: one `make signoff` from a clean checkout on an empty build folder (run r16, commit 883cfdc) built it to GDS and the views and ran the whole `signoff run` in both modes (`func`, `shift`) at every corner. It failed only `rebuilt` and `record`, which compare a build with the release before it. `signoff run --record` on r16's build renewed the figures in `runs/signoff.csv`, `make publish-views` copied r16's views into `views/`, and `--release` on r16's build then ended `SIGNOFF PASS`. The project's own checks pass on the same database. The RTL is frozen at commit e68cedc.
+The block is **signed off** as release 1.1: one `make signoff` from a clean checkout on an empty build folder (run r16, commit 883cfdc) built it to GDS and the views and ran the whole `signoff run` in both modes (`func`, `shift`) at every corner. It failed only `rebuilt` and `record`, which compare a build with the release before it. `signoff run --record` on r16's build renewed the figures in `runs/signoff.csv`, `make publish-views` copied r16's views into `views/`, and `--release` on r16's build then ended `SIGNOFF PASS` (30 passed) at commit 9874a6e, which is release 1.1. The project's own checks pass on the same database. The RTL is frozen at commit e68cedc.
+
+CI on 9874a6e failed its supply check on the stitched database: the 1,083 clock gate clones, made in the stitch stage since 1.1, had their supply pins connected only by the next stage, so the final layout is not affected. Commit 88596c4 connects them in the stitch stage. That changes the stitch stage's input, so a build of main redoes the flow from the stitch on, and **main's own `make signoff` after the fix (run r17) had not finished when these figures were written**.
 
 Release 1.0 (commit 10bbc9f, run r12) still builds from main: `make signoff FLOW_RELEASE=1.0` selects its stage scripts, kept in `flow/release-1.0`, and run r15 rebuilt r12's databases with it and passed the sign-off with r12's figures ([runs/r15-release-1.0-rebuild.rst](runs/r15-release-1.0-rebuild.rst)). That run preceded the commit of 1.1's views and figures: a 1.0 build now fails `rebuilt` and `record` against them by design. `FLOW_RELEASE` is 1.1 by default.
 
 ## Targets and results
 
-Figures come from run r16 (commit 883cfdc), recorded in [runs/r16-release-1.1.rst](runs/r16-release-1.1.rst), beside release 1.0's from run r12 (commit 9a46c77, [runs/r12-release.rst](runs/r12-release.rst)); the run table is [runs/runs.rst](runs/runs.rst). Later commits change no stage input of `FLOW_RELEASE=1.1`, so they rebuild the same database. Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates: every path into or out of an SRAM, and the SRAMs' share of power and drop.
+Figures come from run r16 (commit 883cfdc), recorded in [runs/r16-release-1.1.rst](runs/r16-release-1.1.rst), beside release 1.0's from run r12 (commit 9a46c77, [runs/r12-release.rst](runs/r12-release.rst)); the run table is [runs/runs.rst](runs/runs.rst). Commit 88596c4 adds one `global_connect` to the stitch stage, after which every stage from the stitch on runs again (run r17). Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates: every path into or out of an SRAM, and the SRAMs' share of power and drop.
 
 | Target | Limit | Result on r16 (1.1) | Result on r12 (1.0) |
 |---|---|---|---|
@@ -56,6 +58,7 @@ Open:
 - The register clock spread is 64.9 ps at SS against the plan's 50 ps. r14 reached 59.3 ps before the gates were cloned ahead of the stitch. What is left comes from the free registers' trunk, whose last nets drive up to 11 leaves over up to 96 um ([runs/r13-clock-attempts.rst](runs/r13-clock-attempts.rst)).
 - Hold buffers are 4,326 against the target of fewer than 4,194. 1,230 of them sit on scan links with one clock driver at both ends, which only the 20 ps hold margin at global route asks for.
 - The ECO that adds cells routed clean in r16, but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)). A later metal change may meet the same.
+- Main's `make signoff` after commit 88596c4 (run r17) is not yet confirmed.
 - The end-of-event slot rule needs the top-level owner's acceptance.
 
 ## Releases
@@ -63,7 +66,7 @@ Open:
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 10bbc9f | r12 (built from 9a46c77); rebuilt from main as r15 | `SIGNOFF PASS`, 29 passed, with `--release` |
-| 1.1 | the commit after 883cfdc that records r16 (see Release 1.1) | r16 (built from 883cfdc) | `--record`: `SIGNOFF PASS`, 29 passed |
+| 1.1 | 9874a6e | r16 (built from 883cfdc) | `SIGNOFF PASS`, 30 passed, with `--release` |
 
 ## Release 1.1
 
@@ -86,7 +89,7 @@ Release 1.0 is commit 10bbc9f. Its layout and views are those of run r12, one `m
 make ci
 ```
 
-It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took CI_SECONDS s (commit CI_COMMIT), sharing the machine with a flow run.
+It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 670 s (commit 88596c4), sharing the machine with two flow runs.
 
 ## Building the block
 
