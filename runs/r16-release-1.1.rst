@@ -63,8 +63,10 @@ Pins over 320 ps after Vt swaps 0            11
 Global route's second ``repair_design`` found 26 nets over the margin and
 put 50 buffers on them, and the pass after hold repair 8 buffers on 4 nets.
 Detailed route ended with 0 violations. The Vt-swap ECO left 11 pins between
-304 and 310.1 ps. The new ECO stage added three buffers on the two nets
-that carry them::
+304 and 310.1 ps, whose drivers were SLVT already: ten ``A3`` pins of
+``u_deposit_queue`` (``g3939`` to ``g4110``) on the AO32x1 net ``_08293_``,
+and ``u_event_ctrl.g1349/A2`` at 308.0 ps. The new ECO stage added three
+buffers on the two nets::
 
     added wire12906 BUFx6f_ASAP7_75t_L at (140.130 54.810) A=net12899 Y=net12898
     added wire12907 BUFx6f_ASAP7_75t_L at (136.512 73.710) A=_08293_ Y=net12899
