@@ -74,7 +74,22 @@ Still open
 ----------
 
 An ECO that adds cells is only safe on this block when the incremental
-route comes clean, as it did in r16. A trial that destroys every signal
-wire once the incremental route fails, and routes the whole design again on
-its guides, was started on r14e's repair; its result is given below if it
-finished.
+route comes clean, as it did in r16.
+
+A trial on the same repair destroyed every signal wire once the incremental
+route had failed (89,250 nets) and routed the whole design again on its
+guides. The router kept the iteration limit of 5 that the incremental
+attempt had set, so it stopped after its 6th iteration::
+
+    [INFO DRT-0199]   Number of violations = 56945.
+    [INFO DRT-0199]   Number of violations = 17109.
+    [INFO DRT-0199]   Number of violations = 15540.
+    [INFO DRT-0199]   Number of violations = 797.
+    [INFO DRT-0199]   Number of violations = 108.
+    [INFO DRT-0199]   Number of violations = 55.
+
+Most of the 55 are the same pairs as before (8 between ``net9498`` and
+``net13535``, 6 between ``_74048_`` and ``net13536``), which supports the
+guides as the cause rather than the kept wires. The trial's script is not
+part of the flow. A rerun with the full 64 iterations was started; its
+result is not in this record.
