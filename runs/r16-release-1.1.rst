@@ -166,6 +166,16 @@ Sign-off's ``grid`` and ``lvs`` checks on r16's final database passed, so
 the layout is not affected. Commit 88596c4 connects them in the stitch
 stage, and run r17 builds main from there.
 
+r17 is one ``make signoff`` from a clean checkout of 88596c4 on an empty
+build folder, on eight threads. Up to the ECO stage that adds cells it
+repeated r16 figure for figure: 1,444 hold buffers, -6.6 and +4.9 ps at
+the clock tree, +13.5 ps of setup at global route, the same violation count
+at every detailed-route iteration down to 0, and an extraction that differs
+from r16's only in its date line. The Vt-swap ECO again left 11 pins over
+304 ps, and the ECO stage again added 3 cells. Its final database, views
+and sign-off had not run when this record was written, so main's
+``make signoff`` after the fix is not yet confirmed.
+
 What was not run
 ----------------
 
