@@ -172,9 +172,10 @@ repeated r16 figure for figure: 1,444 hold buffers, -6.6 and +4.9 ps at
 the clock tree, +13.5 ps of setup at global route, the same violation count
 at every detailed-route iteration down to 0, and an extraction that differs
 from r16's only in its date line. The Vt-swap ECO again left 11 pins over
-304 ps, and the ECO stage again added 3 cells. Its final database, views
-and sign-off had not run when this record was written, so main's
-``make signoff`` after the fix is not yet confirmed.
+304 ps, and the ECO stage again added 3 cells. Its final DEF
+(``6_final.def``, written after the ECO stages and fill) is byte for byte
+r16's. Its views and sign-off had not run when this record was written, so
+main's ``make signoff`` after the fix is not yet confirmed by its own run.
 
 What was not run
 ----------------

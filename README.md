@@ -58,7 +58,7 @@ Open:
 - The register clock spread is 64.9 ps at SS against the plan's 50 ps. r14 reached 59.3 ps before the gates were cloned ahead of the stitch. What is left comes from the free registers' trunk, whose last nets drive up to 11 leaves over up to 96 um ([runs/r13-clock-attempts.rst](runs/r13-clock-attempts.rst)).
 - Hold buffers are 4,326 against the target of fewer than 4,194. 1,230 of them sit on scan links with one clock driver at both ends, which only the 20 ps hold margin at global route asks for.
 - The ECO that adds cells routed clean in r16, but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)). A later metal change may meet the same.
-- Main's `make signoff` after commit 88596c4 (run r17) is not yet confirmed. r17 repeated r16's figures at every stage up to the ECO that adds cells, with the same extraction; its final stages and sign-off had not run when this was written.
+- Main's `make signoff` after commit 88596c4 (run r17) is not yet confirmed. r17's final DEF is byte for byte r16's, but its views and sign-off had not run when this was written.
 - The end-of-event slot rule needs the top-level owner's acceptance.
 
 ## Releases
