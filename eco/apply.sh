@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Exports the committed tree (HEAD) into OUT, emptied first, and applies the
+# patches of eco/NAME/*.patch to it in name order. Any patch that does not
+# apply whole stops the script with an error.
+#
+#     eco/apply.sh NAME OUT
+set -euo pipefail
+export LC_ALL=C
+
+if [ $# -ne 2 ]; then
+    echo "usage: eco/apply.sh NAME OUT" >&2
+    exit 2
+fi
+name=$1
+out=$2
+repo=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+
+shopt -s nullglob
+patches=("$repo/eco/$name"/*.patch)
+shopt -u nullglob
+if [ ${#patches[@]} -eq 0 ]; then
+    echo "no patch in eco/$name" >&2
+    exit 1
+fi
+
+# OUT must be a folder of its own, not the repository or a folder above it.
+mkdir -p "$out"
+out=$(cd "$out" && pwd -P)
+out=${out%/}
+case "$repo/" in
+    "$out"/*)
+        echo "OUT $out holds the repository" >&2
+        exit 1
+        ;;
+esac
+case "$out/" in
+    "$repo"/*)
+        echo "OUT $out lies inside the repository" >&2
+        exit 1
+        ;;
+esac
+
+find "$out" -mindepth 1 -delete
+git -C "$repo" archive HEAD | tar -x -C "$out"
+echo "exported $(git -C "$repo" rev-parse --short HEAD) into $out"
+
+# OUT holds no .git, and git apply must not find a repository above it:
+# inside one it would skip the paths outside OUT.
+for patch in "${patches[@]}"; do
+    (cd "$out" && GIT_CEILING_DIRECTORIES=$(dirname "$out") git apply "$patch")
+    echo "applied eco/$name/$(basename "$patch")"
+done
