@@ -53,6 +53,21 @@ index 54c5f66..f3a8754 100644
      lead_tracks, lead_radius, lead_row = lead if lead is not None else (0, 0, 0)
      word = accepted & 0x7F
      word |= (lead_tracks & 0xFF) << 7
+diff --git a/rtl/dtc_output.sv b/rtl/dtc_output.sv
+index c55aa5a..bcc9fdd 100644
+--- a/rtl/dtc_output.sv
++++ b/rtl/dtc_output.sv
+@@ -22,7 +22,9 @@ module dtc_output (
+   logic [7:0]  event_number_q;
+   logic [63:0] word;
+ 
+-  assign word = {event_number_q, config_error, drain_error, early_eoe, track_cap, label_overflow, labels, tracks, tag, lead_row, lead_radius, lead_tracks, accepted};
++  // An event whose set carries the configuration-error bit accepts no cluster.
++  assign word = {event_number_q, config_error, drain_error, early_eoe, track_cap, label_overflow, labels, tracks, tag,
++                 config_error ? 28'd0 : {lead_row, lead_radius, lead_tracks, accepted}};
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 diff --git a/tests/test_model.py b/tests/test_model.py
 index e01a1ed..f810b14 100644
 --- a/tests/test_model.py
