@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Exports the committed tree (HEAD) into OUT, emptied first, and applies the
-# patches of eco/NAME/*.patch to it in name order. Any patch that does not
-# apply whole stops the script with an error.
+# patches eco/NAME/*.patch of that tree to it in name order. Any patch that
+# does not apply whole stops the script with an error.
 #
 #     eco/apply.sh NAME OUT
 set -euo pipefail
@@ -13,13 +13,12 @@ if [ $# -ne 2 ]; then
 fi
 name=$1
 out=$2
-repo=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+repo=$(cd "$(git -C "$(dirname "$0")" rev-parse --show-toplevel)" && pwd -P)
 
-shopt -s nullglob
-patches=("$repo/eco/$name"/*.patch)
-shopt -u nullglob
+# The patches are those committed with the tree, in name order.
+mapfile -t patches < <(git -C "$repo" ls-tree --name-only HEAD "eco/$name/" | grep '\.patch$' | sort)
 if [ ${#patches[@]} -eq 0 ]; then
-    echo "no patch in eco/$name" >&2
+    echo "no patch committed in eco/$name" >&2
     exit 1
 fi
 
@@ -48,5 +47,5 @@ echo "exported $(git -C "$repo" rev-parse --short HEAD) into $out"
 # inside one it would skip the paths outside OUT.
 for patch in "${patches[@]}"; do
     (cd "$out" && GIT_CEILING_DIRECTORIES=$(dirname "$out") git apply "$patch")
-    echo "applied eco/$name/$(basename "$patch")"
+    echo "applied $patch"
 done
