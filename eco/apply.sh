@@ -23,12 +23,11 @@ if [ ${#patches[@]} -eq 0 ]; then
 fi
 
 # OUT must be a folder of its own, not the repository or a folder above it.
-mkdir -p "$out"
-out=$(cd "$out" && pwd -P)
+out=$(realpath -m "$out")
 out=${out%/}
 case "$repo/" in
     "$out"/*)
-        echo "OUT $out holds the repository" >&2
+        echo "OUT ${out:-/} holds the repository" >&2
         exit 1
         ;;
 esac
@@ -39,6 +38,7 @@ case "$out/" in
         ;;
 esac
 
+mkdir -p "$out"
 find "$out" -mindepth 1 -delete
 git -C "$repo" archive HEAD | tar -x -C "$out"
 echo "exported $(git -C "$repo" rev-parse --short HEAD) into $out"
