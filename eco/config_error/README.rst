@@ -68,8 +68,9 @@ From the repository's root, with an output folder outside the repository::
     cd /var/cache/eco/config_error
 
 ``eco/apply.sh NAME OUT`` empties OUT, exports the committed tree (HEAD) into
-it and applies ``eco/NAME/*.patch`` in name order with ``git apply``. It stops
-at the first patch that does not apply whole.
+it and applies that tree's ``eco/NAME/*.patch`` in name order with
+``git apply``. It stops at the first patch that does not apply whole, and
+refuses an OUT that holds the repository or lies inside it.
 
 In the copy, the model tests::
 
