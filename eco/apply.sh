@@ -22,7 +22,8 @@ if [ ${#patches[@]} -eq 0 ]; then
     exit 1
 fi
 
-# OUT must be a folder of its own, not the repository or a folder above it.
+# OUT must be a folder of its own: not the repository or a folder above it,
+# and inside the repository only under the ignored build folder.
 out=$(realpath -m "$out")
 out=${out%/}
 case "$repo/" in
@@ -32,8 +33,9 @@ case "$repo/" in
         ;;
 esac
 case "$out/" in
+    "$repo"/build/*) ;;
     "$repo"/*)
-        echo "OUT $out lies inside the repository" >&2
+        echo "OUT $out lies inside the repository, outside build/" >&2
         exit 1
         ;;
 esac

@@ -70,7 +70,7 @@ From the repository's root, with an output folder outside the repository::
 ``eco/apply.sh NAME OUT`` empties OUT, exports the committed tree (HEAD) into
 it and applies that tree's ``eco/NAME/*.patch`` in name order with
 ``git apply``. It stops at the first patch that does not apply whole, and
-refuses an OUT that holds the repository or lies inside it.
+refuses an OUT that holds the repository or lies inside it outside ``build/``.
 
 In the copy, the model tests::
 
