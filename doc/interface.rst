@@ -184,7 +184,7 @@ pair of the previous and the current row, a blob is a maximal range of radius
 bins in which either row has an occupied cell. A run is a maximal range of
 occupied cells in one row.
 
-Labels are numbers from 0 to LABEL_ENTRIES-1 (64 in this block), issued in
+Labels are numbers from 0 to LABEL_ENTRIES-1 (48 in this block), issued in
 raster order: row by row, and within a row from radius 0 upwards. For each blob
 that has cells in the current row:
 
