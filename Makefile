@@ -47,7 +47,7 @@ SETUP := $(SETUP_TCL) flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route eco eco-cells final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
-.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image layout-image clean-flow FORCE
+.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization report-spares image spares-image layout-image clean-flow FORCE
 .PHONY: publish-views
 
 all: detail-place
@@ -272,6 +272,9 @@ report-scan-enable: $(PLACED)
 report-utilization: $(PLACED)
 	DATABASE=$(PLACED) SETUP=$(SETUP_TCL) $(OPENROAD) scripts/report_utilization.tcl
 
+report-spares: $(PLACED)
+	DATABASE=$(PLACED) SETUP=$(SETUP_TCL) $(OPENROAD) scripts/report_spares.tcl
+
 # Scan shift of the netlist and the bench in four states
 DATABASE ?= $(PLACED)
 
@@ -284,6 +287,10 @@ check-reset-x:
 image: $(PLACED)
 	DATABASE=$(PLACED) BOXES=$(B)/placement_boxes.txt SETUP=$(SETUP_TCL) $(OPENROAD) scripts/save_image.tcl
 	$(PYTHON_EXE) scripts/save_image.py $(B)/placement_boxes.txt $(B)/placement.png
+
+spares-image: $(PLACED)
+	DATABASE=$(PLACED) BOXES=$(B)/spares_boxes.txt SETUP=$(SETUP_TCL) $(OPENROAD) scripts/save_spares_image.tcl
+	$(PYTHON_EXE) scripts/save_spares_image.py $(B)/spares_boxes.txt $(B)/spares.png
 
 layout-image: $(B)/6_final.gds
 	$(PYTHON_EXE) scripts/save_layout_image.py $(B)/6_final.gds $(B)/layout.png
