@@ -1,4 +1,4 @@
-# Spare-cell islands: count, area, reach and ties of every spare cell
+# Count, area, reach and ties of the spare-cell islands of a database
 set reach_limit_um 25.0
 set utilization_rise_limit 1.0
 set share_band {0.8 1.5}
@@ -9,11 +9,6 @@ load_stage $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { return [expr {double($value) / $::dbu}] }
-
-# The clock-tree stage may clear dont_touch on the spare flops while it
-# works, so its own database can be read with CLOCK_STAGE=1. Every other
-# database must have all spares dont_touch.
-set clock_stage [expr {[info exists ::env(CLOCK_STAGE)] && $::env(CLOCK_STAGE) eq "1"}]
 
 set failures {}
 proc fail {message} {
@@ -172,21 +167,25 @@ if {$rise > $utilization_rise_limit} {
 
 # Reach
 # Points every sample_step_um along the lower and upper edge of each row
-# stretch, ends included, against the box of each island.
+# stretch, ends included, against the box of each island. The vertical part
+# of each distance depends on the edge alone and is taken once per edge.
 proc reach {boxes stretches step} {
     set worst {-1 0 0 {} -1 0 0 {}}
     foreach stretch $stretches {
         lassign $stretch x0 x1 y0 y1
         set count [expr {int(ceil(($x1 - $x0) / $step))}]
         foreach y [list $y0 $y1] {
+            set spans {}
+            foreach island $boxes {
+                lassign $island name bx0 by0 bx1 by1
+                lappend spans $name $bx0 $bx1 [expr {max($by0 - $y, 0.0, $y - $by1)}]
+            }
             for {set i 0} {$i <= $count} {incr i} {
                 set x [expr {min($x0 + $i * $step, $x1)}]
                 set best Inf
                 set best_manhattan Inf
-                foreach island $boxes {
-                    lassign $island name bx0 by0 bx1 by1
+                foreach {name bx0 bx1 dy} $spans {
                     set dx [expr {max($bx0 - $x, 0.0, $x - $bx1)}]
-                    set dy [expr {max($by0 - $y, 0.0, $y - $by1)}]
                     set square [expr {$dx * $dx + $dy * $dy}]
                     if {$square < $best} {
                         set best $square
@@ -223,25 +222,19 @@ if {$distance > $reach_limit_um} {
 }
 
 # Each spare and tie
-set released 0
 foreach island [lsort [dict keys $islands]] {
     foreach inst [dict get $islands $island] {
         set name [$inst getName]
         set master [$inst getMaster]
         set is_tie [string match spare_*_tie_* $name]
-        set is_flop [expr {[$master findMTerm CLK] ne "NULL"}]
-        if {$is_tie && ![string match TIE* [$master getName]]} {
+        if {$is_tie && ![regexp {^TIE(LO|HI)} [$master getName]]} {
             breach "$name is a [$master getName], not a tie cell"
         }
         if {[$inst getPlacementStatus] ne "FIRM"} {
             breach "$name is [$inst getPlacementStatus], not FIRM"
         }
         if {![$inst isDoNotTouch]} {
-            if {$clock_stage && $is_flop && !$is_tie} {
-                incr released
-            } else {
-                breach "$name is not dont_touch"
-            }
+            breach "$name is not dont_touch"
         }
         if {$is_tie} continue
 
@@ -278,9 +271,6 @@ foreach island [lsort [dict keys $islands]] {
             }
         }
     }
-}
-if {$released} {
-    puts "$released spare flops without dont_touch, allowed in the clock-tree stage"
 }
 if {[llength $breaches]} {
     foreach message [lrange $breaches 0 7] {

@@ -48,26 +48,34 @@ if {[llength $removed] >= [dict size $islands]} {
 }
 
 # Removal
-# Spares are dont_touch, and odb refuses to destroy or reconnect such an
-# instance, so the flag is cleared first.
+# Spares and their tie nets are dont_touch, and odb refuses to destroy or
+# reconnect them, so the flags are cleared first.
 set nets {}
 set cells 0
 foreach island $removed {
     foreach inst [dict get $islands $island] {
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet]
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
             }
         }
+    }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+    $net setDoNotTouch 0
+}
+foreach island $removed {
+    foreach inst [dict get $islands $island] {
         $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr cells
     }
 }
 set emptied 0
-foreach net [lsort -unique $nets] {
+foreach net $nets {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        $net setDoNotTouch 0
         odb::dbNet_destroy $net
         incr emptied
     }
@@ -102,9 +110,12 @@ if {$pin eq "NULL"} {
     error "[$spare getName] has no connected input"
 }
 set net [$pin getNet]
+set protected [$net isDoNotTouch]
 $spare setDoNotTouch 0
+$net setDoNotTouch 0
 $pin disconnect
 $spare setDoNotTouch 1
+$net setDoNotTouch $protected
 puts "untied: [$spare getName]/[[$pin getMTerm] getName] taken off [$net getName]"
 
 write_db $::env(OUTPUT_DATABASE)
