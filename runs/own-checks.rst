@@ -21,6 +21,8 @@ Loop slack (``report-loops``)        root registers renamed, or unclocked      e
 Loop slack, every register clocked   one root register's clock pin cut (r8)    exit 1 exit 0
 Four-state reset (``check-reset-x``) reset of ``trig_valid`` removed           exit 1 exit 0
 Clock tree (``report-clock-tree``)   placed database, no tree yet              exit 1 exit 0
+Spare cells (``report-spares``)      five islands at the core centre removed,  exit 1 exit 0
+                                     one spare input left open
 ==================================== ========================================= ====== ======
 
 Scan shift
@@ -130,6 +132,91 @@ Once placement removed the synthesis buffers, the floorplan check read the
 utilization on the stitched database, 49.3% of the core, and failed CI
 (clean clone of commit 6d3c02f) against 52% +- 2. It now reads the
 floorplan's own database, 52.2% on the same build, and passes.
+
+Spare cells
+-----------
+
+The spare cells sit in islands on a grid over the standard-cell area, which
+is the rows less the SRAMs and their 2 um halos. ``scripts/report_spares.tcl``
+finds the islands by instance name (``spare_07_and2_1``, ties
+``spare_07_tie_0``) and lists each island's box and cells. It fails where
+
+- an instance named ``spare_*`` does not follow the pattern, or there are no
+  spares at all,
+- the spares are under 0.8% or over 1.5% of the placed instances other than
+  fillers and taps,
+- spares and ties take more than one point of the standard-cell area,
+- a point of the standard-cell area is more than 25 um from the box of an
+  island (Euclidean), sampled every 0.5 um along both edges of every row,
+- a spare or tie is not FIRM or not dont_touch, a spare input is not on a
+  net driven by exactly one tie cell of its own island, or a spare output is
+  connected.
+
+The limits are set at the top of the script. The Manhattan reach and the
+share of all placed instances are printed as well, and judge nothing.
+
+The bad input comes from the placed database of the first build with spare
+islands (45 islands, built from 10d8291 with the spare insertion added
+ahead of its commit). ``negative_spare_gap.tcl`` removes the island nearest
+the core centre together with its four nearest neighbours, with their tie
+nets, and takes the first input of the first spare of island 00 off its
+tie::
+
+    DATABASE=build/spares/3_1_place.odb OUTPUT_DATABASE=build/spares/spare_gap.odb $OR tests/cases/negative_spare_gap.tcl
+    make report-spares THREADS=4 PLACED=build/spares/spare_gap.odb
+
+    removed: islands 22, 31, 13, 21, 23 around (112.50, 56.55) um, 113 cells, 15 tie nets
+    untied: spare_00_and2_0/A taken off spare_00_tie_1_net
+    reach: worst point (112.16, 56.43) is 30.05 um from island 14 (Euclidean)
+    FAIL: point (112.16, 56.43) is 30.05 um from the nearest island, over 25 um
+    FAIL: spare and tie breaches: 1, the first: spare_00_and2_0/A is not connected
+    SPARES FAIL: 2 of the checks on build/spares/spare_gap.odb
+
+The good database passes with the same command (exit 0), and so does the
+same build after repair and detailed placement (``3_4_place.odb``)::
+
+    SPARES PASS: 45 islands, 858 spares (1.14%), +0.51 points, reach 15.12 um (21.38 um Manhattan)
+
+========================== ============ ============ ============
+Figure                     Good         One removed  Five removed
+========================== ============ ============ ============
+Islands                    45           44           40
+Spares, ties               858, 135     836, 132     760, 120
+Share (other than fillers) 1.14%        1.12%        1.02%
+Utilization added          0.51 points  0.49 points  0.45 points
+Reach, Euclidean           15.12 um     21.33 um     30.05 um
+Reach, Manhattan           21.38 um     21.40 um     42.43 um
+Breaches                   0            1            1
+Exit                       0            1            1
+========================== ============ ============ ============
+
+The island grid is 9 by 5 at 24.66 by 21.76 um, so removing the middle
+island alone (``ISLANDS=1``) leaves its place 21.33 um from the next island,
+within the limit. That database fails on the open input only, which is why
+the case removes five.
+
+An earlier build of the same stage left the clock pins of all 113 spare
+flops open, because the insertion tied only pins of signal type SIGNAL and
+CLK is a CLOCK pin. The check failed on it::
+
+    spare_00_dffhqn_1/CLK is not connected
+    FAIL: spare and tie breaches: 113, the first: spare_00_dffhqn_1/CLK is not connected
+
+The insertion now ties CLOCK pins too. On the floorplan's database, which
+has no spares, the script stops with ``SPARES FAIL: no spare cells (spare_*)
+in build/spares/2_4_pdn.odb``. The share band and the utilization limit
+have not been exceeded by any input so far. The clock-tree stage clears
+dont_touch on the spare flops for the tree builder and sets it again before
+saving, so the check applies unchanged to every later database.
+
+``make spares-image`` draws the spares and ties over a faint outline of the
+core, the SRAMs and the other cells, with each island framed and numbered,
+its 25 um reach shaded, and any part of the standard-cell area out of reach
+in pink. The good database and the bad input:
+
+.. image:: images/spares_placed.png
+
+.. image:: images/spares_gap.png
 
 Reports without a pass mark
 ---------------------------
