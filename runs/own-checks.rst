@@ -207,7 +207,11 @@ has no spares, the script stops with ``SPARES FAIL: no spare cells (spare_*)
 in build/spares/2_4_pdn.odb``. The share band and the utilization limit
 have not been exceeded by any input so far. The clock-tree stage clears
 dont_touch on the spare flops for the tree builder and sets it again before
-saving, so the check applies unchanged to every later database.
+it saves, so the check applies unchanged to every later database. The same
+build's clock-tree database passes (``SPARES PASS: 45 islands, 858 spares
+(1.00%)``). The share falls as repair and the tree add cells, from 1.14%
+after global placement to 1.02% after detailed placement and 1.00% after
+the tree.
 
 ``make spares-image`` draws the spares and ties over a faint outline of the
 core, the SRAMs and the other cells, with each island framed and numbered,
