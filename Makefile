@@ -14,11 +14,11 @@ B := $(BUILD_DIR)
 BLOCK := flow/$(DESIGN)
 
 # Flow release
-# FLOW_RELEASE=1.0 builds release 1.0's stages, kept in flow/release-1.0,
-# and FLOW_RELEASE=1.1 the candidate in flow/ and flow/$(DESIGN)/, which
-# clones the clock gates before the scan stitch and adds the ECO stage that
-# adds cells (eco_cells) after the Vt swaps.
-FLOW_RELEASE ?= 1.1
+# FLOW_RELEASE=1.0 builds release 1.0's stages, kept in flow/release-1.0.
+# FLOW_RELEASE=1.1 builds release 1.1, whose stages are the current ones
+# with 1.1's settings (flow/release-1.1), which have no spare cells.
+# FLOW_RELEASE=1.2, the default, adds the spare islands.
+FLOW_RELEASE ?= 1.2
 ifeq ($(FLOW_RELEASE),1.0)
 RELEASE_DIR := flow/release-1.0
 SETUP_TCL := $(RELEASE_DIR)/setup.tcl
@@ -30,8 +30,8 @@ STITCH_TCL := $(RELEASE_DIR)/scan_stitch.tcl
 STITCH_INPUTS := $(STITCH_TCL)
 FINAL_TCL := $(RELEASE_DIR)/final.tcl
 FINAL_INPUT := $(B)/5_3_eco.odb
-else ifeq ($(FLOW_RELEASE),1.1)
-SETUP_TCL := $(BLOCK)/setup.tcl
+else ifneq ($(filter 1.1 1.2,$(FLOW_RELEASE)),)
+SETUP_TCL := $(if $(filter 1.1,$(FLOW_RELEASE)),flow/release-1.1,$(BLOCK))/setup.tcl
 CLOCK_TCL := $(BLOCK)/clock.tcl
 CLOCK_INPUTS := $(CLOCK_TCL) $(BLOCK)/clock_balance.tcl
 GRT_TCL := flow/global_route.tcl
@@ -41,14 +41,14 @@ STITCH_INPUTS := $(BLOCK)/clock_gates.tcl $(STITCH_TCL)
 FINAL_TCL := flow/final.tcl
 FINAL_INPUT := $(B)/5_4_eco_cells.odb
 else
-$(error FLOW_RELEASE must be 1.0 or 1.1)
+$(error FLOW_RELEASE must be 1.0, 1.1 or 1.2)
 endif
 SETUP := $(SETUP_TCL) flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route eco eco-cells final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
 .PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization report-spares image spares-image layout-image clean-flow FORCE
-.PHONY: publish-views
+.PHONY: publish-views eco-source eco-synth eco-metal eco-signoff eco-rehearsal check-base
 
 all: detail-place
 
@@ -61,7 +61,7 @@ INPUTS_scan := $(B)/1_synth.v $(SETUP) flow/scan_swap.tcl
 INPUTS_floorplan := $(B)/2_1_scan.odb $(B)/instances.txt $(SETUP) $(BLOCK)/floorplan.tcl
 INPUTS_tap := $(B)/2_2_floorplan.odb $(SETUP) flow/tap.tcl
 INPUTS_pdn := $(B)/2_3_tap.odb $(SETUP) $(BLOCK)/pdn.tcl
-INPUTS_place := $(B)/2_4_pdn.odb $(SETUP) flow/place.tcl $(FLOW_SDC)
+INPUTS_place := $(B)/2_4_pdn.odb $(SETUP) flow/place.tcl flow/spares.tcl $(FLOW_SDC)
 INPUTS_stitch := $(B)/3_1_place.odb $(SETUP) $(STITCH_INPUTS)
 INPUTS_repair := $(B)/3_2_stitch.odb $(SETUP) flow/repair.tcl $(FLOW_SDC)
 INPUTS_detail := $(B)/3_3_repair.odb $(SETUP) flow/detail_place.tcl $(FLOW_SDC)
@@ -70,9 +70,9 @@ INPUTS_grt := $(B)/4_cts.odb $(SETUP) $(GRT_TCL) $(FLOW_SDC)
 INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl
 INPUTS_extract := $(B)/5_2_route.odb $(SETUP) flow/extract.tcl
 INPUTS_eco := $(B)/5_2_route.odb $(B)/5_2_route.spef $(SETUP) $(ECO_TCL) $(FLOW_SDC)
-INPUTS_eco_cells := $(B)/5_3_eco.odb $(B)/5_2_route.spef $(SETUP) flow/eco_cells.tcl $(FLOW_SDC)
+INPUTS_eco_cells := $(B)/5_3_eco.odb $(B)/5_2_route.spef $(SETUP) flow/eco_cells.tcl flow/eco_route.tcl $(FLOW_SDC)
 INPUTS_final := $(FINAL_INPUT) $(SETUP) $(FINAL_TCL)
-INPUTS_gds := $(B)/6_final.def flow/gds.sh
+INPUTS_gds := $(B)/6_final.def flow/gds.sh flow/gds_fixed_date.py
 INPUTS_views := $(B)/6_final.odb $(SETUP) flow/views.tcl $(FLOW_SDC)
 
 .SECONDEXPANSION:
@@ -182,6 +182,53 @@ publish-views:
 	mkdir -p views
 	cp $(addprefix $(B)/views/,$(PUBLISHED_VIEWS)) views/
 
+# Metal-only ECO
+# eco/NAME holds a patch of the function (*.patch), applied to an export of
+# the committed tree, and a patch of spare connections (spares.eco) for the
+# routed database of a base build. The changed RTL is synthesized in the
+# export, the patch is routed on the base, and the result is signed off from
+# the export with eco/NAME/signoff.toml.
+ECO ?= config_error
+ECO_DIR := build/eco/$(ECO)
+ECO_BASE := $(BUILD_DIR)
+
+eco-source:
+	eco/apply.sh $(ECO) $(ECO_DIR)/source
+
+eco-synth: eco-source
+	$(MAKE) -C $(ECO_DIR)/source --no-print-directory synth BUILD_DIR=$(abspath $(ECO_DIR))
+
+eco-metal: B := $(ECO_DIR)
+eco-metal:
+	@test -f $(ECO_BASE)/6_final.odb || { echo "no base database $(ECO_BASE)/6_final.odb"; exit 1; }
+	@test -f $(ECO_BASE)/views/$(DESIGN).spef || { echo "no base extraction $(ECO_BASE)/views/$(DESIGN).spef"; exit 1; }
+	$(call stage,eco_metal,BASE_DATABASE=$(ECO_BASE)/6_final.odb PATCH=eco/$(ECO)/spares.eco $(OPENROAD) flow/eco_metal.tcl)
+	$(call stage,gds,flow/gds.sh $(B)/6_final.def $(B)/6_final.gds,1)
+	$(call stage,views_physical,VIEW=physical $(OPENROAD) flow/views.tcl)
+	$(call stage,views_func,VIEW=constraints MODE=func $(OPENROAD) flow/views.tcl)
+	$(call stage,views_shift,VIEW=constraints MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,views_ss,VIEW=timing CORNER=ss $(OPENROAD) flow/views.tcl)
+	$(call stage,views_ff,VIEW=timing CORNER=ff $(OPENROAD) flow/views.tcl)
+	DATABASE=$(ECO_BASE)/6_final.odb SPEF=$(ECO_BASE)/views/$(DESIGN).spef ENDPOINTS=$(B)/eco_endpoints.txt SETUP=$(SETUP_TCL) \
+	    $(OPENROAD) scripts/report_eco_paths.tcl > $(B)/logs/paths_base.log 2>&1 || { tail $(B)/logs/paths_base.log; exit 1; }
+	DATABASE=$(B)/6_final.odb SPEF=$(B)/views/$(DESIGN).spef ENDPOINTS=$(B)/eco_endpoints.txt SETUP=$(SETUP_TCL) \
+	    $(OPENROAD) scripts/report_eco_paths.tcl > $(B)/logs/paths_eco.log 2>&1 || { tail $(B)/logs/paths_eco.log; exit 1; }
+	paste <(grep -A1000 '^endpoint' $(B)/logs/paths_base.log) <(grep -A1000 '^endpoint' $(B)/logs/paths_eco.log | cut -c49-)
+
+ECO_SIGNOFF_OUT ?= $(abspath $(ECO_DIR))/signoff
+
+eco-signoff:
+	cd $(ECO_DIR)/source && signoff run eco/$(ECO)/signoff.toml -D build=$(abspath $(ECO_DIR)) -D base=$(abspath $(ECO_BASE)) \
+	    --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+	$(MAKE) --no-print-directory check-base BASE_ODB=$(ECO_BASE)/6_final.odb BASE_GDS=$(ECO_BASE)/6_final.gds \
+	    ECO_ODB=$(ECO_DIR)/6_final.odb ECO_GDS=$(ECO_DIR)/6_final.gds
+
+# The whole rehearsal on a finished base build, timed
+eco-rehearsal:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco-metal && $(MAKE) --no-print-directory eco-signoff; \
+	status=$$?; echo "ECO $(ECO): $$(( $$(date +%s) - start )) s"; exit $$status
+
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_4_pdn.odb
 place: $(B)/3_2_stitch.odb
@@ -208,7 +255,7 @@ signoff: $(B)/6_final.gds $(VIEWS)
 own-checks: $(FINAL)
 	$(MAKE) --no-print-directory check-scan DATABASE=$(FINAL)
 	$(MAKE) --no-print-directory check-reset-x
-	$(MAKE) --no-print-directory report-clock-tree report-loops report-vt report-utilization PLACED=$(FINAL) SPEF=$(B)/views/$(DESIGN).spef CLOCK_TREE_BUILT=1
+	$(MAKE) --no-print-directory report-clock-tree report-loops report-vt report-utilization report-spares PLACED=$(FINAL) SPEF=$(B)/views/$(DESIGN).spef CLOCK_TREE_BUILT=1
 
 # Checks for CI
 # The function checks and the flow run side by side: `make -j3 ci` keeps

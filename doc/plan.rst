@@ -538,6 +538,66 @@ SLVT, failing hold paths one flavour slower, and the drivers of nets over
 where a swap cannot mend a pin, legalizes only those cells and routes only
 their nets again.
 
+ECO readiness
+-------------
+
+The base layers carry spare cells, so that a late change of function can be
+made in metal alone. They sit in small islands on a regular grid over the
+whole core. The grid cuts the core into 9 x 5 cells of 24.66 x 21.76 um, and
+each cell gets one island at its middle, moved to the nearest free spot where
+the middle falls on an SRAM, its halo or a tap. From a cell's corner to its
+middle is 16.5 um, so with the islands about 4 um wide no point of the core
+is more than about 17 um from one, against the target of 25 um. Islands are
+three rows high and placed after global placement, as fixed cells that the
+later legalization works round, so the placement keeps the data flow of the
+floorplan.
+
+Every island gets the base kit. An island whose grid cell is at or above the
+median placed utilization also gets the dense kit, since that is where most
+fixes will be needed:
+
+=============== ===== ====== ===============================================
+Cell            Base  Dense  Why
+=============== ===== ====== ===============================================
+``INVx2``       2     1      Polarity fixes, and the inverting input of a mux
+``BUFx4f``      1            Drives a new net of many loads, or a long one
+``NAND2x1``     2     1      Universal gate, and the usual way to qualify
+``NOR2x1``      2     1      Universal gate, and the usual way to clear
+``AND2x2``      2     2      Masks a bit or a shared control (most fixes)
+``OR2x2``       1            Sets a bit or merges two conditions
+``AOI22x1``     1            Two-level logic in one stage
+``OAI22x1``     1            Two-level logic in one stage
+``AO22x1``      1            A 2:1 mux with an inverter (the kit has no mux)
+``XOR2x1``      1            Inverts under control, parity and compares
+``DFFHQNx1``    2     1      A state bit or a pipeline stage
+Total           16    6
+=============== ===== ====== ===============================================
+
+With 45 islands and about half of them dense that is about 850 spare cells,
+1% of the placed instances, and about 110 um2, less than half a point of
+utilization. Each island also has two ``TIELOx1`` cells, and every spare
+input, the flip-flops' clock pins included, is tied to one of them (16 pins a
+tie at most). Outputs are left open. The spare flip-flops are plain
+``DFFHQNx1`` cells, so they sit in no scan chain, and with their clock pin
+tied they load no clock net.
+
+The spare cells, their ties and the tie nets are dont_touch, so that no
+repair, neither Vt-swap ECO and no ECO that adds cells changes them. The
+tree builder stops on a dont_touch register, so the spare flip-flops lose the
+mark for the clock tree step alone. Fillers go only into free sites, so they
+never take an island's place. ``make report-spares`` measures the reach, the
+share and the ties on a database, and fails on a miss.
+
+A change is made as a metal-only ECO on the released base. The function
+change is a patch in ``eco/NAME`` that ``make eco-source`` applies to an
+export of the tree, and the layout change is a patch of spare connections
+(``eco/NAME/spares.eco``) that ``make eco-metal`` routes on the base build's
+final database. That stage adds, removes, moves, resizes and swaps no cell,
+routes again only the nets whose pins changed, and then writes the GDS and
+the views. ``make eco-signoff`` signs the result off from the export, with a
+[frozen] table against the base, and ``make check-base`` compares cells and
+base layers with the base on its own.
+
 Sizes
 -----
 

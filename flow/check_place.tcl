@@ -36,9 +36,34 @@ if {[catch {read_mode_sdc $mode} message]} {
 # Unconstrained endpoints, unclocked registers, missing port delays, loops
 set_wire_parasitics
 estimate_parasitics -placement
-if {![check_setup -verbose]} {
+if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks]} {
     fail "$mode: check_setup reports the items above"
 }
+
+# Unclocked registers
+# Spare flip-flops have their clock pin on a tie net, so they are the only
+# registers that may read as unclocked.
+set report [file join [file dirname $::env(BUILD_DIR)/x] check_no_clock_$mode.rpt]
+check_setup -verbose -no_clock > $report
+set channel [open $report]
+set spare_pins 0
+foreach line [split [read $channel] \n] {
+    if {[regexp {^Warning: There are \d+ unclocked} $line] || [string trim $line] eq ""} continue
+    if {![regexp {^\s+(\S+)/CLK$} $line -> name]} {
+        fail "$mode: unclocked register pin or unread line: $line"
+        continue
+    }
+    set inst [$block findInst $name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstDriverInst]}]
+    if {![string match spare_* $name] || $driver eq "NULL" || ![string match TIE* [[$driver getMaster] getName]]} {
+        fail "$mode: $name/CLK is unclocked and not a tied spare flip-flop"
+        continue
+    }
+    incr spare_pins
+}
+close $channel
+puts "$mode: $spare_pins spare flip-flops with the clock pin tied"
 
 # SRAM placement
 # Each SRAM is placed and fixed, lies inside the core on the manufacturing

@@ -119,6 +119,12 @@ proc read_mode_sdc {mode} {
     }
 }
 
+# SPEF with a fixed *DATE line, so that a rebuild hashes as the release
+proc write_spef_fixed_date {path} {
+    write_spef $path
+    exec sed -i {0,/^\*DATE .*/s//*DATE "Thu Jan 01 00:00:00 1970"/} $path
+}
+
 proc save_stage {odb} {
     write_db $odb
     puts "saved $odb"

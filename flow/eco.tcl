@@ -101,6 +101,7 @@ foreach pin $flop_clock_pins {
 }
 set swapped_now 0
 foreach inst [lsort -unique $clock_drivers] {
+    if {[$inst isDoNotTouch]} continue
     set twin [slvt_twin [$inst getMaster]]
     if {$twin eq "NULL"} continue
     $inst swapMaster $twin
@@ -120,6 +121,7 @@ for {set round 1} {$round <= 10} {incr round} {
     set swapped_now 0
     foreach path_end $ends {
         foreach inst [data_path_insts $path_end] {
+            if {[$inst isDoNotTouch]} continue
             set twin [slvt_twin [$inst getMaster]]
             if {$twin eq "NULL"} continue
             $inst swapMaster $twin
@@ -186,6 +188,7 @@ for {set round 1} {$round <= 5} {incr round} {
         lassign $entry pin insts
         foreach inst $insts {
             if {[hold_slack $pin] >= 0} break
+            if {[$inst isDoNotTouch]} continue
             set old [$inst getMaster]
             set twin [slower_twin $old]
             if {$twin eq "NULL"} continue
@@ -240,6 +243,7 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach inst [lsort -unique $drivers] {
         set master [[$inst getMaster] getName]
         if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeregfile)} $master] || [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]} continue
+        if {[$inst isDoNotTouch]} continue
         set twin [slvt_twin [$inst getMaster]]
         if {$twin eq "NULL"} continue
         $inst swapMaster $twin
@@ -272,6 +276,10 @@ foreach inst [$block getInsts] {
         incr wrong
     }
     if {[$new getName] eq $master} continue
+    if {[$inst isDoNotTouch]} {
+        puts "ECO: $name is dont_touch and changed to [$new getName]"
+        incr wrong
+    }
     set old [[ord::get_db] findMaster $master]
     regsub {_ASAP7_75t_(L|R|SL)$} $master {} old_base
     regsub {_ASAP7_75t_(L|R|SL)$} [$new getName] {} new_base

@@ -12,5 +12,5 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/5_2_route.spef
+write_spef_fixed_date $::env(BUILD_DIR)/5_2_route.spef
 puts "wrote $::env(BUILD_DIR)/5_2_route.spef"

@@ -25,3 +25,7 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz \
     -rd tech_file="$work/klayout.lyt" \
     -rd layer_map= \
     -r "$FLOW_HOME/util/def2stream.py"
+
+# The library and cell records carry the time of the stream; they are
+# cleared so that a rebuild hashes as the release.
+python3 "$(dirname "$0")/gds_fixed_date.py" "$out"

@@ -33,6 +33,12 @@ remove_buffers
 # that follows does the same work once.
 global_placement -density $place_density -routability_driven
 
+# Spare islands, fixed and dont_touch, which later legalization works round
+# Releases before 1.2 have no spare kit in their settings and no spares.
+if {[info exists spare_kit]} {
+    source flow/spares.tcl
+}
+
 estimate_parasitics -placement
 report_stage "global placement"
 save_stage $::env(BUILD_DIR)/3_1_place.odb

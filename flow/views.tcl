@@ -31,7 +31,7 @@ switch $view {
             [[ord::get_db_tech] findLayer $cut] setResistance $ohms
         }
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $out/$design_name.spef
+        write_spef_fixed_date $out/$design_name.spef
         foreach corner {ss ff} {
             file copy -force $out/$design_name.spef $out/${design_name}_$corner.spef
         }

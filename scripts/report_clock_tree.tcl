@@ -106,6 +106,9 @@ foreach inst [$block getInsts] {
         continue
     }
     if {![$master isSequential]} continue
+
+    # Spare flip-flops have their clock pin tied off
+    if {[string match spare_* $inst_name] && [$inst isDoNotTouch]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
     if {[$clock_pin getNet] eq $port_net} {

@@ -77,6 +77,15 @@ puts "gated nets left to their gates: [llength $gated_nets]"
 # clock pins, which the tree builder puts on a tree of their own, go 8 to a
 # leaf: in 16s that tree stopped a level short of the registers' tree, with
 # up to 17 leaves on a last net of about 100 um (trial r13a).
+# Spare flip-flops lose dont_touch for the tree builder alone: it stops on a
+# dont_touch register (ODB-0370) even with the clock pin tied off.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_leaf_size \
     -sink_clustering_max_diameter $clock_leaf_diameter \
@@ -86,6 +95,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
 foreach entry $sram_clocks {
     lassign $entry iterm net
     $iterm connect $net
+}
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
 }
 
 # Sinks left on the trunk

@@ -58,6 +58,26 @@ set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Placement
 set place_density 0.62
 
+# Spare cells
+# Islands of spare_island_rows rows on a grid of at most spare_pitch um, so
+# that no point of the core is more than about 17 um from one. Every island
+# gets the base kit and those on the denser half of the placement the dense
+# kit too. The kits and their counts are derived in the plan (ECO readiness).
+set spare_pitch 25.0
+set spare_island_rows 3
+set spare_tie_fanout 16
+set spare_kit {
+    INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+    NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L
+    AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+}
+set spare_dense_kit {
+    INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+}
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
