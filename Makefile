@@ -255,7 +255,7 @@ signoff: $(B)/6_final.gds $(VIEWS)
 own-checks: $(FINAL)
 	$(MAKE) --no-print-directory check-scan DATABASE=$(FINAL)
 	$(MAKE) --no-print-directory check-reset-x
-	$(MAKE) --no-print-directory report-clock-tree report-loops report-vt report-utilization report-spares PLACED=$(FINAL) SPEF=$(B)/views/$(DESIGN).spef CLOCK_TREE_BUILT=1
+	$(MAKE) --no-print-directory report-clock-tree report-loops report-vt report-utilization $(if $(filter 1.2,$(FLOW_RELEASE)),report-spares) PLACED=$(FINAL) SPEF=$(B)/views/$(DESIGN).spef CLOCK_TREE_BUILT=1
 
 # Checks for CI
 # The function checks and the flow run side by side: `make -j3 ci` keeps
