@@ -36,7 +36,7 @@ foreach net [$block getNets] {
 }
 
 # Patch
-proc find_pin {name} {
+proc patch_pin {name} {
     global block
     if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
         error "patch: $name is not INSTANCE/PIN"
@@ -101,7 +101,7 @@ while {[gets $patch line] >= 0} {
             release $inst
         }
         cut {
-            set iterm [find_pin [lindex $words 1]]
+            set iterm [patch_pin [lindex $words 1]]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 error "patch line $line_number: [lindex $words 1] is on no net"
@@ -114,12 +114,12 @@ while {[gets $patch line] >= 0} {
         }
         connect - clock {
             if {$command eq "clock"} {
-                set iterm [find_pin [lindex $words 1]/CLK]
+                set iterm [patch_pin [lindex $words 1]/CLK]
                 if {![[[$iterm getInst] getMaster] isSequential]} {
                     error "patch line $line_number: [lindex $words 1] is not a flip-flop"
                 }
             } else {
-                set iterm [find_pin [lindex $words 1]]
+                set iterm [patch_pin [lindex $words 1]]
             }
             set inst [$iterm getInst]
             set old [$iterm getNet]
@@ -223,16 +223,40 @@ foreach net [$block getNets] {
 }
 puts "changed nets: [join [lsort [dict keys $touched]] { }]"
 
-# Endpoints behind the changed nets, for the slack report before and after
-read_mode_sdc func
+# Endpoints behind the pins that joined a net, for the slack report
+# Followed through the combinational cells to register and SRAM inputs.
+proc endpoints_behind {iterm} {
+    set found {}
+    set queue [list $iterm]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue pin]
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+            lappend found "[$inst getName]/[[$pin getMTerm] getName]"
+            continue
+        }
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend queue $load
+                }
+            }
+        }
+    }
+    return $found
+}
 set endpoints {}
 dict for {name flag} $touched {
+    set old [expr {[dict exists $nets_before $name] ? [dict get $nets_before $name] : {}}]
     foreach iterm [[$block findNet $name] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [string map {\[ \\[ \] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-        foreach endpoint [all_fanout -from $pin -endpoints_only -flat] {
-            lappend endpoints [get_full_name $endpoint]
-        }
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {![$iterm isInputSignal] || [lsearch -exact $old $pin_name] >= 0} continue
+        lappend endpoints {*}[endpoints_behind $iterm]
     }
 }
 set channel [open $::env(BUILD_DIR)/eco_endpoints.txt w]

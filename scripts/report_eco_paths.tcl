@@ -15,7 +15,10 @@ if {![llength $endpoints]} {
 }
 puts [format "%-48s %9s %9s %9s %9s" endpoint "setup ss" "hold ss" "setup ff" "hold ff"]
 foreach name $endpoints {
-    set pin [get_pins [string map {\[ \\[ \] \\]} $name]]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no pin $name"
+    }
     set row {}
     foreach corner {ss ff} {
         foreach delay {max min} {
