@@ -47,7 +47,7 @@ SETUP := $(SETUP_TCL) flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route eco eco-cells final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
-.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization image layout-image clean-flow FORCE
+.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x check-base report-loops report-vt report-utilization image layout-image clean-flow FORCE
 .PHONY: publish-views
 
 all: detail-place
@@ -280,6 +280,18 @@ check-scan: $(DATABASE)
 
 check-reset-x:
 	RTL_FILES="$(RTL_FILES)" scripts/reset_x_sim.sh
+
+# Metal-only ECO against its base: the instances of the two databases and
+# every GDS layer under M1. Both parts run, and the target fails if either does.
+BASE_CHECK_WORK ?= build/base_check
+
+check-base:
+	@$(foreach name,BASE_ODB BASE_GDS ECO_ODB ECO_GDS,test -n "$($(name))" || { echo "BASE CHECK FAIL: $(name) is not set"; exit 1; };)
+	@failed=""; \
+	BASE_ODB=$(BASE_ODB) ECO_ODB=$(ECO_ODB) WORK=$(BASE_CHECK_WORK) $(OPENROAD) scripts/compare_base.tcl || failed="$$failed instances"; \
+	$(PYTHON_EXE) scripts/compare_base_layers.py $(BASE_GDS) $(ECO_GDS) --threads $(THREADS) || failed="$$failed layers"; \
+	if [ -n "$$failed" ]; then echo "BASE CHECK FAIL:$$failed"; exit 1; fi; \
+	echo "BASE CHECK PASS: $(ECO_ODB) and $(ECO_GDS) keep the base's instances and layers under M1"
 
 image: $(PLACED)
 	DATABASE=$(PLACED) BOXES=$(B)/placement_boxes.txt SETUP=$(SETUP_TCL) $(OPENROAD) scripts/save_image.tcl
