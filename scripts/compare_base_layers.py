@@ -11,6 +11,10 @@ import klayout.db as db
 # net or blockage datatype of those. Names follow the platform's layer
 # properties. 29/0 and 101/0 are what the DEF reader's layer map writes for
 # V0 labels and component outlines, and 235 holds the die area.
+# KLayout's DEF reader gives a DEF layer that its map does not name the next
+# free number. In the flow's GDS that is 31/0, which holds the placement
+# blockages of the SRAM channels. Any other such layer stays unclassified, so
+# it fails the check until it is added here.
 BASE_LAYERS = {
     (1, 0): "well",
     (1, 251): "well pin",
@@ -39,6 +43,7 @@ BASE_LAYERS = {
     (18, 4): "V0 blockage",
     (18, 251): "V0 pin",
     (29, 0): "V0 label",
+    (31, 0): "PLACEMENT_BLK",
     (88, 0): "SDT",
     (88, 4): "SDT blockage",
     (97, 0): "SLVT",
