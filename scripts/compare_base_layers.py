@@ -1,5 +1,6 @@
 """Compares the layers under M1 of an ECO's GDS with its base GDS."""
 import argparse
+import collections
 import os
 import sys
 import time
@@ -130,11 +131,10 @@ def flat_counts(layout, top, layers):
 
 
 def texts_of(layout, top, index):
-    if index is None:
-        return set()
-    found = set()
-    for text in db.Texts(top.begin_shapes_rec(index)).each():
-        found.add((text.string, text.x, text.y))
+    found = collections.Counter()
+    if index is not None:
+        for text in db.Texts(top.begin_shapes_rec(index)).each():
+            found[(text.string, text.x, text.y)] += 1
     return found
 
 
@@ -204,7 +204,7 @@ def main():
     dbu = base["layout"].dbu
 
     print()
-    print(f"{'layer':<8} {'name':<14} {'base shapes':>12} {'ECO shapes':>12} {'texts':>8} {'XOR um2':>12} {'XOR shapes':>10}")
+    print(f"{'layer':<8} {'name':<14} {'base shapes':>12} {'ECO shapes':>12} {'base texts':>10} {'XOR um2':>12} {'XOR shapes':>10}")
     failed = []
     compared = 0
     for key in keys:
@@ -214,14 +214,15 @@ def main():
         region.merge()
         area = region.area() * dbu * dbu
         pieces = region.count()
-        text_difference = texts_of(base["layout"], base["top"], base["layers"].get(key)) ^ texts_of(
-            eco["layout"], eco["top"], eco["layers"].get(key))
+        base_strings = texts_of(base["layout"], base["top"], base["layers"].get(key))
+        eco_strings = texts_of(eco["layout"], eco["top"], eco["layers"].get(key))
+        text_difference = (base_strings - eco_strings) + (eco_strings - base_strings)
         present = base_polygons + base_texts + eco_polygons + eco_texts > 0
         if present:
             compared += 1
         status = "absent" if not present else ("differs" if pieces or text_difference else "same")
         print(f"{key[0]:>3}/{key[1]:<4} {BASE_LAYERS[key]:<14} {base_polygons:>12} {eco_polygons:>12} "
-              f"{base_texts:>8} {area:>12.6f} {pieces:>10}  {status}")
+              f"{base_texts:>10} {area:>12.6f} {pieces:>10}  {status}")
         if pieces or text_difference:
             failed.append(key)
             for polygon in list(region.each())[:SHOWN]:
@@ -229,7 +230,8 @@ def main():
                 print(f"    XOR at ({box.left * dbu:.3f}, {box.bottom * dbu:.3f}) to "
                       f"({box.right * dbu:.3f}, {box.top * dbu:.3f}) um")
             for string, x, y in sorted(text_difference)[:SHOWN]:
-                print(f"    text '{string}' at ({x * dbu:.3f}, {y * dbu:.3f}) um in one GDS only")
+                print(f"    text '{string}' at ({x * dbu:.3f}, {y * dbu:.3f}) um, "
+                      f"{base_strings[(string, x, y)]} in the base and {eco_strings[(string, x, y)]} in the ECO")
     print()
 
     if compared == 0:
