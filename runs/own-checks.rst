@@ -21,6 +21,8 @@ Loop slack (``report-loops``)        root registers renamed, or unclocked      e
 Loop slack, every register clocked   one root register's clock pin cut (r8)    exit 1 exit 0
 Four-state reset (``check-reset-x``) reset of ``trig_valid`` removed           exit 1 exit 0
 Clock tree (``report-clock-tree``)   placed database, no tree yet              exit 1 exit 0
+Base of an ECO (``check-base``)      one cell moved a site, one swapped L to R exit 2 exit 0
+Base of an ECO, layers only          GDS with a gate shape or layer 63/0 added exit 1 exit 0
 ==================================== ========================================= ====== ======
 
 Scan shift
@@ -130,6 +132,101 @@ Once placement removed the synthesis buffers, the floorplan check read the
 utilization on the stitched database, 49.3% of the core, and failed CI
 (clean clone of commit 6d3c02f) against 52% +- 2. It now reads the
 floorplan's own database, 52.2% on the same build, and passes.
+
+Base of a metal-only ECO
+------------------------
+
+A metal-only ECO may change wires and vias from M1 up, and nothing else.
+``make check-base BASE_ODB=... BASE_GDS=... ECO_ODB=... ECO_GDS=...``
+compares its database and GDS with the base's in two parts, which both run:
+
+* ``scripts/compare_base.tcl`` writes name, master, location, orientation
+  and placement status of every instance of each database, sorted by name,
+  to ``BASE_CHECK_WORK`` (``build/base_check``) and fails on any instance
+  removed, added or changed.
+* ``scripts/compare_base_layers.py`` reads both GDS files, flattens the top
+  cell and XORs every base layer on 20 um tiles with ``THREADS`` threads. It
+  also compares the texts on those layers.
+
+Every layer and datatype in either GDS must be in one of the script's two
+tables, or the check fails on it as unclassified. The metal table holds M1
+to M9 and V1 to V9 with their pin, label, net and blockage datatypes. Every
+other layer of the platform's layer properties is base, together with the
+layers that the DEF reader of ``flow/gds.sh`` writes. On the flow's GDS the
+base layers present are these:
+
+========= ============= =================================================
+Layer     Name          Holds
+========= ============= =================================================
+1/0       well          cells
+1/251     well pin      cells, ``VDD`` texts
+2/0       fin           cells
+3/251     P_SUB pin     cells, ``VSS`` texts
+7/0       Gate          cells
+10/0      GCut          cells
+11/0      Active        cells
+12/0      Nselect       cells
+13/0      Pselect       cells
+16/0      LIG           cells
+17/0      LISD          cells
+18/0      V0            cells
+31/0      PLACEMENT_BLK placement blockages of the SRAM channels (top cell)
+88/0      SDT           cells
+97/0      SLVT          SLVT cells
+98/0      LVT           LVT cells (RVT cells have no Vt layer)
+100/0     BOUNDARY      cells
+235/0     DIEAREA       die outline (top cell)
+========= ============= =================================================
+
+Note that 31/0 is not in the platform's layer map. KLayout's DEF reader
+gives the ``PLACEMENT_BLK`` layer the next free number, so any other DEF
+layer without a number in the map would turn up unclassified as well. The
+SRAM cells are empty in the GDS, so only the instance part sees them.
+
+The bad inputs were made from the detail-placed database of a build of
+commit 10d8291 (``3_4_place.odb``, 86,962 instances), copied to a scratch
+folder, with its GDS streamed by ``flow/gds.sh`` from a DEF written by
+``write_def``. ``tests/cases/negative_base_odb.tcl`` moves the first placed
+LVT or RVT logic cell by name one site east and swaps the second between its
+L and R masters. The bad GDS is streamed from that database::
+
+    DATABASE=place.odb OUTPUT_DATABASE=place_bad.odb $OR tests/cases/negative_base_odb.tcl
+    make check-base THREADS=4 BASE_ODB=place.odb BASE_GDS=place.gds ECO_ODB=place_bad.odb ECO_GDS=place_bad.gds
+
+    changed: 2 (master 1, location 1, orientation 0, status 0)
+      _76731_: location (217.620, 2.700) to (217.674, 2.700) um
+      clone7690: master INVx4_ASAP7_75t_R to INVx4_ASAP7_75t_L
+    INSTANCES FAIL: 0 removed, 0 added, 2 changed of 86962 instances
+     98/0    LVT                   85360        85361          0     0.116640          3  differs
+    LAYERS FAIL: 15 of 18 base layers differ (1/0 well, 1/251 well pin, 2/0 fin, ...), 16 s
+    BASE CHECK FAIL: instances layers
+
+The moved tie cell changes every layer of its cell, and the swap only the
+LVT layer. ``tests/cases/negative_base_gds.py`` changes a copy of the GDS
+alone. Each change fails the layer part on its own:
+
+=========== ========================================== ==================================
+Change      GDS copy                                   Layer part
+=========== ========================================== ==================================
+``moved``   first standard cell one site east          15 of 18 layers differ
+``swapped`` the same cell from L to R                  98/0 LVT differs
+``added``   gate shape 0.016 x 0.100 um at the centre  7/0 Gate differs, 0.0016 um2
+``unknown`` shape on layer 63/0                        ``1 layers are neither base nor metal``
+``metal``   M2 and M3 wires and a V2 cut at the centre passes, 18 layers identical
+=========== ========================================== ==================================
+
+A missing file fails the part that reads it (``INSTANCES FAIL: no database
+...``, ``LAYERS FAIL: no GDS ...``), and a base GDS without any shape on a
+base layer fails rather than passing empty. The placed database and its GDS
+against themselves pass in 19 s on four threads::
+
+    INSTANCES PASS: 86962 instances, same masters, locations, orientations and status
+    LAYERS PASS: 18 base layers identical, 16 s
+    BASE CHECK PASS: place.odb and place.gds keep the base's instances and layers under M1
+
+``tests/cases/base_layout.py`` places rows of ASAP7 cells from the
+platform's GDS with some M2 and M3 wiring, for trying the layer part without
+a build. With 420 rows of 215 cells (90,300 instances) it takes 15 s.
 
 Reports without a pass mark
 ---------------------------
