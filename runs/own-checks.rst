@@ -211,7 +211,7 @@ Change      GDS copy                                   Layer part
 ``moved``   first standard cell one site east          15 of 18 layers differ
 ``swapped`` the same cell from L to R                  98/0 LVT differs
 ``added``   gate shape 0.016 x 0.100 um at the centre  7/0 Gate differs, 0.0016 um2
-``unknown`` shape on layer 63/0                        ``1 layers are neither base nor metal``
+``unknown`` shape on layer 63/0                        63/0 unclassified, no XOR run
 ``metal``   M2 and M3 wires and a V2 cut at the centre passes, 18 layers identical
 =========== ========================================== ==================================
 

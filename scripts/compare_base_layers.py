@@ -190,7 +190,7 @@ def main():
     if unknown:
         for entry in unknown:
             print(f"unclassified layer {entry}")
-        raise CheckError(f"{len(unknown)} layers are neither base nor metal")
+        raise CheckError(f"layers neither base nor metal: {len(unknown)}")
 
     for side in (base, eco):
         side["counts"] = flat_counts(side["layout"], side["top"], side["layers"])

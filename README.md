@@ -97,4 +97,4 @@ It runs the model's tests, checks that the committed vectors match `model/gen_ca
 make signoff
 ```
 
-rebuilds everything from a clean checkout (synthesis, floorplan, placement, clock tree, routing, both ECO stages, fill, GDS and the views, about 100 minutes on eight threads on an idle machine), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 16 minutes), then the project's own checks on the final database (`make own-checks`). Run r16 is one such command on an empty build folder; `FLOW_RELEASE=1.0` builds release 1.0 instead. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `eco-cells`, `final`, `gds`, `views`, `compare-views`, `publish-views` (copies a release run's views into `views/`), and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `report-clock-groups` (`ROUTE=global` for global-route wires), `report-scan-enable`, `check-floorplan`, `check-scan`, `image`, `layout-image`. `scripts/report_clock_power.tcl` splits the clock power of a sign-off's power table by part of the tree.
+rebuilds everything from a clean checkout (synthesis, floorplan, placement, clock tree, routing, both ECO stages, fill, GDS and the views, about 100 minutes on eight threads on an idle machine), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 16 minutes), then the project's own checks on the final database (`make own-checks`). Run r16 is one such command on an empty build folder; `FLOW_RELEASE=1.0` builds release 1.0 instead. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `eco-cells`, `final`, `gds`, `views`, `compare-views`, `publish-views` (copies a release run's views into `views/`), and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `report-clock-groups` (`ROUTE=global` for global-route wires), `report-scan-enable`, `check-floorplan`, `check-scan`, `image`, `layout-image`, and `check-base` with `BASE_ODB`, `BASE_GDS`, `ECO_ODB` and `ECO_GDS`, which holds a metal-only ECO's database and GDS to its base's instances and layers under M1. `scripts/report_clock_power.tcl` splits the clock power of a sign-off's power table by part of the tree.
