@@ -113,8 +113,9 @@ while {[gets $patch line] >= 0} {
             puts "cut [lindex $words 1] from [$net getName]"
         }
         connect - clock {
+            set label [lindex $words 1][expr {$command eq "clock" ? "/CLK" : ""}]
             if {$command eq "clock"} {
-                set iterm [patch_pin [lindex $words 1]/CLK]
+                set iterm [patch_pin $label]
                 if {![[[$iterm getInst] getMaster] isSequential]} {
                     error "patch line $line_number: [lindex $words 1] is not a flip-flop"
                 }
@@ -129,14 +130,14 @@ while {[gets $patch line] >= 0} {
                 }
                 if {$old ne "NULL"} {
                     if {![tie_net $old]} {
-                        error "patch line $line_number: [lindex $words 1] is on [$old getName] already"
+                        error "patch line $line_number: $label is on [$old getName] already"
                     }
                     release $old
                     $iterm disconnect
-                    puts "untied [lindex $words 1] from [$old getName]"
+                    puts "untied $label from [$old getName]"
                 }
             } elseif {$old ne "NULL"} {
-                error "patch line $line_number: [lindex $words 1] is on [$old getName]; cut it first"
+                error "patch line $line_number: $label is on [$old getName]; cut it first"
             }
             set net_name [lindex $words 2]
             set net [$block findNet $net_name]
@@ -161,7 +162,7 @@ while {[gets $patch line] >= 0} {
             release $net
             $iterm connect $net
             incr connections
-            puts "connected [lindex $words 1] to $net_name"
+            puts "connected $label to $net_name"
         }
     }
 }
