@@ -93,4 +93,43 @@ random_3 runs fail on the four cleared fields.
 Layout
 ------
 
-The metal-only patch and its run are described below.
+The change is made in metal alone on the base layers of release 1.2, with
+spare cells. Every bit of the output register is loaded through an
+``OA211x2`` whose output is ``(A1 + A2) B C``: A1 is the inverted
+``release_word``, A2 the word's bit, C the held value and B the synchronous
+reset. Holding B low clears the bit, so the rule needs no gate on the 28
+data bits. The B pins of bits 0 to 27 leave the reset nets for one new net,
+driven by a spare ``AND2x2`` of the reset and a spare ``NAND2x1`` of
+``release_word`` and ``event_config_error``. When a word with the error bit
+is loaded, the four fields load 0. Otherwise the register behaves as before,
+since B is the reset whenever the error bit or ``release_word`` is low.
+
+``spares.eco`` names the two spares, the 28 pins that are cut, and every
+connection. ``make eco-metal`` applies it to the base build's final database
+(``flow/eco_metal.tcl``). The stage adds, removes, moves, resizes and swaps
+no cell. It routes again only the nets whose pins changed, at global and then
+detailed route, and then writes the GDS, the views and a slack report of the
+paths behind the changed pins, in the base and after the change.
+
+Running the rehearsal
+---------------------
+
+On a finished base build (``make signoff``, or at least its GDS and views)::
+
+    make eco-rehearsal ECO=config_error
+
+It runs, in order:
+
+* ``make eco-source``: the copy of the tree with ``function.patch`` in
+  ``build/eco/config_error/source``.
+* ``make eco-synth``: synthesis of the changed RTL in the copy, into
+  ``build/eco/config_error/1_synth.v``.
+* ``make eco-metal``: the spare patch, routed on ``build/dtc_engine``'s final
+  database, then the GDS, the views and the slack report.
+* ``make eco-signoff``: ``signoff run eco/config_error/signoff.toml`` from the
+  copy, and ``make check-base`` against the base.
+
+``signoff.toml`` includes the block's configuration and limits and adds a
+[frozen] table, which holds ports, pins, outline, placement, base layers and
+the clock tree to the base. The copy's ``signoff/pending`` comes from
+``pending.patch`` and lists the checks that fail on the ECO by design.
