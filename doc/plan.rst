@@ -546,8 +546,9 @@ made in metal alone. They sit in small islands on a regular grid over the
 whole core. The grid cuts the core into 9 x 5 cells of 24.66 x 21.76 um, and
 each cell gets one island at its middle, moved to the nearest free spot where
 the middle falls on an SRAM, its halo or a tap. From a cell's corner to its
-middle is 16.5 um, so with the islands about 4 um wide no point of the core
-is more than about 17 um from one, against the target of 25 um. Islands are
+middle is 16.4 um, and the islands are 2.9 or 4.2 um wide, so no point of
+the core is more than about 16 um from one, against the target of 25 um
+(15.1 um measured in run r18). Islands are
 three rows high and placed after global placement, as fixed cells that the
 later legalization works round, so the placement keeps the data flow of the
 floorplan.
@@ -573,9 +574,9 @@ Cell            Base  Dense  Why
 Total           16    6
 =============== ===== ====== ===============================================
 
-With 45 islands and about half of them dense that is about 850 spare cells,
-1% of the placed instances, and about 110 um2, less than half a point of
-utilization. Each island also has two ``TIELOx1`` cells, and every spare
+With 45 islands, 23 of them dense, that is 858 spare cells, 0.96% of the
+final cells (fill and taps aside), and 107 um2, half a point of utilization
+(run r18). Each island also has three ``TIELOx1`` cells, and every spare
 input, the flip-flops' clock pins included, is tied to one of them (16 pins a
 tie at most). Outputs are left open. The spare flip-flops are plain
 ``DFFHQNx1`` cells, so they sit in no scan chain, and with their clock pin
