@@ -144,8 +144,8 @@ chip's own driver would then be counted twice. The SDC files refer to a
 register inside the block for the port budgets (``-reference_pin``), so they
 serve with the netlist and SPEF, not with the Liberty models.
 
-The LEF, the two Liberty models and the two SDC files of run r16 are
-committed in ``views/``, copied from its build by ``make publish-views``, and
+The LEF, the two Liberty models and the two SDC files of run r18 (release
+1.2) are committed in ``views/``, copied from its build by ``make publish-views``, and
 the sign-off's ``rebuilt`` check compares them with the views of the build
 it judges. The SPEF, the GDS and the two netlists are not committed, and the
 release's run record gives their SHA-256. ``make views`` after ``make final``
@@ -213,6 +213,20 @@ on M8 straps of the same size. The block's drop is counted from ideal
 supplies on its M9 pins, so the chip's own drop to those pins comes on top.
 The SRAMs' power (2.5 mW each) and timing are estimates from their abstract
 views, and so are the power, the drop and every path through an SRAM.
+
+Release 1.2 and later metal changes
+-----------------------------------
+
+Release 1.2 (run r18) adds 858 spare cells in 45 islands to the base layers
+and keeps 1.1's function, pins and outline. Its LEF and SDC files are 1.1's,
+and its timing models differ only in timing values. The budget, drop and
+view-comparison figures on this page were measured on r16 (1.1) and were not
+measured again on r18. The sign-off's own figures for r18 are close to r16's:
+setup +19.9 ps, hold +8.1 ps, port skew 13.3 ps, 26.7 mW, and the same drop.
+
+A later change of function (1.3) is planned as a metal-only ECO on 1.2's
+base layers. Everything below M1 then stays as in 1.2, the pins and outline
+stay, and the chip takes new timing models, a new GDS and new netlists.
 
 Open assumptions
 ----------------

@@ -114,9 +114,18 @@ Sign-off, record and release
 
 After the build, on r18's folder:
 
-* ``signoff run ... --record`` renewed ``runs/signoff.csv``;
-* ``make publish-views`` copied r18's views into ``views/``;
-* ``signoff run ... --release`` at the commit with both.
+* ``signoff run ... --record`` renewed ``runs/signoff.csv``. It failed only
+  ``rebuilt`` against 1.1's views (28 passed, ``record`` not applicable while
+  recording).
+* ``make publish-views`` copied r18's views into ``views/``. The two Liberty
+  models changed, and the LEF and the SDC files did not.
+* ``signoff run ... --release`` at commit bf4452e, which holds both, ended::
+
+      SIGNOFF PASS dtc_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Commit bf4452e is release 1.2. The sign-off's ``rtl`` check reports its
+random-run share as compare points (392 of 29,440), where r16's record gave
+registers (12 of 9,881), so the two figures do not compare.
 
 Hashes
 ------
@@ -124,8 +133,10 @@ Hashes
 The GDS is streamed with its library and cell dates cleared, and each SPEF
 has the fixed line ``*DATE "Thu Jan 01 00:00:00 1970"``, so a rebuild can be
 checked against these values. Streaming r18's DEF a second time, into
-another folder, gave the same GDS hash. The three SPEF views are copies of
-one extraction.
+another folder, gave the same GDS hash, and writing the physical views again
+from r18's final database, in another folder and on four threads, gave the
+same SPEF and netlist hashes. The three SPEF views are copies of one
+extraction.
 
 =================================== ================================================================
 File                                SHA-256

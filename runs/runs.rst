@@ -49,6 +49,9 @@ r14e 883cfdc   ECO, cells added   +12.4      0          +9.7   --       50    --
 r15  3179612   whole sign-off     +16.3      0          +10.4  --       pass  14,301       `r15 <r15-release-1.0-rebuild.rst>`_
 r16  883cfdc   global route       +13.5      0          +19.1  0        --    14,029       `r16 <r16-release-1.1.rst>`_
 r16  883cfdc   whole sign-off     +22.2      0          +9.5   --       pass  12,811       `r16 <r16-release-1.1.rst>`_
+r18  0a5cf94   global route       +14.3      0          +19.2  0        --    14,143       `r18 <r18-release-1.2.rst>`_
+r18  0a5cf94   whole sign-off     +19.9      0          +8.1   --       pass  12,925       `r18 <r18-release-1.2.rst>`_
+r18e a345161   metal ECO sign-off +20.0      0          +8.1   0        pass  12,925       `r18e <r18e-eco-rehearsal.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -90,4 +93,7 @@ and the ECO stage that adds cells, whose detailed route kept 50 violations
 FLOW_RELEASE=1.1`` from a clean checkout on an empty build folder and is
 release 1.1; its sign-off row is the ``--release`` run on its build, and
 its area the sign-off's cell area.
-
+r18 is one ``make signoff`` from a clean checkout on an empty build folder,
+with the spare islands, and is release 1.2; its sign-off row is the
+``--release`` run on its build. r18e is the metal-only ECO of
+``eco/config_error`` on r18's final database and its own sign-off.

@@ -2,64 +2,68 @@
 
 `dtc_engine` is the displaced-track clustering engine of a Level-1 track-trigger chip, hardened as one flat ASAP7 block on one clock at 850 MHz (1.176 ns). It takes the tracks of one phi sector, bins every displaced track at its estimated production point in a grid of 256 phi rows by 32 radius bins held in four `fakeregfile_128x64` two-clock SRAMs, finds the 8-connected clusters with a row labeler and a union engine in flip-flops, and sends one 64-bit trigger word exactly 350 cycles after each event ends.
 
-![Layout of run r16, release 1.1](runs/images/r16_layout.png)
+![Layout of run r18, release 1.2](runs/images/r18_layout.png)
 
-The block is **signed off** as release 1.1: one `make signoff` from a clean checkout on an empty build folder (run r16, commit 883cfdc) built it to GDS and the views and ran the whole `signoff run` in both modes (`func`, `shift`) at every corner. It failed only `rebuilt` and `record`, which compare a build with the release before it. `signoff run --record` on r16's build renewed the figures in `runs/signoff.csv`, `make publish-views` copied r16's views into `views/`, and `--release` on r16's build then ended `SIGNOFF PASS` (30 passed) at commit 9874a6e, which is release 1.1. The project's own checks pass on the same database. The RTL is frozen at commit e68cedc.
+The block is **signed off** as release 1.2: one `make signoff` from a clean checkout on an empty build folder (run r18, commit 0a5cf94) built it to GDS and the views and ran the whole `signoff run` in both modes (`func`, `shift`) at every corner. It failed only `rebuilt`, which compares a build with the views of the release before it. `signoff run --record` on r18's build renewed `runs/signoff.csv`, `make publish-views` copied r18's views into `views/`, and `--release` on r18's build then ended `SIGNOFF PASS` (30 passed) at commit bf4452e, which is release 1.2. The project's own checks pass on the same database. The RTL is frozen at commit e68cedc.
 
-CI on 9874a6e failed its supply check on the stitched database: the 1,083 clock gate clones, made in the stitch stage since 1.1, had their supply pins connected only by the next stage, so the final layout is not affected. Commit 88596c4 connects them in the stitch stage. That changes the stitch stage's input, so a build of main redoes the flow from the stitch on, and **main's own `make signoff` after the fix (run r17) had not finished when these figures were written**.
+Release 1.2 carries 858 spare cells in 45 islands in its base layers, and the flow has a metal-only ECO stage. Both were rehearsed on a real change of function, prepared in `eco/config_error` for a later 1.3 (run r18e, below). Main's RTL, model and vectors are still 1.1's.
 
-Release 1.0 (commit 10bbc9f, run r12) still builds from main: `make signoff FLOW_RELEASE=1.0` selects its stage scripts, kept in `flow/release-1.0`, and run r15 rebuilt r12's databases with it and passed the sign-off with r12's figures ([runs/r15-release-1.0-rebuild.rst](runs/r15-release-1.0-rebuild.rst)). That run preceded the commit of 1.1's views and figures: a 1.0 build now fails `rebuilt` and `record` against them by design. `FLOW_RELEASE` is 1.1 by default.
+Release 1.1 builds from main with `make signoff FLOW_RELEASE=1.1`, which takes 1.1's block settings from `flow/release-1.1` (no spare kit) and main's stage scripts, whose changes since 1.1 act only on spare cells and on the dates in the GDS and SPEF. That build was not run. Commit 9874a6e builds 1.1 as released. `FLOW_RELEASE=1.0` still selects release 1.0's stage scripts (run r15 rebuilt r12 with them). A build of either now fails `rebuilt` and `record` against 1.2's views and figures by design.
 
 ## Targets and results
 
-Figures come from run r16 (commit 883cfdc), recorded in [runs/r16-release-1.1.rst](runs/r16-release-1.1.rst), beside release 1.0's from run r12 (commit 9a46c77, [runs/r12-release.rst](runs/r12-release.rst)); the run table is [runs/runs.rst](runs/runs.rst). Commit 88596c4 adds one `global_connect` to the stitch stage, after which every stage from the stitch on runs again (run r17). Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates: every path into or out of an SRAM, and the SRAMs' share of power and drop.
+Figures come from run r18 (commit 0a5cf94), recorded in [runs/r18-release-1.2.rst](runs/r18-release-1.2.rst), beside release 1.1's from run r16 (commit 883cfdc, [runs/r16-release-1.1.rst](runs/r16-release-1.1.rst)); the run table is [runs/runs.rst](runs/runs.rst). Figures that rest on the SRAM's abstract timing view (a typical corner only) are estimates: every path into or out of an SRAM, and the SRAMs' share of power and drop.
 
-| Target | Limit | Result on r16 (1.1) | Result on r12 (1.0) |
+| Target | Limit | Result on r18 (1.2) | Result on r16 (1.1) |
 |---|---|---|---|
-| Clock, setup, SS/TT/FF, both modes | 1.176 ns, 5% OCV | met, worst +22.2 ps (SS, func) | met, worst +16.3 ps |
-| Hold, SS/TT/FF, both modes | no negative slack | met, worst +9.5 ps (FF) | met, worst +10.4 ps |
-| Slew and load | Liberty and SDC limits | met, worst slew 304.0 ps of 320 at SS | met, 318.5 ps |
-| Clock slew at the registers | 60 ps at TT | met, worst 36.2 ps | met, 49.2 ps |
-| Port skew | 58.8 ps | 14.3 ps | 46.5 ps |
+| Clock, setup, SS/TT/FF, both modes | 1.176 ns, 5% OCV | met, worst +19.9 ps (SS, func) | met, worst +22.2 ps |
+| Hold, SS/TT/FF, both modes | no negative slack | met, worst +8.1 ps (FF, an SRAM input, estimate) | met, worst +9.5 ps |
+| Slew and load | Liberty and SDC limits | met, worst slew 303.3 ps of 320 at SS | met, 304.0 ps |
+| Clock slew at the registers | 60 ps at TT | met, worst 36.2 ps | met, 36.2 ps |
+| Port skew | 58.8 ps | 13.3 ps | 14.3 ps |
 | Routing, DRC, LVS | no violation | pass; detailed route 0 violations | pass |
 | Signals on M1 to M7, power to M9 | no overflow | global route on M2 to M7 with no overflow | no overflow |
-| IR drop | 2% a rail | VDD 1.25%, VSS 0.92% (estimate, since SRAM power is) | VDD 1.24%, VSS 0.91% |
-| Power | reported | 26.7 mW at TT on the workload run, 6.30 mW of it in the clock and 15.1 mW in the SRAMs (estimate) | 27.8 mW, clock 7.37 mW |
+| IR drop | 2% a rail | VDD 1.25%, VSS 0.92% (estimate, since SRAM power is) | VDD 1.25%, VSS 0.92% |
+| Power | reported | 26.7 mW at TT on the workload run, 6.30 mW of it in the clock (estimate) | 26.7 mW, clock 6.30 mW |
 | Event latency, fixed for every event | 350 (at most 360) cycles | 350 in every event of all bench runs | 350 |
 | Event interval, sustained | 382 cycles | 382 (workload run) | 382 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.3% branches | the same |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | the same |
 | Gate-level simulation | bench on both netlists | 24 of 24 runs pass | 24 of 24 |
-| Final netlist against the RTL | proof | `rtl` and `equiv` pass; 12 of 9,881 `rtl` registers rest on random runs | pass; 10 on random runs |
-| Size | 100,000 cells at most; planned about 90,000 | 83,110 cells synthesized, 88,382 placed | 88,242 placed |
-| SLVT share | at most 25% of cells | 1.3% (1,188 of 88,382) | 2.0% |
-| Outline | 2:1 at 52% starting utilization | die 226.26 x 113.13 um (25,597 um2), 52.2% at the floorplan, 57.7% routed | the same die, 58.8% routed |
-| Merge loop and fold, labeler row loop | slack reported, no multicycle | merge loop +220.1 ps, fold +26.4 ps, row loop +171.7 ps (routed, SS) | +213.9, +26.2, +159.4 ps |
-| Clock tree | one tree from `clk`, spread 50 ps at SS (plan) | register insertion 305.5 ps median, spread 64.9 ps at SS | 374.5 ps, 96.0 ps |
-| Hold buffers | fewer than 1.0's 4,194 (target of 1.1) | 4,326 (1,444 at the clock tree, 2,882 at global route) | 4,194 |
+| Final netlist against the RTL | proof | `rtl` and `equiv` pass; 392 of 29,440 `rtl` compare points rest on random runs | pass |
+| Size | 100,000 cells at most; planned about 90,000 | 83,110 cells synthesized, 89,398 placed (858 of them spares) | 88,382 placed |
+| SLVT share | at most 25% of cells | 1.3% (1,138 of 89,398) | 1.3% |
+| Outline | 2:1 at 52% starting utilization | die 226.26 x 113.13 um (25,597 um2), 58.2% routed | the same die, 57.7% routed |
+| Merge loop and fold, labeler row loop | slack reported, no multicycle | merge loop +214.5 ps, fold +26.5 ps, row loop +165.5 ps (routed, SS) | +220.1, +26.4, +171.7 ps |
+| Clock tree | one tree from `clk`, spread 50 ps at SS (plan) | register insertion 310.6 ps median, spread 62.8 ps at SS | 305.5 ps, 64.9 ps |
+| Hold buffers | fewer than 1.0's 4,194 (target of 1.1) | 4,322 (1,422 at the clock tree, 2,900 at global route) | 4,326 |
+| Spare cells (1.2) | about 1% of cells, at most 25 um away, at most +1 point | 858 (0.96%), 15.1 um at worst, +0.51 points | none |
 | Scan, 8 chains | shift through every chain | all 8 chains (1,177 to 1,178 flops) shift a walking one | the same |
 | Reset in four states | no control output unknown after reset | reset and workload runs pass under Icarus | the same |
 
 ## Closed and open
 
 Closed:
-- Sign-off: release 1.1 from one `make signoff` on a clean checkout (r16), then `--record` and `--release` on its build. Release 1.0 rebuilt from main (r15).
-- The specification ([doc/interface.rst](doc/interface.rst)), the plan with its floorplan, clocking, wire model and margins ([doc/plan.rst](doc/plan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst)).
+- Sign-off: release 1.2 from one `make signoff` on a clean checkout (r18), then `--record` and `--release` on its build. Release 1.1 from r16 and release 1.0 from r12, rebuilt from main as r15.
+- Main's `make signoff` after the supply fix of 88596c4: a clean-checkout `make signoff` of 10d8291 on an empty build folder, with the locked files beside it, on eight threads, took 2 h 20 min and ended `SIGNOFF PASS dtc_engine: 30 passed` (`lock`, `rebuilt` and `record` passing), with the own checks passing, a spread of 64.9 ps and a median of 305.5 ps. r18 builds the commit after it with the spares.
+- Spare cells in the base layers: 45 islands on a 9 x 5 grid, a base kit of 16 cells and a dense kit of 6 more where the placement is fuller, inputs tied, outputs open, dont_touch for every repair and both ECO stages (the plan's ECO readiness section). `make report-spares` measures share, reach and ties, and `make spares-image` draws them ([runs/images/r18_spares.png](runs/images/r18_spares.png)).
+- The metal-only ECO stage (`make eco-metal`, `flow/eco_metal.tcl`): a patch of spare connections, cuts and clock joins, with no cell added, removed, moved, resized or swapped, and only the changed nets routed again; `make check-base` compares cells and the layers under M1 with the base.
+- The rehearsal of a change of function on r18's base (run r18e, [runs/r18e-eco-rehearsal.rst](runs/r18e-eco-rehearsal.rst)): an event whose configuration set has the error bit accepts no cluster. The specification, model, RTL, vectors and a bench case are a patch in `eco/config_error`, and the layout change uses three spare cells.
+- Release hashes repeat: the GDS is written with its dates cleared and every SPEF with a fixed `*DATE`, and the SHA-256 of the GDS, netlists and SPEF are in each release's run record.
+- The specification ([doc/interface.rst](doc/interface.rst)), the plan with its floorplan, clocking, wire model, margins and ECO readiness ([doc/plan.rst](doc/plan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst)).
 - The bit-exact model in `model/`, the RTL frozen at e68cedc with `LABEL_ENTRIES` = 48, and its self-checking bench (`tb/dtc_engine_tb.sv`).
-- The flow in `flow/` from synthesis to GDS and the views: synthesis that keeps register arrays one word wide (so the `rtl` check pairs every register), synthesis buffers removed before placement, clock gates cloned to 8 registers within 30 um ahead of the scan stitch, scan chains ordered by clone that start next to their ports, a clock tree with no buffers below the gates and its leaves sized for balance, a wire model fitted to the extraction with repair margins from the measured gap, global route with slew repair after the fanout split and after hold repair, detailed route, an ECO by Vt swap that keeps every wire, and an ECO that adds buffers and routes their nets again.
-- The slew misses of r14 traced stage by stage to the fanout repeaters of global route ([runs/r14-slew-trace.rst](runs/r14-slew-trace.rst), `scripts/report_slew_trace.tcl`), and r14's extra hold buffers to scan links between clones of one gate ([runs/r14h-hold-buffers.rst](runs/r14h-hold-buffers.rst), `scripts/report_hold_buffers.tcl`).
+- The flow in `flow/` from synthesis to GDS and the views: synthesis that keeps register arrays one word wide (so the `rtl` check pairs every register), synthesis buffers removed before placement, spare islands on the global placement, clock gates cloned to 8 registers within 30 um ahead of the scan stitch, scan chains ordered by clone that start next to their ports, a clock tree with no buffers below the gates and its leaves sized for balance, a wire model fitted to the extraction with repair margins from the measured gap, global route with slew repair after the fanout split and after hold repair, detailed route, an ECO by Vt swap that keeps every wire, and an ECO that adds buffers and routes their nets again.
 - The hand-off views (`make views`) and their comparison with flat timing (`make compare-views`). The integration notes (Views) give what the chip takes off the models' slack.
-- The project's own checks on r16's final database. Each was seen failing once on a bad input ([runs/own-checks.rst](runs/own-checks.rst)).
-- Release 1.1's LEF, Liberty models and SDC files are committed in `views/`, and the sign-off's `rebuilt` check compares them with the build ([views/README.rst](views/README.rst)). The SHA-256 of the GDS, netlists and SPEF of r16 are in its run record, those of r12 in [runs/r12-clock-measure.rst](runs/r12-clock-measure.rst).
+- The project's own checks on r18's final database. Each was seen failing once on a bad input ([runs/own-checks.rst](runs/own-checks.rst)).
+- Release 1.2's LEF, Liberty models and SDC files are committed in `views/`, and the sign-off's `rebuilt` check compares them with the build ([views/README.rst](views/README.rst)).
 - `scan_en` is timed for the chip's test controller (`make report-scan-enable`, integration notes).
-- The planned size is corrected to about 90,000 instances (the plan's Sizes section). No check fails on it, so the pending list is empty.
 
 Open:
-- The register clock spread is 64.9 ps at SS against the plan's 50 ps. r14 reached 59.3 ps before the gates were cloned ahead of the stitch. What is left comes from the free registers' trunk, whose last nets drive up to 11 leaves over up to 96 um ([runs/r13-clock-attempts.rst](runs/r13-clock-attempts.rst)).
-- Hold buffers are 4,326 against the target of fewer than 4,194. 1,230 of them sit on scan links with one clock driver at both ends, which only the 20 ps hold margin at global route asks for.
-- The ECO that adds cells routed clean in r16, but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)). A later metal change may meet the same.
-- Main's `make signoff` after commit 88596c4 (run r17) is not yet confirmed. r17's final DEF is byte for byte r16's, but its views and sign-off had not run when this was written.
+- The register clock spread is 62.8 ps at SS against the plan's 50 ps. What is left comes from the free registers' trunk, whose last nets drive up to 11 leaves over up to 96 um ([runs/r13-clock-attempts.rst](runs/r13-clock-attempts.rst)). Not taken up in 1.2.
+- Hold buffers are 4,322 against 1.1's target of fewer than 4,194. Of r16's, 1,230 sat on scan links with one clock driver at both ends, which only the 20 ps hold margin at global route asks for. Not taken up in 1.2.
+- The ECO that adds cells routed clean in r16 (and had nothing to do in r18), but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)).
 - The end-of-event slot rule needs the top-level owner's acceptance.
+- The change of function rehearsed in `eco/config_error` is not released: 1.3 is to carry it on 1.2's base.
 
 ## Releases
 
@@ -67,10 +71,17 @@ Open:
 |---|---|---|---|
 | 1.0 | 10bbc9f | r12 (built from 9a46c77); rebuilt from main as r15 | `SIGNOFF PASS`, 29 passed, with `--release` |
 | 1.1 | 9874a6e | r16 (built from 883cfdc) | `SIGNOFF PASS`, 30 passed, with `--release` |
+| 1.2 | bf4452e | r18 (built from 0a5cf94) | `SIGNOFF PASS`, 30 passed, with `--release` |
+
+## Release 1.2
+
+Release 1.2 adds spare cells to the base layers and a metal-only ECO flow, and keeps 1.1's function, RTL, constraints and bench. 858 spare cells stand in 45 islands of three rows on a 9 x 5 grid, so that no point of the core is more than 15.1 um from one. Every island has inverters, a strong buffer, NAND, NOR, AND, OR, AOI, OAI, AO22 (a mux with an inverter), XOR and two flip-flops, and the islands on the fuller half of the placement have six cells more. They are tied off and dont_touch, and they cost 993 cells with their ties and half a point of utilization. Timing, power, drop and the clock moved by less than a different placement gives: setup +19.9 ps against +22.2, hold +8.1 against +9.5, spread 62.8 against 64.9 ps, 4,322 hold buffers against 4,326, and 26.71 mW as before. The GDS and the SPEF are now written with fixed dates, so a rebuild can be checked against the release by hash.
+
+The ECO flow was rehearsed on r18's base with a real change of function (run r18e, [runs/r18e-eco-rehearsal.rst](runs/r18e-eco-rehearsal.rst)): an event whose configuration set has the error bit accepts no cluster. Three spare cells and 28 cut pins make the change in metal, with 149 um of new wire, and the ECO took about 31 minutes before its sign-off. Its own sign-off (`eco/config_error/signoff.toml`, run from the patched copy) passed `rtl` and `equiv` against the changed RTL, the bench with the changed vectors on both netlists, setup, hold and slew at every corner in both modes, routing, DRC, LVS and the [frozen] table against r18, and `make check-base` passed. `rebuilt` and `record` fail on it by design (the committed views and figures are 1.2's), and `lock` does not apply in the copy. The hold-buffer count and the spread stay open from 1.1.
 
 ## Release 1.1
 
-Release 1.1 changes the clock tree and closing, not the RTL. Each clock gate is cloned to drive at most 8 registers within 30 um with no tree below it, the clones are made before the scan stitch so that the chains follow them, the leaf drivers are sized for balance, global route repairs slew again after its fanout split and after hold repair, and an ECO stage adds buffers where a Vt swap cannot mend a pin. Against 1.0, the register clock spread fell from 96.0 to 64.9 ps and the median insertion from 374.5 to 305.5 ps, the clock draws 6.30 mW instead of 7.37, setup rose from +16.3 to +22.2 ps, and the worst data slew fell from 318.5 to 304.0 ps. Hold buffers rose from 4,194 to 4,326. The spread, the hold buffers and the ECO's route on r14 stay open (see above).
+Release 1.1 changes the clock tree and closing, not the RTL. Each clock gate is cloned to drive at most 8 registers within 30 um with no tree below it, the clones are made before the scan stitch so that the chains follow them, the leaf drivers are sized for balance, global route repairs slew again after its fanout split and after hold repair, and an ECO stage adds buffers where a Vt swap cannot mend a pin. Against 1.0, the register clock spread fell from 96.0 to 64.9 ps and the median insertion from 374.5 to 305.5 ps, the clock draws 6.30 mW instead of 7.37, setup rose from +16.3 to +22.2 ps, and the worst data slew fell from 318.5 to 304.0 ps. Hold buffers rose from 4,194 to 4,326. The spread, the hold buffers and the ECO's route on r14 stay open (see above). Release 1.1 was not built again for 1.2; `FLOW_RELEASE=1.1` on main, or commit 9874a6e, builds it.
 
 ## Release 1.0
 
@@ -97,4 +108,6 @@ It runs the model's tests, checks that the committed vectors match `model/gen_ca
 make signoff
 ```
 
-rebuilds everything from a clean checkout (synthesis, floorplan, placement, clock tree, routing, both ECO stages, fill, GDS and the views, about 100 minutes on eight threads on an idle machine), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 16 minutes), then the project's own checks on the final database (`make own-checks`). Run r16 is one such command on an empty build folder; `FLOW_RELEASE=1.0` builds release 1.0 instead. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `eco-cells`, `final`, `gds`, `views`, `compare-views`, `publish-views` (copies a release run's views into `views/`), and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `report-clock-groups` (`ROUTE=global` for global-route wires), `report-scan-enable`, `report-spares`, `check-floorplan`, `check-scan`, `image`, `spares-image`, `layout-image`, and `check-base` with `BASE_ODB`, `BASE_GDS`, `ECO_ODB` and `ECO_GDS`, which holds a metal-only ECO's database and GDS to its base's instances and layers under M1. `scripts/report_clock_power.tcl` splits the clock power of a sign-off's power table by part of the tree.
+rebuilds everything from a clean checkout (synthesis, floorplan, placement with the spare islands, clock tree, routing, both ECO stages, fill, GDS and the views, 1 h 51 min on eight threads in r18), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 17 minutes), then the project's own checks on the final database (`make own-checks`). A failed sign-off stops the command before the own checks. Run r18 is one such command on an empty build folder; `FLOW_RELEASE=1.1` or `1.0` builds an earlier release instead. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `eco-cells`, `final`, `gds`, `views`, `compare-views`, `publish-views` (copies a release run's views into `views/`), and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `report-clock-groups` (`ROUTE=global` for global-route wires), `report-scan-enable`, `report-spares`, `check-floorplan`, `check-scan`, `image`, `spares-image`, `layout-image`, and `check-base` with `BASE_ODB`, `BASE_GDS`, `ECO_ODB` and `ECO_GDS`, which holds a metal-only ECO's database and GDS to its base's instances and layers under M1. `scripts/report_clock_power.tcl` splits the clock power of a sign-off's power table by part of the tree.
+
+A metal-only ECO lives in `eco/NAME` ([eco/config_error/README.rst](eco/config_error/README.rst)). On a finished base build, `make eco-rehearsal ECO=NAME` applies its function patch to an export of the tree (`eco-source`), synthesizes the changed RTL there (`eco-synth`), routes its spare patch on the base's final database and writes the GDS, views and a slack report (`eco-metal`), and signs it off from the export with `make check-base` after (`eco-signoff`). `BUILD_DIR` names the base build.
