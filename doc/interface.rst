@@ -134,7 +134,7 @@ its resolve.
 Address    Register         Width Default  Meaning
 =========  ================ ===== ======== ====================================
 0x00       QUALITY_MIN      4     1        Tracks with lower quality are dropped
-0x01       D0_CUT           16    256      Prompt below, displaced at or above
+0x01       D0_CUT           16    256      Unsigned. Prompt below, displaced at or above
 0x02       RADIUS_GAIN      16    2048     Signed radius scale
 0x03       RADIUS_OFFSET    8     0        Signed radius offset
 0x04       PHI_SHIFT        4     12       Right shift of the phi correction
@@ -243,7 +243,8 @@ Bits     Field                       Meaning
 ``trig_valid`` is high for exactly one cycle per accepted end-of-event. If the
 end-of-event was sampled at edge E, ``trig_valid`` and the word are sampled at
 edge E+350, for every event. A reset sampled at any edge from E+1 to E+348
-discards the word. The first word after a reset has event number 0.
+discards the word. A word that a reset sampled at E+349 lets out carries the
+count from before the reset. The first word after a reset has event number 0.
 ``trig_data`` keeps the last word until the next one, and is zero after reset.
 Two accepted end-of-events are at least 382 cycles apart, so trigger words
 never overlap.
@@ -259,7 +260,7 @@ More than 128 track words in an event           Later tracks dropped, track_cap 
 End-of-event under 382 cycles after the last    Not a boundary, early_eoe set
 More labels needed than LABEL_ENTRIES           Blob gets the null label, label_overflow set
 Packet to an unknown address                    No register changes, config_error set
-Reserved word type                              Word ignored
+Reserved word type                              Word ignored, its end-of-event still counts
 Track out of the grid                           Dropped, still counts towards the cap
 Queue still busy at resolve                     Word sent on time, drain_error set
 Queue full when a merge or deposit is pushed    Entry dropped, drain_error set
@@ -293,3 +294,4 @@ Scan
 up to 100 MHz. In functional mode ``scan_en`` must stay low, and ``scan_out``
 shows the last flip-flop of each chain, which has no meaning there. The chains
 are stitched in the layout, so the RTL drives ``scan_out`` low.
+A reset must follow scan shift before functional use.
