@@ -225,10 +225,10 @@ Trigger word
 ======== =========================== ==========================================
 Bits     Field                       Meaning
 ======== =========================== ==========================================
-[6:0]    accepted                    Number of accepted clusters
-[14:7]   lead_tracks                 Track count of the leading cluster
-[19:15]  lead_radius                 Mean radius bin of the leading cluster
-[27:20]  lead_row                    Start row of the leading cluster
+[6:0]    accepted                    Number of accepted clusters, 0 when config_error is set
+[14:7]   lead_tracks                 Track count of the leading cluster, 0 when config_error is set
+[19:15]  lead_radius                 Mean radius bin of the leading cluster, 0 when config_error is set
+[27:20]  lead_row                    Start row of the leading cluster, 0 when config_error is set
 [35:28]  tag                         Configuration tag used by the event
 [43:36]  tracks                      Track words taken, at most 128
 [50:44]  labels                      Labels issued
@@ -239,6 +239,12 @@ Bits     Field                       Meaning
 [55]     config_error                The event's set had a packet to an unknown address
 [63:56]  event_number                Trigger words sent since reset, modulo 256
 ======== =========================== ==========================================
+
+An event whose configuration set carries the configuration-error bit accepts no
+cluster, whatever its grid holds: its word has ``accepted``, ``lead_tracks``,
+``lead_radius`` and ``lead_row`` zero. Every other field is as for any event,
+``config_error`` included. A set that took a packet to an unknown address may
+not be the set that run control meant to load, so no trigger fires on it.
 
 ``trig_valid`` is high for exactly one cycle per accepted end-of-event. If the
 end-of-event was sampled at edge E, ``trig_valid`` and the word are sampled at
@@ -258,7 +264,7 @@ Word during reset or the memory clear           Ignored, end-of-event included
 More than 128 track words in an event           Later tracks dropped, track_cap set
 End-of-event under 382 cycles after the last    Not a boundary, early_eoe set
 More labels needed than LABEL_ENTRIES           Blob gets the null label, label_overflow set
-Packet to an unknown address                    No register changes, config_error set
+Packet to an unknown address                    No register changes, config_error set, and the event that uses the set accepts no cluster
 Reserved word type                              Word ignored
 Track out of the grid                           Dropped, still counts towards the cap
 Queue still busy at resolve                     Word sent on time, drain_error set

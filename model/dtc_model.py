@@ -451,6 +451,9 @@ def resolve(event, clustering):
 
 def trigger_word(event, clustering, event_number):
     accepted, lead = resolve(event, clustering)
+    # An event whose set carries the configuration-error bit accepts no cluster.
+    if event.config.error:
+        accepted, lead = 0, None
     lead_tracks, lead_radius, lead_row = lead if lead is not None else (0, 0, 0)
     word = accepted & 0x7F
     word |= (lead_tracks & 0xFF) << 7

@@ -314,6 +314,23 @@ def visible_track(config, alternatives, words, make, tries=500):
     raise CaseError("no track found that every alternative set moves")
 
 
+CLUSTER_FIELDS = (1 << 28) - 1
+CLUSTER_BITS_REACHABLE = CLUSTER_FIELDS & ~(1 << 6)
+
+
+def cluster_fields(word):
+    """accepted, lead_tracks, lead_radius and lead_row: bits 27 to 0 of a trigger word."""
+    return word & CLUSTER_FIELDS
+
+
+def word_without_error(record):
+    """Trigger word of a recorded event had its set not carried the configuration-error bit."""
+    event = copy.copy(record.event)
+    event.config = event.config.copy()
+    event.config.error = 0
+    return model.trigger_word(event, record.clustering, record.word >> 56)
+
+
 def word_with_deposit(record, changed, change):
     """Trigger word with the popped deposit number changed replaced by change(entry),
     or left out of the table when that is None."""
@@ -1059,13 +1076,11 @@ def case_config():
     set_b.write_packet(model.packet_word(model.TRACK_THRESHOLD, 2, 0x13))
     words = maker.cells(set_b, [(30, 2), (30, 3)])
     stim.words(eoe_a + 1, words)
-    stim.word(eoe_a + 3, model.packet_word(0x42, 1, 0x55))
     eoe_b = eoe_a + model.EVENT_PERIOD
     stim.word(eoe_b, model.packet_word(model.RADIUS_OFFSET, 0, 0x21), eoe=True)
 
-    # event C: error bit and the offset 0 packet of B's end-of-event word; a packet right after
+    # event C: the offset 0 packet of B's end-of-event word; a packet right after
     set_c = set_b.copy()
-    set_c.write_packet(model.packet_word(0x42, 1, 0x55))
     set_c.write_packet(model.packet_word(model.RADIUS_OFFSET, 0, 0x21))
     stim.word(eoe_b + 1, model.packet_word(model.RADIUS_OFFSET, 16, 0x31))
     words = maker.cells(set_c, [(60, 20), (60, 21), (61, 20)])
@@ -1084,12 +1099,15 @@ def case_config():
     stim.word(eoe_c + 10, model.packet_word(model.D0_CUT, 0, 0x41))
     stim.word(eoe_c + 11, model.packet_word(model.D0_CUT, 300, 0x42))
     stim.word(eoe_c + 12, model.packet_word(0x07, 5, 0x43))
+    stim.word(eoe_c + 13, model.packet_word(0x42, 1, 0x55))
     eoe_d = eoe_c + model.EVENT_PERIOD
     stim.lone_eoe(eoe_d)
 
-    # event E: the later D0_CUT packet with its tag, error from address 7
+    # event E: the later D0_CUT packet with its tag, error from addresses 7 and 0x42, so its
+    # cluster is not accepted
     set_e = set_d.copy()
     set_e.write_packet(model.packet_word(model.D0_CUT, 300, 0x42))
+    set_e.write_packet(model.packet_word(0x42, 1, 0x55))
     words = maker.cells(set_e, [(90, 5), (90, 6), (91, 7), (92, 7)])
     words.append(maker.prompt(set_e, 11))
     stim.words(eoe_d + 1, words)
@@ -1156,11 +1174,15 @@ def case_config():
                  and a["config_error"] == 0, "event A keeps the defaults")
     case.require(b["tag"] == 0x13 and b["accepted"] == 1 and b["lead_tracks"] == 2,
                  "later packet to one address wins, with its tag")
-    case.require(c["config_error"] == 1 and c["tag"] == 0x21 and c["lead_radius"] == 20,
-                 "packet in the end-of-event word used from the next event, unknown address flagged")
+    case.require(c["config_error"] == 0 and c["tag"] == 0x21 and c["lead_radius"] == 20,
+                 "packet in the end-of-event word used from the next event")
     case.require(d["config_error"] == 0 and d["tag"] == 0x31 and d["lead_tracks"] == 3 and d["lead_radius"] == 21,
                  "packet in the word after the end-of-event used from the event after next")
-    case.require(e["config_error"] == 1 and e["tag"] == 0x42 and e["tracks"] == 5, "address 7 sets config_error")
+    case.require(e["config_error"] == 1 and e["tag"] == 0x42 and e["tracks"] == 5,
+                 "addresses 7 and 0x42 set config_error and write no tag")
+    open_e = model.unpack_word(word_without_error(case.record(eoe_e)))
+    case.require(cluster_fields(case.record(eoe_e).word) == 0 and open_e["accepted"] == 1
+                 and open_e["lead_tracks"] == 4, "event E's cluster is not accepted under the error bit")
     case.require(f["config_error"] == 0, "error bit cleared by the copy")
 
     record_g = case.record(eoe_g)
@@ -1530,7 +1552,7 @@ def case_errors():
     stim = case.stimulus
     config = directed_config()
     first = directed_start(case)
-    slots = event_slots(first + model.EVENT_PERIOD, 7)
+    slots = event_slots(first + model.EVENT_PERIOD, 13)
 
     # event 0: early end-of-event with a word, then a lone early one
     words = maker.cells(config, [(30, 4), (30, 5), (31, 5)])
@@ -1570,10 +1592,41 @@ def case_errors():
     stim.words(slots[4] + 1, words)
     stim.lone_eoe(slots[5])
 
-    # event 6: end-of-event one cycle early, then the real slot
+    # event 6: end-of-event one cycle early, then the real slot; threshold 1 and a packet to
+    # address 0x80 for event 7
     stim.word(slots[5] + 1, maker.cell(config, 5, 5))
+    stim.word(slots[5] + 2, model.packet_word(model.TRACK_THRESHOLD, 1, 0x60))
+    stim.word(slots[5] + 3, model.packet_word(0x80, 1, 0x61))
     stim.lone_eoe(slots[6] - 1)
     stim.lone_eoe(slots[6])
+
+    # events 7 to 12: three events whose set carries the error bit, each followed by an event
+    # with the same track words and a clean set. Between them the errored events would set
+    # every bit of accepted, lead_tracks, lead_radius and lead_row that an event can set.
+    def singles(count):
+        return [(10 + 2 * index, (7 * index) % 32) for index in range(count)]
+
+    error_cells = [
+        # 46 single tracks and a 67-track cluster in row 255
+        singles(46) + [(255, 9, 1)] + [(255, radius, 3) for radius in range(10, 32)],
+        # 47 single tracks and a 60-track block in rows 200 and 201: 48 clusters
+        singles(47) + [(row, radius, 3) for row in (200, 201) for radius in range(5, 15)],
+        # 128 tracks in one column in radius bin 31 from row 170
+        [(170, 31, 2)] + [(row, 31, 3) for row in range(171, 213)],
+    ]
+    unknown_addresses = [0xFF, 0x08]
+    error_words = []
+    for index, cells in enumerate(error_cells):
+        words = maker.cells(config, cells)
+        case.rng.shuffle(words)
+        error_words.append(words)
+        errored, clean = 7 + 2 * index, 8 + 2 * index
+        stim.words(slots[errored - 1] + 1, words)
+        stim.lone_eoe(slots[errored])
+        end = stim.words(slots[clean - 1] + 1, words)
+        if index < len(unknown_addresses):
+            stim.word(end, model.packet_word(unknown_addresses[index], 1, 0x62 + index))
+        stim.lone_eoe(slots[clean])
     case.run()
 
     fields = [case.fields(eoe) for eoe in slots]
@@ -1590,6 +1643,31 @@ def case_errors():
                  "out-of-grid and low-quality tracks counted in tracks only")
     case.require(fields[5]["accepted"] == 4, "rows 0 and 255 not adjacent")
     case.require(fields[6]["early_eoe"] == 1 and fields[6]["tracks"] == 1, "end-of-event one cycle early")
+
+    reached = 0
+    for index, words in enumerate(error_words):
+        errored, clean = case.record(slots[7 + 2 * index]), case.record(slots[8 + 2 * index])
+        opened = word_without_error(errored)
+        reached |= cluster_fields(opened)
+        name = f"events {7 + 2 * index} and {8 + 2 * index}"
+        case.require(errored.event.config.error == 1 and clean.event.config.error == 0
+                     and errored.event.track_words == clean.event.track_words == words,
+                     f"{name}: same track words, the first under a set with the error bit")
+        case.require(cluster_fields(errored.word) == 0
+                     and errored.word == (opened & ~CLUSTER_FIELDS) | (1 << 55),
+                     f"{name}: the errored event accepts no cluster, every other field kept")
+        case.require(cluster_fields(opened) != 0 and clean.word == opened + (1 << 56),
+                     f"{name}: the clean event sends the cluster fields, event number one higher")
+        case.require(not (errored.clustering.drain_error or errored.clustering.trace.overflow
+                          or errored.event.track_cap), f"{name}: no other flag")
+    opened = [model.unpack_word(word_without_error(case.record(slots[eoe]))) for eoe in (7, 9, 11)]
+    case.require(opened[0]["accepted"] == 47 and opened[0]["lead_row"] == 255 and opened[0]["lead_tracks"] == 67,
+                 "47 clusters, the leading one in row 255 with 67 tracks")
+    case.require(opened[1]["accepted"] == 48 and opened[1]["lead_tracks"] == 60, "48 clusters, 60 tracks")
+    case.require(opened[2]["accepted"] == 1 and opened[2]["lead_tracks"] == 128 and opened[2]["lead_radius"] == 31,
+                 "one cluster of 128 tracks in radius bin 31")
+    case.require(reached == CLUSTER_BITS_REACHABLE,
+                 f"every bit of the cluster fields but bit 6 set in an errored event's word, {reached:07x}")
     return case
 
 

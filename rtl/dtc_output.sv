@@ -22,7 +22,9 @@ module dtc_output (
   logic [7:0]  event_number_q;
   logic [63:0] word;
 
-  assign word = {event_number_q, config_error, drain_error, early_eoe, track_cap, label_overflow, labels, tracks, tag, lead_row, lead_radius, lead_tracks, accepted};
+  // An event whose set carries the configuration-error bit accepts no cluster.
+  assign word = {event_number_q, config_error, drain_error, early_eoe, track_cap, label_overflow, labels, tracks, tag,
+                 config_error ? 28'd0 : {lead_row, lead_radius, lead_tracks, accepted}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

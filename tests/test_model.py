@@ -476,6 +476,37 @@ def test_config_error_follows_its_set():
     assert errors == [0, 1, 0]
 
 
+def test_config_error_accepts_no_cluster():
+    # Event 0 loads a set with a packet to an unknown address and a threshold of 2; event 1
+    # uses it. Event 2 has the same tracks and the same set, without the error bit.
+    first = FIRST_TAKE
+    cluster = [cell_track(40, 6), cell_track(40, 7), cell_track(41, 7)]
+    second = first + 2 + model.EVENT_PERIOD
+    words = {
+        first: (1, 0, model.packet_word(model.TRACK_THRESHOLD, 2, 0x22)),
+        first + 1: (1, 0, model.packet_word(0x80, 1, 0x23)),
+        first + 2: (0, 1, 0),
+        second: (0, 1, 0),
+        second + model.EVENT_PERIOD: (0, 1, 0),
+    }
+    for index, data in enumerate(cluster):
+        words[first + 3 + index] = (1, 0, data)
+        words[second + 1 + index] = (1, 0, data)
+    engine = model.run(stimulus_with(words, second + model.EVENT_PERIOD + 400))
+    sent = [word for _, word in engine.words()]
+    assert len(sent) == 3
+    errored, clean = model.unpack_word(sent[1]), model.unpack_word(sent[2])
+    assert errored["config_error"] == 1 and clean["config_error"] == 0
+    assert clean["accepted"] == 1 and clean["lead_tracks"] == 3 and clean["lead_row"] == 40
+    assert clean["lead_radius"] == 14
+    assert errored["accepted"] == 0 and errored["lead_tracks"] == 0
+    assert errored["lead_radius"] == 0 and errored["lead_row"] == 0
+    # Every other field is kept: tag, tracks, labels and the flags, bit for bit.
+    assert errored["tag"] == clean["tag"] == 0x22 and errored["tracks"] == 3 and errored["labels"] == 1
+    kept = ~((1 << 28) - 1 | 1 << 55 | 0xFF << 56)
+    assert sent[1] & kept == sent[2] & kept
+    assert sent[1] & ((1 << 28) - 1) == 0
+
 def test_track_cap():
     words = {FIRST_TAKE + index: (1, 0, cell_track(index, 3)) for index in range(128)}
     words[FIRST_TAKE + 128] = (1, 0, model.packet_word(model.TRACK_THRESHOLD, 1, 1))
