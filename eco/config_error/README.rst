@@ -2,8 +2,10 @@ ECO config_error: no cluster accepted under a configuration error
 =================================================================
 
 A late change of function, to be released as 1.3 by a metal-only ECO. The
-patch is applied to an exported copy of the tree. Main's RTL, model,
-specification and vectors stay as they are.
+patch is applied to an exported copy of the tree. It applies at bf4452e, the
+base commit of release 1.2, and main carries the change in its own RTL, model,
+specification and vectors since e14aa59, so the ECO targets must be run from a
+checkout of bf4452e.
 
 The change
 ----------
@@ -33,8 +35,8 @@ What the patch touches
   leading cluster when the event's set carries the error bit.
 * ``tests/test_model.py``: ``test_config_error_accepts_no_cluster`` runs an
   event under a set with the error bit and the same tracks under a clean set,
-  and compares the two words bit by bit. It fails on main's model and passes
-  on the changed one.
+  and compares the two words bit by bit. It fails on release 1.2's model and
+  passes on the changed one.
 * ``rtl/dtc_output.sv``: the loaded word takes
   ``config_error ? 28'd0 : {lead_row, lead_radius, lead_tracks, accepted}``
   in place of those four fields. Nothing else in the RTL changes.
@@ -87,7 +89,7 @@ The bench, on the changed RTL, with its design checks::
     signoff run signoff/dtc_engine.toml --only design,bench --out /var/cache/eco/signoff -j 4
 
 It ends ``SIGNOFF PARTIAL`` with design and bench passing. With
-``rtl/dtc_output.sv`` restored from main, the errors, config, random_1 and
+``rtl/dtc_output.sv`` restored from bf4452e, the errors, config, random_1 and
 random_3 runs fail on the four cleared fields.
 
 Layout
