@@ -224,9 +224,16 @@ view-comparison figures on this page were measured on r16 (1.1) and were not
 measured again on r18. The sign-off's own figures for r18 are close to r16's:
 setup +19.9 ps, hold +8.1 ps, port skew 13.3 ps, 26.7 mW, and the same drop.
 
-A later change of function (1.3) is planned as a metal-only ECO on 1.2's
-base layers. Everything below M1 then stays as in 1.2, the pins and outline
-stay, and the chip takes new timing models, a new GDS and new netlists.
+The next release (1.3) changes the function. An event whose configuration
+set carries the configuration-error bit accepts no cluster, so its trigger
+word has ``accepted``, ``lead_tracks``, ``lead_radius`` and ``lead_row`` zero
+while ``config_error`` and the other fields are sent as before (interface
+document, Trigger word). The change was rehearsed as a metal-only ECO on
+1.2's base (run r18e), but it is now carried in the RTL and 1.3's layout will
+be built from it, so the base layers need not stay as in 1.2. The chip takes
+new timing models, a new GDS and new netlists. The change touches no port,
+and the pins and the outline are set by the floorplan, which it leaves as it
+is.
 
 Open assumptions
 ----------------

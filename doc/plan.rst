@@ -33,7 +33,7 @@ Row labeler      ``dtc_labeler``       One row per cycle, labels, carried totals
 Operation queues ``dtc_op_queue`` x2   Merge pairs (one out per cycle) and deposits (two out per cycle)
 Union engine     ``dtc_union``         The label table in flip-flops: one merge, one fold and two deposits per cycle
 Resolve          ``dtc_resolve``       Threshold, veto, accepted count, leading cluster, mean radius
-Output           ``dtc_output``        Builds the word and drives the east pins from flops at the release cycle
+Output           ``dtc_output``        Builds the word, clears its cluster fields under a configuration error, and drives the east pins from flops at the release cycle
 ================ ===================== ===========================================================
 
 Event buffers
@@ -589,15 +589,21 @@ mark for the clock tree step alone. Fillers go only into free sites, so they
 never take an island's place. ``make report-spares`` measures the reach, the
 share and the ties on a database, and fails on a miss.
 
-A change is made as a metal-only ECO on the released base. The function
-change is a patch in ``eco/NAME`` that ``make eco-source`` applies to an
-export of the tree, and the layout change is a patch of spare connections
-(``eco/NAME/spares.eco``) that ``make eco-metal`` routes on the base build's
-final database. That stage adds, removes, moves, resizes and swaps no cell,
-routes again only the nets whose pins changed, and then writes the GDS and
-the views. ``make eco-signoff`` signs the result off from the export, with a
-[frozen] table against the base, and ``make check-base`` compares cells and
-base layers with the base on its own.
+A change after a release can be made as a metal-only ECO on the released base.
+The function change is a patch in ``eco/NAME`` that ``make eco-source``
+applies to an export of the tree, and the layout change is a patch of spare
+connections (``eco/NAME/spares.eco``) that ``make eco-metal`` routes on the
+base build's final database. That stage adds, removes, moves, resizes and
+swaps no cell, routes again only the nets whose pins changed, and then writes
+the GDS and the views. ``make eco-signoff`` signs the result off from the
+export, with a [frozen] table against the base, and ``make check-base``
+compares cells and base layers with the base on its own.
+
+The configuration-error rule of the interface document (Trigger word) was
+rehearsed in this way on release 1.2's base (run r18e), with the patch in
+``eco/config_error``. The rule is now in the RTL, model and vectors, and the
+next layout is built from the RTL, so that patch applies only at 1.2's base
+commit bf4452e and no metal change is planned for it.
 
 Sizes
 -----
@@ -643,7 +649,9 @@ latency is 350. Its runs are ``workload``, ``random_1`` to ``random_3``,
 ``deposits`` (R1, R9, S1 and the worst backlogs), ``shapes`` (R2), ``config``
 (R3), ``veto`` (R4), ``bypass`` (R5, S4), ``overflow`` (R6, S2), ``reset`` (R7,
 mid-traffic resets, the first word after the clear, and resets at E+348 and
-E+349) and ``errors`` (early and lone end-of-events, S3, the track cap, S5).
+E+349) and ``errors`` (early and lone end-of-events, S3, the track cap, S5,
+and three events under a configuration error, each followed by the same
+tracks under a clean set).
 
 The cluster core also has unit benches (``tests/unit/run.sh``), which compare
 the labeler row by row with a reference written bin by bin, the union engine
