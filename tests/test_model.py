@@ -507,6 +507,7 @@ def test_config_error_accepts_no_cluster():
     assert sent[1] & kept == sent[2] & kept
     assert sent[1] & ((1 << 28) - 1) == 0
 
+
 def test_track_cap():
     words = {FIRST_TAKE + index: (1, 0, cell_track(index, 3)) for index in range(128)}
     words[FIRST_TAKE + 128] = (1, 0, model.packet_word(model.TRACK_THRESHOLD, 1, 1))
