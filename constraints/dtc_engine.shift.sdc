@@ -16,9 +16,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Scan shifting
-# Shift mode times the chains alone: scan_en high selects SI at every scan
-# flop and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+if {![llength $scan_flops]} {
+    error "no scan flops (SDFH*): the shift mode needs a netlist after the scan swap"
+}
+# scan_en is held at 1 on the scan flops' SE pins, to select SI, and not on
+# the port, because OpenSTA passes no clock through a clock gate whose SE is
+# held at 1. The gates take scan_en as timed from the port.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # Drivers and loads
 # The track finder abuts the west edge and drives our pins from its own

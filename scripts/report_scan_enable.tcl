@@ -45,13 +45,12 @@ if {![llength $port]} {
 }
 
 # Shift constraints with scan_en free
-# The shift SDC holds scan_en at 1, which leaves its own tree untimed and,
-# in OpenSTA, stops the clock at every gate. We lift the case analysis so
-# that scan_en's arrivals propagate and the gated flops get their capture
-# clock back.
+# The shift SDC holds scan_en at 1 on the scan flops' SE pins, which leaves
+# the branches of its tree to those pins untimed. We lift the case analysis
+# so that scan_en's arrivals reach every SE pin.
 read_mode_sdc shift
 set_propagated_clock [all_clocks]
-unset_case_analysis $port
+unset_case_analysis [dict get $kinds flop]
 set_wire_parasitics
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
