@@ -47,7 +47,7 @@ SETUP := $(SETUP_TCL) flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route eco eco-cells final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
-.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-reset-x report-loops report-vt report-utilization report-spares image spares-image layout-image clean-flow FORCE
+.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-scan-timing check-reset-x report-loops report-vt report-utilization report-spares image spares-image layout-image clean-flow FORCE
 .PHONY: publish-views eco-source eco-synth eco-metal eco-signoff eco-rehearsal check-base
 
 all: detail-place
@@ -254,6 +254,7 @@ signoff: $(B)/6_final.gds $(VIEWS)
 
 own-checks: $(FINAL)
 	$(MAKE) --no-print-directory check-scan DATABASE=$(FINAL)
+	$(MAKE) --no-print-directory check-scan-timing DATABASE=$(FINAL) SPEF=$(B)/views/$(DESIGN).spef CLOCK_TREE_BUILT=1
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory report-clock-tree report-loops report-vt report-utilization $(if $(filter 1.2,$(FLOW_RELEASE)),report-spares) PLACED=$(FINAL) SPEF=$(B)/views/$(DESIGN).spef CLOCK_TREE_BUILT=1
 
@@ -281,13 +282,14 @@ ci-unit:
 ci-flow:
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory check-scan DATABASE=$(B)/3_2_stitch.odb
+	$(MAKE) --no-print-directory check-scan-timing DATABASE=$(B)/3_2_stitch.odb
 	$(MAKE) --no-print-directory ci-early
 
 # ci-place runs the flow through global placement and the scan stitch, and
 # fails on an unconstrained endpoint, an SDC name that matches nothing, an
-# illegal SRAM placement or an unconnected supply. The shift mode is left to
-# ci-early: OpenSTA passes no edge through a clock gate whose SE is held at 1,
-# so there every gated register reads as unclocked.
+# illegal SRAM placement or an unconnected supply, in the functional mode.
+# The shift mode is checked on the same database by check-scan-timing, which
+# needs every scan link and scan output timed, and by ci-early.
 ci-place: $(B)/3_2_stitch.odb
 	$(call stage,check_func,MODE=func $(OPENROAD) flow/check_place.tcl)
 	$(call stage,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
@@ -327,6 +329,12 @@ DATABASE ?= $(PLACED)
 
 check-scan: $(DATABASE)
 	python3 scripts/scan_shift_sim.py --database $(DATABASE) --chains $(B)/scan_chains.txt --work build/scan_check
+
+# Every SI pin and scan_out port timed in the shift mode, with its slack.
+# SHIFT_SDC reads another file in place of the shift SDC.
+check-scan-timing: $(DATABASE)
+	DATABASE=$(DATABASE) SPEF=$(SPEF) SHIFT_SDC=$(SHIFT_SDC) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SETUP=$(SETUP_TCL) \
+	    $(OPENROAD) scripts/check_scan_timing.tcl
 
 check-reset-x:
 	RTL_FILES="$(RTL_FILES)" scripts/reset_x_sim.sh
