@@ -87,11 +87,13 @@ What the chip must provide
 Scan enable from the test controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off holds ``scan_en`` by case analysis in both modes, so the tree that
-takes it to the scan flops and to the clock gates' test enables is timed in
-neither. ``make report-scan-enable`` times it in the shift mode with the case
-analysis lifted, at SS with the SDC's derates, on the final database of run
-r16 (commit 883cfdc) and its SPEF. ``scan_en`` arrives at the port at 778.0
+Sign-off holds ``scan_en`` by case analysis, at 0 on the port in ``func``
+and at 1 on the scan flops' SE pins in ``shift``. The branches of its tree
+to the scan flops are therefore timed in neither mode, and those to the
+clock gates' test enables only in ``shift``, against the 10 ns period.
+``make report-scan-enable`` times the whole tree in the shift mode with the
+case analysis lifted, at SS with the SDC's derates, on the final database of
+run r16 (commit 883cfdc) and its SPEF. ``scan_en`` arrives at the port at 778.0
 ps and reaches its last SE pin at 3,504.8 ps, 2,726.8 ps inside the block.
 Against the 10 ns shift period the worst setup slack is 6,636.8 ps, at a
 clock gate. The test controller must therefore change ``scan_en`` no later
@@ -142,12 +144,18 @@ the slow clock-to-output. The models are written without the input driver of
 our SDC, since a timing model would count that driver into every arc and the
 chip's own driver would then be counted twice. The SDC files refer to a
 register inside the block for the port budgets (``-reference_pin``), so they
-serve with the netlist and SPEF, not with the Liberty models.
+serve with the netlist and SPEF, not with the Liberty models. The shift SDC
+also names the SE pin of every scan flop, where it holds ``scan_en`` at 1.
 
 The LEF, the two Liberty models and the two SDC files of run r18 (release
 1.2) are committed in ``views/``, copied from its build by ``make publish-views``, and
 the sign-off's ``rebuilt`` check compares them with the views of the build
-it judges. The SPEF, the GDS and the two netlists are not committed, and the
+it judges. The shift SDC of r18 still holds ``scan_en`` at 1 on the port,
+which leaves every register behind a clock gate without a clock, so it
+times only the scan links into free registers (2,082 of the 9,423 SI pins
+on a CI build of the same flow) and no ``scan_out`` port. The chip should
+not take its shift timing from that file. The next release run's view
+replaces it. The SPEF, the GDS and the two netlists are not committed, and the
 release's run record gives their SHA-256. ``make views`` after ``make final``
 rebuilds every view, and ``make gds`` the layout, while ``make signoff``
 builds both before it signs off.

@@ -410,7 +410,11 @@ stage's 1,222 scan-link hold buffers sat on such steps. Cloned before the
 stitch, trial r14h needed 4,327 hold buffers over the clock tree and global
 route stages, against r14's 5,021 (run record "r14h: hold buffers traced"). The ASAP7 scan flop has only an inverted output and no reset, and our
 resets are synchronous, so the scan swap is a script on the database. The
-shift mode times the chains at 10 ns with ``scan_en`` held at 1.
+shift mode times the chains at 10 ns with ``scan_en`` held at 1 on the SE
+pins of the scan flops. It is not held on the port, since from there it
+would also reach the clock gates' test enables, and OpenSTA passes no clock
+through a gate whose SE is held at 1. Only the links into free registers
+would then be timed.
 
 Floorplan
 ---------

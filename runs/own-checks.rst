@@ -27,6 +27,8 @@ Base of an ECO (``check-base``)      one cell moved a site, one swapped L to R e
 Placed database (``ci-place``),      one scan flop's clock pin taken off its   exit 1 exit 0
 unclocked registers                  net, beside the tied spare flops
 Base of an ECO, layers only          GDS with a gate shape or layer 63/0 added exit 1 exit 0
+Shift timing of the chains           ``scan_en`` held at 1 on the port, as in  exit 2 exit 0
+(``check-scan-timing``)              release 1.2's shift SDC
 ==================================== ========================================= ====== ======
 
 Scan shift
@@ -225,6 +227,101 @@ in pink. The good database and the bad input:
 .. image:: images/spares_placed.png
 
 .. image:: images/spares_gap.png
+Shift timing of the chains
+--------------------------
+
+``scripts/check_scan_timing.tcl`` (``make check-scan-timing``) loads a
+database from the scan stitch onwards with the shift SDC, counts the scan
+flops (``SDFH*``) and the SI pins and ``scan_out`` ports that have a setup
+check against ``clk``, and fails if any SI pin or ``scan_out`` port has
+none. It prints the worst setup and hold slack at SS and FF over the SI
+pins, the ``scan_out`` ports and the whole design, and judges no slack.
+``SHIFT_SDC`` reads another file in place of the shift SDC. CI runs it on
+the stitched database, and ``make own-checks`` on the final database with
+its SPEF and the built tree.
+
+The bad input, ``tests/cases/negative_shift_port_case.sdc``, reads the
+shift SDC and holds ``scan_en`` at 1 on the port again, as release 1.2's
+shift SDC does. OpenSTA then passes no clock through the clock gates, so
+every register behind one is unclocked. We ran it, and release 1.2's file
+itself, on one build of commit 330252e's flow up to the clock tree stage
+(no stage reads the shift SDC, so the databases are those of commit
+c28a9a4)::
+
+    make check-scan-timing DATABASE=build/dtc_engine/3_2_stitch.odb SHIFT_SDC=tests/cases/negative_shift_port_case.sdc
+
+    FAIL: u_deposit_queue.entry_q[0][0]_reg/SI has no setup check against clk
+    ...
+    scan flops 9423, SI timed 2082, scan_out ports 8, timed 0
+    Error: check_scan_timing.tcl, 132 SCAN TIMING FAIL: 7341 SI pins and 8 scan_out ports untimed in the negative_shift_port_case.sdc
+
+Release 1.2's file gives the same counts. With the shift SDC of commit
+c28a9a4, which holds ``scan_en`` on the scan flops' SE pins, the same
+command without ``SHIFT_SDC`` passes (exit 0)::
+
+    scan flops 9423, SI timed 9423, scan_out ports 8, timed 8
+    SCAN TIMING PASS: every SI pin and scan_out port is timed in the shift mode
+
+The figures below are from placement estimates, with ideal clocks on the
+stitched database and the built tree on the clock tree stage's
+(``CLOCK_TREE_BUILT=1``). Slack is in ps.
+
+========================== ========== ========== ========== ==========
+Figure                     Stitched,  Stitched,  Clock      Clock
+                           port held  SE held    tree, port tree, SE
+                                                 held       held
+========================== ========== ========== ========== ==========
+Scan flops                 9,423      9,423      9,423      9,423
+SI pins timed              2,082      9,423      2,082      9,423
+``scan_out`` ports timed   0 of 8     8 of 8     0 of 8     8 of 8
+SI setup, SS               8,917.2    8,917.2    9,157.0    9,161.6
+SI hold, SS                22.2       22.2       18.0       11.5
+SI hold, FF                7.8        7.8        3.1        -2.0
+``scan_out`` setup, SS     --         8,708.4    --         9,028.5
+``scan_out`` hold, FF      --         79.1       --         93.5
+Whole design setup, SS     1,847.2    -52,939.4  8,825.0    8,051.2
+Whole design hold, FF      -9.0       -9.0       -0.9       -6.0
+========================== ========== ========== ========== ==========
+
+Two path classes are newly timed in the shift mode. The first is the links
+into gated registers. On the clock tree stage's database their hold is the
+same in both modes, because the check does not depend on the period and the
+flow repairs hold with ``scan_en`` free:
+
+========================= ===== ============== ============== ===============
+SI pins, by start         Count Shift hold, SS Shift hold, FF Func hold, SS/FF
+========================= ===== ============== ============== ===============
+Links into free registers 2,074 18.0           5.0            18.0 / 5.0
+Links into gated ones     7,341 11.5           5.0            11.5 / 5.0
+From ``scan_in``          8     13.0           -2.0           13.0 / -2.0
+========================= ===== ============== ============== ===============
+
+With the port held, the links into gated registers have no check, and the
+``scan_in`` paths read 23.2 and 3.1 ps. Their budget counts from a register
+near the mean clock arrival, and that mean now takes in the gated
+registers, as it does in ``func``. The reference moves from
+``u_config.event_veto_threshold[1]_reg`` (188.1 ps at FF) to
+``u_deposit_queue.entry_q[1][91]_reg`` (183.0 ps), and the first flop of
+chain 0 loses 5.1 ps of hold. Global route repairs hold again with a 20 ps
+margin. The whole design's worst hold at FF, at the ``trk_data`` input
+register ``u_input.pin_data_q[49]_reg``, moves by the same 5.1 ps.
+
+The second class is ``scan_en`` from the port to the clock gates' SE pins.
+On the stitched database ``scan_en`` is still one unbuffered net to 10,861
+pins, and the estimate gives -52,939.4 ps of setup at ``u_union.g14942/SE``.
+The flow never repairs setup from ``scan_en`` (it is false from that port in
+the flow's mode), so only sign-off's shift mode judges this path. After
+repair and the tree it has 8,051.2 ps, and in r16's final database
+``make report-scan-enable`` gave 6,636.8 ps.
+
+The early sign-off (``make ci-early``) passed on this stitched database
+with both files, so in CI only this check sees the untimed links. With the
+SE pins held it counts 43,288 timed endpoints against 41,850 with the port
+held, which adds the 1,438 clock gates' SE pins. That is 3.4% over the
+recorded sign-off figure, beyond the 2% of the ``record`` check, so the next
+whole sign-off has to be recorded again. Its ``rebuilt`` check
+will also find the committed shift SDC changed.
+
 Unclocked registers beside the spares
 -------------------------------------
 
