@@ -419,9 +419,11 @@ would then be timed.
 Floorplan
 ---------
 
-The RTL is frozen at commit e68cedc: its files have not changed since, and
-the runs r2 to r4 called for no change to them. A later RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit e68cedc, and releases 1.0 to 1.2 were built
+from it. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit. The only one so far is the
+configuration-error gate of the output unit (commit e14aa59), and the outline
+stays as fixed at the freeze.
 
 The outline is fixed from the frozen netlist. It is a 2:1 rectangle, long
 east-west, sized for 52% utilization of cells and macros over the core, with
