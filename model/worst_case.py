@@ -188,9 +188,12 @@ def constructive_starts():
                 cells = patterns.merge_wave(first, 255, fresh)
                 if patterns.track_total(cells) <= model.TRACK_CAP:
                     starts[f"wave {first} {fresh}"] = cells
-    for count in range(1, 5):
+    for count in range(1, 9):
         rows = tuple(range(255 - 2 * (count - 1), 256, 2))
         starts[f"isolated rows {rows}"] = patterns.isolated_rows(rows)
+    for count in range(1, 5):
+        rows = tuple(range(255 - 2 * (count - 1), 256, 2))
+        starts[f"teeth then isolated rows {rows}"] = patterns.fork_teeth(rows[0] - 4, 16) + patterns.isolated_rows(rows)
     for count in range(0, 4):
         rows = tuple(range(253 - 2 * count, 253, 2))
         cells = patterns.isolated_rows(rows) + patterns.fork_teeth(253, 16)[16:]
