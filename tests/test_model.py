@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import dtc_model as model  # noqa: E402
 import patterns  # noqa: E402
+import queue_bounds  # noqa: E402
 import worst_case  # noqa: E402
 
 
@@ -365,6 +366,62 @@ def test_drain_error_when_the_merge_queue_overflows():
     pushes[model.FLUSH_ROW] = list(range(65))
     result = model.simulate_queue(pushes, 1)
     assert result.dropped == [64] and result.left_at_check == 0
+
+
+def window_full(counts, pops):
+    """A window of rows first..last that pushes at least QUEUE_DEPTH + 1 + pops * (last - first)."""
+    pushed = 0
+    best_start = 0
+    for last, count in enumerate(counts):
+        best_start = max(best_start, pops * last - pushed)
+        pushed += count
+        if pushed - pops * last + best_start >= model.QUEUE_DEPTH + 1:
+            return True
+    return False
+
+
+def test_queue_drops_exactly_when_a_window_is_full():
+    rng = random.Random(9)
+    outcomes = set()
+    for _ in range(1000):
+        pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
+        for row in rng.sample(range(model.FLUSH_ROW + 1), rng.randint(1, 40)):
+            pushes[row] = list(range(rng.randint(1, 16)))
+        for pops in (model.MERGE_POPS, model.DEPOSIT_POPS):
+            full = window_full([len(row) for row in pushes], pops)
+            result = model.simulate_queue(pushes, pops)
+            assert bool(result.dropped) == full and result.left_at_check == 0
+            outcomes.add((pops, full))
+    assert len(outcomes) == 4
+
+
+def test_queue_bound_rules_hold_on_random_grids():
+    rng = random.Random(5)
+    for index in range(1000):
+        cells = queue_bounds.random_cells(rng)
+        entries = model.LABEL_ENTRIES if index % 2 else rng.choice((1, 2, 4, 8))
+        grid = patterns.grid_from_cells(cells)
+        trace = model.label_grid(grid, entries)
+        pairs = sum(len(row) for row in trace.pairs)
+        deposits = sum(len(row) for row in trace.deposits)
+        assert 2 * pairs <= len(cells) and 2 * deposits <= len(cells) + trace.labels_issued, cells
+        assert queue_bounds.check_grid(grid, entries) == [], cells
+        if entries == model.LABEL_ENTRIES:
+            assert not model.Clustering(grid).drain_error, cells
+
+
+def test_queue_bounds_are_reached():
+    comb = patterns.merge_combs(255, 4)
+    trace = model.label_grid(patterns.grid_from_cells(comb), 96)
+    assert len(comb) == 124 and [len(trace.pairs[row]) for row in (246, 249, 252, 255)] == [15] * 4
+
+    # Six rows of isolated cells put 96 deposits into 11 rows, where 85 already overflow the queue.
+    isolated = patterns.isolated_rows(range(200, 212, 2))
+    clustering = model.Clustering(patterns.grid_from_cells(isolated), label_entries=96)
+    assert [len(clustering.trace.deposits[row]) for row in range(201, 212, 2)] == [16] * 6
+    assert sum(len(row) for row in clustering.trace.deposits) == (len(isolated) + clustering.trace.labels_issued) // 2
+    assert len(clustering.deposits.dropped) == 12 and clustering.drain_error
+    assert not model.Clustering(patterns.grid_from_cells(isolated)).drain_error
 
 
 def applied_entries(clustering):
