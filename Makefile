@@ -47,7 +47,7 @@ SETUP := $(SETUP_TCL) flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route eco eco-cells final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
-.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early check-floorplan check-scan check-scan-timing check-reset-x report-loops report-vt report-utilization report-spares image spares-image layout-image clean-flow FORCE
+.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early queue-bounds check-floorplan check-scan check-scan-timing check-reset-x report-loops report-vt report-utilization report-spares image spares-image layout-image clean-flow FORCE
 .PHONY: publish-views eco-source eco-synth eco-metal eco-signoff eco-rehearsal check-base
 
 all: detail-place
@@ -267,10 +267,16 @@ ci:
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
+	$(MAKE) --no-print-directory queue-bounds
 	mkdir -p build
 	python3 model/gen_cases.py > build/gen_cases.log
 	git diff --exit-code --stat tests/cases
 	$(MAKE) --no-print-directory check-reset-x
+
+# The deposit windows that the labeler's row rules allow, against the pushes a
+# drop needs, and the rules themselves on model-run grids (about 40 s)
+queue-bounds:
+	python3 model/queue_bounds.py --grids 4000
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 4
