@@ -166,53 +166,141 @@ label was issued first, so the winner's start row is the cluster's start row.
 Worst-case queue backlog
 ------------------------
 
-Merge pairs and deposits leave the labeler at up to 16 a row each, while the
-queues send out one pair and two deposits a cycle. Anything still queued after
-the flush row must drain before resolve, so the drain window and the queue
-depth follow from the worst backlog left after the flush row.
+Drain rule: in each cycle the merge queue sends one entry and the deposit queue
+two, from what they held at the start of the cycle. Pushes that do not fit after
+the cycle's pops are dropped, lowest push slot kept first. ``drain_error`` is
+set if a push was dropped or an entry is still queued 64 cycles after the flush
+row's pushes.
 
-A merge pair needs a distinct label in a run of the row above and a cell of the
-current row to join it, so each pair costs about two cells, and a label is
-used up unless it survives through a fork. With 128 tracks that caps an event
-at roughly 62 pairs, and one pair leaves per cycle during the scan. The worst
-merge pattern is a comb: groups of 16 new labels on even bins, each joined by a
-row of odd bins just below it, which pushes 15 distinct pairs from 31 cells.
-Every deposit uses up one run that carries totals, and such runs come only
-from a new label or a fork arm, so the deposits of an event are bounded by its
-labels and forks. The worst deposit pattern found is a bar that forks into 16
-teeth, which deposit without labels of their own, followed by rows of isolated
-cells that use the remaining labels.
+Merge pairs and deposits leave the labeler at up to 16 a row each. Under the
+drain rule the backlog after a row is the largest excess, over the windows of
+rows that end there, of a window's pushes over the pops of all its rows but the
+first. A 64-entry queue that sends p entries a cycle therefore drops a push
+exactly when some k consecutive rows push at least 65 + p(k-1) entries, which
+for the deposit queue is 63 + 2k deposits. The model's queue is held to this
+rule on random push sequences in ``tests/test_model.py``, and ``dtc_op_queue``
+takes its pops from the start-of-cycle level and cuts the pushes to the room
+left after them in the same way.
 
-``model/worst_case.py`` builds these patterns and then searches around them
-(hill-climbing from the constructed patterns and from random grids of up to
-128 tracks). The figures are the worst found, with the queues taken as
-unbounded, so they are search results and not proven bounds.
+Nothing is ever left at the drain check. A queue never holds more than 64
+entries, and the 64 cycles after the flush row's pushes send at least 64 pairs
+and 128 deposits, so both queues are empty at the check for every grid and every
+``LABEL_ENTRIES``. In the RTL the flush row's pushes land at E+273, the pops run
+at E+274 to E+337 and ``drain_error`` samples the empty flags at E+338. Only a
+dropped push can therefore set ``drain_error``.
+
+No merge pair is ever dropped, because every pair costs its event two cells of
+its own (2P <= C). Take a pair pushed in row u+1 for a previous run x of a blob,
+and let w be the blob's previous run just left of x. The two are neighbours in
+the blob, so no run of row u lies between them and every bin between them is
+occupied in row u+1. We call such cells, which join two previous runs of a blob,
+bridge cells, and those between w and x the bridge of x. The pair takes one cell
+of the bridge of x. As its second cell it takes a cell of x that is not a bridge
+cell of row u, if x has one. If x has none, w is not in x's blob of row u. If it
+were, it would have x's label, and it would either give the blob of row u+1 that
+label, so that x forms no pair, or form the pair itself from a lower slot. So x
+is the leftmost run of its blob in row u, and since its cells are bridge cells
+it lies right of the blob's leftmost run of row u-1. The bins of that run are
+empty in row u, and so is the bin that separates the blob from w. All of them
+lie between w and x, so the bridge of x has two cells or more, and the pair
+takes its second cell there. Bridges of different runs are disjoint, and the
+cells of x taken second are no bridge cells, so no cell is taken twice. An event
+of 128 tracks thus pushes at most 64 pairs, which the queue holds even without a
+pop, at any table size.
+
+Deposits need more work. Every deposit ends at least one run that carries
+totals. A chain of carrying runs starts only at a new label or at a fork, where
+a labelled blob's leftmost previous run is an arm (a labelled run that carries
+nothing). An event with NL labels and F forks therefore pushes at most NL + F
+deposits. The first run of each chain and the arm that starts each fork are
+distinct runs, so NL + 2F is at most C, and the deposits of an event are at most
+(C + NL)/2. That is 88 at 48 entries, one short of the 89 that a window of 13
+rows needs, so longer windows cannot drop a deposit.
+
+Within a row, the bins bound the runs. A blob without current cells that
+deposits j times spans at least 2j-1 bins, a labelled blob at least 2n-1 bins
+for n runs in either row, and blobs are one empty bin apart. For a row with d
+deposits, K carrying runs and A arms this gives 2d + 2K + A <= 33. Each deposit
+of the next row ends one of the K carrying runs, so two consecutive rows push at
+most 16 deposits and any k rows at most 16 for every two rows. That rules out
+windows of up to 10 rows.
+
+Windows of 11 and 12 rows are closed by ``model/queue_bounds.py``. It finds the
+most deposits that a window can hold over every sequence of rows that keeps the
+rules below, after any history of rows before the window, with the labels and
+the 128 cells shared by the whole event. The rules, for row u, are these:
+
+* The carrying runs of row u-1 continue, end in a deposit or end in a shared
+  deposit, and the carrying runs of row u are the continued ones, one per new
+  label and one per fork. A fork uses an arm of row u-1.
+* The bins of the row pair hold 2d + 2K + A <= 33, and also 2(d-s) + 2K + 2A <=
+  33 for s shared deposits. The current cells fit beside the deposits of blobs
+  without current cells.
+* A blob that keeps its label pushes at most one shared deposit, and a null blob
+  appears only once every label is issued.
+* Row u has at least K + A cells, and row u-1 has a cell over every gap of a
+  blob in row u, so at least A cells.
+* Each gap of a fork blob is covered by a carrying run that ends in the blob, an
+  arm of row u-1 that starts no fork, the blob's continuing run, or an extra
+  cell, which is charged to the cells of the event. A one-cell fork arm over a
+  gap is paid for by a spare cell of an earlier row, found by following the
+  covers back until one is not a fork arm that fills a two-bin gap.
+
+At 48 entries and 128 cells the program finds these maxima.
+
+======================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Rows in the window      1    2    3    4    5    6    7    8    9    10   11   12   13
+======================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Most deposits allowed   16   16   32   32   48   48   63   64   76   78   84   86   87
+Deposits for a drop     65   67   69   71   73   75   77   79   81   83   85   87   89
+======================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+No window reaches a drop, so at 48 entries no deposit is ever dropped. There is
+no margin. At 11 and 12 rows the bound is one deposit short of a drop, which
+means the rules allow the deposit queue to fill all 64 entries. A change to the
+labeler's push rules, the queue depth or the pop rate must be checked again.
+``make queue-bounds`` does that and runs in ``ci-model``. It also runs the
+model's labeler on 4,000 random and constructed grids, at 48 entries and at 1 to
+8 entries where null blobs appear, and fails if a row breaks a rule or its
+charge, or if a window holds more deposits than the table. The largest window
+found there is 62 deposits in 7 rows. The target takes about 40 s.
+
+At larger tables the argument no longer closes. At 64 entries the rules allow 90
+deposits in 11 rows against 85 for a drop (``queue_bounds.py --entries 64``),
+while the worst event found queues 63 and drops none, so 64 entries is
+undecided. At 96 entries six rows of 16 isolated cells, two rows apart, push 96
+deposits in 11 rows, and the deposit queue drops 12 of them and sets
+``drain_error`` (``tests/test_model.py``). ``LABEL_ENTRIES`` can therefore not
+grow past 48 without deeper queues or a new bound.
+
+The worst patterns known are combs for merges and teeth for deposits. A comb is
+a group of 16 new labels on even bins joined by a row of odd bins just below it,
+which pushes 15 distinct pairs from 31 cells. The worst deposit pattern at 48
+entries is a bar that forks into 16 teeth, which deposit without labels of their
+own, followed by rows of isolated cells that use the remaining labels.
+``model/worst_case.py`` builds these patterns and climbs from them and from
+random grids of up to 128 tracks, with the queues taken as unbounded. With its
+default settings (seed 1, five restarts of 3,000 steps) it finds the backlogs
+below. They are search results. At 48 entries they stay far from the merge bound
+and 13 entries under the full queue that the deposit rules allow.
 
 ============== ============================ ============================
 LABEL_ENTRIES  Merges after flush (peak)    Deposits after flush (peak)
 ============== ============================ ============================
 48             38 (39)                      51 (51)
-64             50 (51)                      55 (55)
-96             50 (51)                      73 (72)
+64             50 (51)                      63 (63)
+96             50 (51)                      76 (76)
 ============== ============================ ============================
 
-At the chosen 48 entries both queues stay within 64 entries, and 64 drain
-cycles after the flush row's pushes clear both (38 cycles for the merges, 26
-for the deposits at two a cycle). The drain window and the queue depth are
-therefore 64. At 96 entries the deposit queue would overflow, drop entries and
-set ``drain_error``, so an increase of ``LABEL_ENTRIES`` past 64 needs deeper
-queues first. Without the per-row de-duplication of pairs, a wave of arms of one
-label leaves 73 pairs after the flush row at 64 entries, which is why it is
+At 48 entries the worst merge backlog drains in 38 cycles and the worst deposit
+backlog in 26. Without the per-row de-duplication of pairs, a wave of arms of
+one label leaves 73 pairs after the flush row at 64 entries, which is why it is
 there. The bench run ``deposits`` carries the worst patterns at 48 entries.
 
-Drain rule: in each cycle the merge queue sends one entry and the deposit queue
-two, from what they held at the start of the cycle. Pushes that do not fit
-after the cycle's pops are dropped, lowest push slot kept first. ``drain_error``
-is set if a push was dropped or an entry is still queued 64 cycles after the
-flush row's pushes. With the figures above neither happens for any pattern
-found, so at 48 entries ``drain_error`` stands as a guard only. For the same
-reason no bench case can pin the exact cycle of the drain check, and a check
-one cycle early or late passes the bench.
+At 48 entries neither a dropped push nor a late entry can happen, so
+``drain_error`` stands as a guard only. For the same reason no bench case can
+pin the exact cycle of the drain check, and a check one cycle early or late
+passes the bench.
 
 Latency budget
 --------------
