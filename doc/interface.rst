@@ -268,8 +268,8 @@ More labels needed than LABEL_ENTRIES           Blob gets the null label, label_
 Packet to an unknown address                    No register changes, config_error set, and the event that uses the set accepts no cluster
 Reserved word type                              Word ignored, its end-of-event still counts
 Track out of the grid                           Dropped, still counts towards the cap
-Queue still busy at resolve                     Word sent on time, drain_error set
-Queue full when a merge or deposit is pushed    Entry dropped, drain_error set
+Queue still busy at resolve                     Word sent on time, drain_error set. A guard: no event within these rules reaches it at the block's LABEL_ENTRIES
+Queue full when a merge or deposit is pushed    Entry dropped, drain_error set. A guard: no event within these rules reaches it at the block's LABEL_ENTRIES
 Reset in mid-event                              Event discarded, no trigger word
 =============================================== ===============================================
 
