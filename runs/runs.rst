@@ -52,6 +52,8 @@ r16  883cfdc   whole sign-off     +22.2      0          +9.5   --       pass  12
 r18  0a5cf94   global route       +14.3      0          +19.2  0        --    14,143       `r18 <r18-release-1.2.rst>`_
 r18  0a5cf94   whole sign-off     +19.9      0          +8.1   --       pass  12,925       `r18 <r18-release-1.2.rst>`_
 r18e a345161   metal ECO sign-off +20.0      0          +8.1   0        pass  12,925       `r18e <r18e-eco-rehearsal.rst>`_
+r19  2218052   global route       -5.1       -0.023     +19.3  0        --    14,153       `r19 <r19-shift-timing.rst>`_
+r19  2218052   whole sign-off     +13.5      0          +3.8   --       pass  12,935       `r19 <r19-shift-timing.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -97,3 +99,6 @@ r18 is one ``make signoff`` from a clean checkout on an empty build folder,
 with the spare islands, and is release 1.2; its sign-off row is the
 ``--release`` run on its build. r18e is the metal-only ECO of
 ``eco/config_error`` on r18's final database and its own sign-off.
+r19 is one ``make signoff`` of main after 1.2 (the configuration-error
+gate, and the shift SDC that times every scan link), a trial and not a
+release; its sign-off failed only ``rebuilt`` and ``record``, by design.

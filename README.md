@@ -4,9 +4,11 @@
 
 ![Layout of run r18, release 1.2](runs/images/r18_layout.png)
 
-The block is **signed off** as release 1.2: one `make signoff` from a clean checkout on an empty build folder (run r18, commit 0a5cf94) built it to GDS and the views and ran the whole `signoff run` in both modes (`func`, `shift`) at every corner. It failed only `rebuilt`, which compares a build with the views of the release before it. `signoff run --record` on r18's build renewed `runs/signoff.csv`, `make publish-views` copied r18's views into `views/`, and `--release` on r18's build then ended `SIGNOFF PASS` (30 passed) at commit bf4452e, which is release 1.2. The project's own checks pass on the same database. The RTL is frozen at commit e68cedc.
+The block is **signed off** as release 1.2: one `make signoff` from a clean checkout on an empty build folder (run r18, commit 0a5cf94) built it to GDS and the views and ran the whole `signoff run` in both modes (`func`, `shift`) at every corner. It failed only `rebuilt`, which compares a build with the views of the release before it. `signoff run --record` on r18's build renewed `runs/signoff.csv`, `make publish-views` copied r18's views into `views/`, and `--release` on r18's build then ended `SIGNOFF PASS` (30 passed) at commit bf4452e, which is release 1.2. The project's own checks pass on the same database. Releases 1.0 to 1.2 are built from the RTL frozen at commit e68cedc.
 
-Release 1.2 carries 858 spare cells in 45 islands in its base layers, and the flow has a metal-only ECO stage. Both were rehearsed on a real change of function, prepared in `eco/config_error` for a later 1.3 (run r18e, below). Main's RTL, model and vectors are still 1.1's.
+Release 1.2 carries 858 spare cells in 45 islands in its base layers, and the flow has a metal-only ECO stage. Both were rehearsed on a real change of function in `eco/config_error` (run r18e, below).
+
+Main has moved on from 1.2 and is not signed off as it stands. Its RTL, specification, model and vectors carry that configuration-error rule (an event whose configuration set has the error bit accepts no cluster), and its shift-mode constraints now time every scan link and scan output, where 1.2's timed only the links into free registers. Run r19 laid main out once as a trial (commit 2218052, [runs/r19-shift-timing.rst](runs/r19-shift-timing.rst)): its sign-off failed only `rebuilt` and `record`, which compare a build with 1.2's views and figures, and the shift mode met setup and hold at every corner with all 9,423 SI pins and 8 `scan_out` ports timed. Two faults against the requirements remain in main's function and are open below. The next release is to carry their mend in a new layout.
 
 Release 1.1 builds from main with `make signoff FLOW_RELEASE=1.1`, which takes 1.1's block settings from `flow/release-1.1` (no spare kit) and main's stage scripts, whose changes since 1.1 act only on spare cells and on the dates in the GDS and SPEF. That build was not run. Commit 9874a6e builds 1.1 as released. `FLOW_RELEASE=1.0` still selects release 1.0's stage scripts (run r15 rebuilt r12 with them). A build of either now fails `rebuilt` and `record` against 1.2's views and figures by design.
 
@@ -41,6 +43,8 @@ Figures come from run r18 (commit 0a5cf94), recorded in [runs/r18-release-1.2.rs
 | Scan, 8 chains | shift through every chain | all 8 chains (1,177 to 1,178 flops) shift a walking one | the same |
 | Reset in four states | no control output unknown after reset | reset and workload runs pass under Icarus | the same |
 
+In r18 and r16 the shift mode timed only the scan links into free registers (2,082 of 9,423 SI pins and none of the `scan_out` ports, measured on a stitched database of the same flow), because its SDC held `scan_en` on the port and OpenSTA passes no clock through a clock gate held open that way. The func mode timed every link in both runs. The shift SDC committed in `views/` for 1.2 has the same gap. Main's SDC times every link, and in r19 the shift mode met setup (+6.66 ns, `scan_en` to a clock gate) and hold (+3.8 ps, from `scan_in[1]`, as in func) at every corner.
+
 ## Closed and open
 
 Closed:
@@ -48,10 +52,12 @@ Closed:
 - Main's `make signoff` after the supply fix of 88596c4: a clean-checkout `make signoff` of 10d8291 on an empty build folder, with the locked files beside it, on eight threads, took 2 h 20 min and ended `SIGNOFF PASS dtc_engine: 30 passed` (`lock`, `rebuilt` and `record` passing), with the own checks passing, a spread of 64.9 ps and a median of 305.5 ps. r18 builds the commit after it with the spares.
 - Spare cells in the base layers: 45 islands on a 9 x 5 grid, a base kit of 16 cells and a dense kit of 6 more where the placement is fuller, inputs tied, outputs open, dont_touch for every repair and both ECO stages (the plan's ECO readiness section). `make report-spares` measures share, reach and ties, and `make spares-image` draws them ([runs/images/r18_spares.png](runs/images/r18_spares.png)).
 - The metal-only ECO stage (`make eco-metal`, `flow/eco_metal.tcl`): a patch of spare connections, cuts and clock joins, with no cell added, removed, moved, resized or swapped, and only the changed nets routed again; `make check-base` compares cells and the layers under M1 with the base.
-- The rehearsal of a change of function on r18's base (run r18e, [runs/r18e-eco-rehearsal.rst](runs/r18e-eco-rehearsal.rst)): an event whose configuration set has the error bit accepts no cluster. The specification, model, RTL, vectors and a bench case are a patch in `eco/config_error`, and the layout change uses three spare cells.
+- The rehearsal of a change of function on r18's base (run r18e, [runs/r18e-eco-rehearsal.rst](runs/r18e-eco-rehearsal.rst)): an event whose configuration set has the error bit accepts no cluster. The layout change uses three spare cells. The rule is now in main's RTL, specification, model and vectors (commit e14aa59), so `eco/config_error` stays in the tree, outside the build and CI, and runs at commit bf4452e, release 1.2's base.
+- Shift-mode constraints that time every scan link and `scan_out` port (`scan_en` held on the scan flops' SE pins), with `make check-scan-timing`, which fails on any untimed one, in CI on the stitched database and in the own checks on the final one. Measured on r19.
+- The queue bounds at 48 entries: nothing is left at the drain check for any grid, an event pushes at most half its cells as merge pairs, and `model/queue_bounds.py` (in CI) closes the deposit windows, so no event of 128 tracks sets `drain_error` (the plan's Worst-case queue backlog; no margin on deposits). At 64 entries the bound does not close, and at 96 a drop exists.
 - Release hashes repeat: the GDS is written with its dates cleared and every SPEF with a fixed `*DATE`, and the SHA-256 of the GDS, netlists and SPEF are in each release's run record.
 - The specification ([doc/interface.rst](doc/interface.rst)), the plan with its floorplan, clocking, wire model, margins and ECO readiness ([doc/plan.rst](doc/plan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst)).
-- The bit-exact model in `model/`, the RTL frozen at e68cedc with `LABEL_ENTRIES` = 48, and its self-checking bench (`tb/dtc_engine_tb.sv`).
+- The bit-exact model in `model/`, the RTL with `LABEL_ENTRIES` = 48 (frozen at e68cedc, with the configuration-error gate since), and its self-checking bench (`tb/dtc_engine_tb.sv`).
 - The flow in `flow/` from synthesis to GDS and the views: synthesis that keeps register arrays one word wide (so the `rtl` check pairs every register), synthesis buffers removed before placement, spare islands on the global placement, clock gates cloned to 8 registers within 30 um ahead of the scan stitch, scan chains ordered by clone that start next to their ports, a clock tree with no buffers below the gates and its leaves sized for balance, a wire model fitted to the extraction with repair margins from the measured gap, global route with slew repair after the fanout split and after hold repair, detailed route, an ECO by Vt swap that keeps every wire, and an ECO that adds buffers and routes their nets again.
 - The hand-off views (`make views`) and their comparison with flat timing (`make compare-views`). The integration notes (Views) give what the chip takes off the models' slack.
 - The project's own checks on r18's final database. Each was seen failing once on a bad input ([runs/own-checks.rst](runs/own-checks.rst)).
@@ -62,8 +68,9 @@ Open:
 - The register clock spread is 62.8 ps at SS against the plan's 50 ps. What is left comes from the free registers' trunk, whose last nets drive up to 11 leaves over up to 96 um ([runs/r13-clock-attempts.rst](runs/r13-clock-attempts.rst)). Not taken up in 1.2.
 - Hold buffers are 4,322 against 1.1's target of fewer than 4,194. Of r16's, 1,230 sat on scan links with one clock driver at both ends, which only the 20 ps hold margin at global route asks for. Not taken up in 1.2.
 - The ECO that adds cells routed clean in r16 (and had nothing to do in r18), but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)).
-- The end-of-event slot rule needs the top-level owner's acceptance.
-- The change of function rehearsed in `eco/config_error` is not released: 1.3 is to carry it on 1.2's base.
+- Events whose ends come less than 382 cycles apart. The requirements allow ends 255 cycles apart (an event of 128 tracks, then one of a single track in the next 382-cycle period), and the block takes the later end as early: the two events become one word, and the next event's track can be counted in it. The block relies on a fixed slot for every end, which the top-level owner has not accepted. The mend needs the cluster core to hold two events at once (the next one's labeling overlaps the last one's queue drain and resolve) at the same 350-cycle latency. It is not built.
+- Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built: a design that reuses entries and retires finished clusters was tried on a model of the queues and table and still lost clusters of events within the cap, and it came to about 101,600 cells against the ceiling of 100,000.
+- The configuration-error rule and the shift constraints are in no release yet.
 
 ## Releases
 
@@ -100,7 +107,7 @@ Release 1.0 is commit 10bbc9f. Its layout and views are those of run r12, one `m
 make ci
 ```
 
-It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 674 s (commit 3bcbd05).
+It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), the shift-mode timing of every scan link (`make check-scan-timing`), the queue bound (`make queue-bounds`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 674 s (commit 3bcbd05).
 
 ## Building the block
 
@@ -110,4 +117,4 @@ make signoff
 
 rebuilds everything from a clean checkout (synthesis, floorplan, placement with the spare islands, clock tree, routing, both ECO stages, fill, GDS and the views, 1 h 51 min on eight threads in r18), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 17 minutes), then the project's own checks on the final database (`make own-checks`). A failed sign-off stops the command before the own checks. Run r18 is one such command on an empty build folder; `FLOW_RELEASE=1.1` or `1.0` builds an earlier release instead. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `eco-cells`, `final`, `gds`, `views`, `compare-views`, `publish-views` (copies a release run's views into `views/`), and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `report-clock-groups` (`ROUTE=global` for global-route wires), `report-scan-enable`, `report-spares`, `check-floorplan`, `check-scan`, `image`, `spares-image`, `layout-image`, and `check-base` with `BASE_ODB`, `BASE_GDS`, `ECO_ODB` and `ECO_GDS`, which holds a metal-only ECO's database and GDS to its base's instances and layers under M1. `scripts/report_clock_power.tcl` splits the clock power of a sign-off's power table by part of the tree.
 
-A metal-only ECO lives in `eco/NAME` ([eco/config_error/README.rst](eco/config_error/README.rst)). On a finished base build, `make eco-rehearsal ECO=NAME` applies its function patch to an export of the tree (`eco-source`), synthesizes the changed RTL there (`eco-synth`), routes its spare patch on the base's final database and writes the GDS, views and a slack report (`eco-metal`), and signs it off from the export with `make check-base` after (`eco-signoff`). `BUILD_DIR` names the base build.
+A metal-only ECO lives in `eco/NAME` ([eco/config_error/README.rst](eco/config_error/README.rst)). `eco/config_error` runs from a checkout of bf4452e, since main carries that change in its RTL. On a finished base build, `make eco-rehearsal ECO=NAME` applies its function patch to an export of the tree (`eco-source`), synthesizes the changed RTL there (`eco-synth`), routes its spare patch on the base's final database and writes the GDS, views and a slack report (`eco-metal`), and signs it off from the export with `make check-base` after (`eco-signoff`). `BUILD_DIR` names the base build.
