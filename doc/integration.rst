@@ -247,6 +247,9 @@ Open assumptions
 ----------------
 
 * The end-of-event slot rule in "What the chip must provide" awaits the
-  top-level owner's acceptance.
+  top-level owner's acceptance. The requirements allow two ends 255 cycles
+  apart (a full event, then a one-track event at the start of the next
+  period), so the block does not yet meet them there, and a later release is
+  to take such ends.
 * The Liberty models carry no on-chip-variation derate (Views): the chip
   takes the differences above from their slack or times the boundary flat.
