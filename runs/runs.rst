@@ -54,6 +54,10 @@ r18  0a5cf94   whole sign-off     +19.9      0          +8.1   --       pass  12
 r18e a345161   metal ECO sign-off +20.0      0          +8.1   0        pass  12,925       `r18e <r18e-eco-rehearsal.rst>`_
 r19  2218052   global route       -5.1       -0.023     +19.3  0        --    14,153       `r19 <r19-shift-timing.rst>`_
 r19  2218052   whole sign-off     +13.5      0          +3.8   --       pass  12,935       `r19 <r19-shift-timing.rst>`_
+r20a 7038d7a   detailed placement -143.5     -20.1      --     --       --    15,963       `r20 <r20-close-events-trial.rst>`_
+r20  8bb566e   detailed placement -1.5       -0.006     --     --       --    15,975       `r20 <r20-close-events-trial.rst>`_
+r20  8bb566e   clock tree         -9.5       -0.010     +5.0   --       --    16,332       `r20 <r20-close-events-trial.rst>`_
+r20  8bb566e   global route       -8.8       -35.0      -22.7  0        --    16,497       `r20 <r20-close-events-trial.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -102,3 +106,6 @@ with the spare islands, and is release 1.2; its sign-off row is the
 r19 is one ``make signoff`` of main after 1.2 (the configuration-error
 gate, and the shift SDC that times every scan link), a trial and not a
 release; its sign-off failed only ``rebuilt`` and ``record``, by design.
+r20a and r20 took branch ``events-255`` (two events in flight) from an empty
+build folder to detailed placement and into global route, where r20 was
+stopped before its hold repair (its hold figure is from before that repair).

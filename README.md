@@ -8,7 +8,7 @@ The block is **signed off** as release 1.2: one `make signoff` from a clean chec
 
 Release 1.2 carries 858 spare cells in 45 islands in its base layers, and the flow has a metal-only ECO stage. Both were rehearsed on a real change of function in `eco/config_error` (run r18e, below).
 
-Main has moved on from 1.2 and is not signed off as it stands. Its RTL, specification, model and vectors carry that configuration-error rule (an event whose configuration set has the error bit accepts no cluster), and its shift-mode constraints now time every scan link and scan output, where 1.2's timed only the links into free registers. Run r19 laid main out once as a trial (commit 2218052, [runs/r19-shift-timing.rst](runs/r19-shift-timing.rst)): its sign-off failed only `rebuilt` and `record`, which compare a build with 1.2's views and figures, and the shift mode met setup and hold at every corner with all 9,423 SI pins and 8 `scan_out` ports timed. Two faults against the requirements remain in main's function and are open below. The next release is to carry their mend in a new layout.
+Main has moved on from 1.2 and is not signed off as it stands. Its RTL, specification, model and vectors carry that configuration-error rule (an event whose configuration set has the error bit accepts no cluster), and its shift-mode constraints now time every scan link and scan output, where 1.2's timed only the links into free registers. Run r19 laid main out once as a trial (commit 2218052, [runs/r19-shift-timing.rst](runs/r19-shift-timing.rst)): its sign-off failed only `rebuilt` and `record`, which compare a build with 1.2's views and figures, and the shift mode met setup and hold at every corner with all 9,423 SI pins and 8 `scan_out` ports timed. Two faults against the requirements remain in main's function and are open below. A mend of the first is built and verified on branch `events-255` but does not fit the frozen outline, so it is not merged (run r20, [runs/r20-close-events-trial.rst](runs/r20-close-events-trial.rst)). The next release is to carry both mends in a new layout.
 
 Release 1.1 builds from main with `make signoff FLOW_RELEASE=1.1`, which takes 1.1's block settings from `flow/release-1.1` (no spare kit) and main's stage scripts, whose changes since 1.1 act only on spare cells and on the dates in the GDS and SPEF. That build was not run. Commit 9874a6e builds 1.1 as released. `FLOW_RELEASE=1.0` still selects release 1.0's stage scripts (run r15 rebuilt r12 with them). A build of either now fails `rebuilt` and `record` against 1.2's views and figures by design.
 
@@ -68,7 +68,7 @@ Open:
 - The register clock spread is 62.8 ps at SS against the plan's 50 ps. What is left comes from the free registers' trunk, whose last nets drive up to 11 leaves over up to 96 um ([runs/r13-clock-attempts.rst](runs/r13-clock-attempts.rst)). Not taken up in 1.2.
 - Hold buffers are 4,322 against 1.1's target of fewer than 4,194. Of r16's, 1,230 sat on scan links with one clock driver at both ends, which only the 20 ps hold margin at global route asks for. Not taken up in 1.2.
 - The ECO that adds cells routed clean in r16 (and had nothing to do in r18), but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)).
-- Events whose ends come less than 382 cycles apart. The requirements allow ends 255 cycles apart (an event of 128 tracks, then one of a single track in the next 382-cycle period), and the block takes the later end as early: the two events become one word, and the next event's track can be counted in it. The block relies on a fixed slot for every end, which the top-level owner has not accepted. The mend needs the cluster core to hold two events at once (the next one's labeling overlaps the last one's queue drain and resolve) at the same 350-cycle latency. It is not built.
+- Events whose ends come less than 382 cycles apart. The requirements allow ends 255 cycles apart (an event of 128 tracks, then one of a single track in the next 382-cycle period), and the block takes the later end as early: the two events become one word, and the next event's track can be counted in it. The block relies on a fixed slot for every end, which the top-level owner has not accepted. Branch `events-255` (commits 1901cd4 to 995f2cf) holds a mend at the same latency of 350: each accepted end books the labeler for 257 cycles and may start its scan up to two cycles late, every event keeps its own timer, records, configuration snapshot and start rows, the label table passes to the next event at the last one's release, and 128-deep queues hold the next event's entries until then, with the interface, model, vectors, bench and unit benches to match and a cross-event deposit bound of 126 of 128. There its `errors` run carries the three-event stream (words at +477, +732 and +1177 with 128, 1 and 64 tracks), which fails on main's RTL at the missing word of the one-track event. CI on a clean clone of its merge (847 s, empty HOME) passed the model, bench, coverage, mutants (28 of 30 and 16 of 20) and unit benches and failed the floorplan check: starting utilization 59.5% of the frozen core against 52% +- 2. In run r20 it synthesized to 91,260 cells with 12,535 flip-flops and held 97,317 after the clock tree, and global route's 5,215 hold endpoints put the routed block at about 103,600 cells, over the ceiling of 100,000. A mend that fits must cost no more than about two points of utilization over the frozen netlist, and item 2 below needs room too.
 - Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built: a design that reuses entries and retires finished clusters was tried on a model of the queues and table and still lost clusters of events within the cap, and it came to about 101,600 cells against the ceiling of 100,000.
 - The configuration-error rule and the shift constraints are in no release yet.
 
