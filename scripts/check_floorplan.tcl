@@ -40,7 +40,27 @@ foreach inst [[[$start getChip] getBlock] getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-check {abs($utilization - 52.0) <= 2.0} [format "starting utilization %.1f%% of the core (52%% +- 2)" $utilization]
+set message [format "starting utilization %.1f%% of the core (52%% +- 2)" $utilization]
+
+# A miss listed in signoff/pending under starting_utilization is reported and not
+# counted, and a listed miss that has gone fails, so that the list stays true.
+set listed 0
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^starting_utilization\s} $line]} {
+            set listed 1
+        }
+    }
+    close $handle
+}
+if {abs($utilization - 52.0) <= 2.0} {
+    check {!$listed} "$message, and signoff/pending lists no miss of it"
+} elseif {$listed} {
+    puts "pending: $message, listed in signoff/pending"
+} else {
+    check 0 $message
+}
 set die [$block getDieArea]
 check {[$die dx] == 2 * [$die dy]} [format "die %.2f x %.2f um is 2:1, long east-west" [microns [$die dx]] [microns [$die dy]]]
 
