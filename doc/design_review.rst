@@ -16,8 +16,8 @@ R1   64 isolated labels in the last 15 rows left    serious    A run queues a de
 R2   A Y of five tracks showed 8, a ring 15 for 10  serious    A blob's total rides on its leftmost current run alone       Bench run ``shapes`` (Y, ring, comb)
 R3   Last track of event N and first of N+1 one     serious    Copy at the end-of-event in stream order, and every          Bench run ``config``
      cycle apart used one set of constants                     extrapolation stage keeps its own copy
-R4   Prompt counts of event N vetoed a cluster of   serious    Each histogram is cleared at the end-of-event of the event   Bench run ``veto``
-     event N+2                                                 after the one that used it
+R4   Prompt counts of event N vetoed a cluster of   serious    Each histogram is cleared at its own event's release, and    Bench run ``veto``
+     event N+2                                                 the input takes no word of event N+2 before then
 R5   Fill bypass matched a cell across the event    serious    The bypass compares the buffer index                         Bench run ``bypass``
      boundary and wrote 3 into an empty cell
 R6   125 tracks in 5 clusters needed 65 labels      serious as Kept as a stated rule: a label that loses a merge is not     Bench run ``overflow``, and the rule in
@@ -40,9 +40,10 @@ S1   A deposit waited for the relink, which put a   serious    Deposits take the
                                                                lost in the lookup cycle. The fold adds into w directly
 S2   After label overflow a blob took its label     serious    Dropped cells stay occupied under a null label. A blob whose Bench run ``overflow``
      from a dropped run                                        leftmost previous run is null is null
-S3   Events arriving every 382 cycles can end 255   serious    End-of-events come in a fixed slot of the period, with a     Bench run ``errors``, integration notes
-     cycles apart                                              lone end-of-event when an event is short. Early ones are
-                                                               flagged. Open until the top-level owner accepts it
+S3   Events arriving every 382 cycles can end 255   serious    Each end books the labeler for 257 cycles and may start its  Bench run ``errors`` (three events 255
+     cycles apart                                              scan up to two cycles late. Each buffer keeps its own timer, apart, ten events, both rules' limits)
+                                                               records and start rows, and the queues hold the next event's
+                                                               entries until the table passes at the last release
 S4   Fill read a word while it was being written    serious    Bypass on buffer and row with the whole updated row, and the Bench run ``bypass`` on the SRAM model
                                                                SRAM read is blocked on a collision                          that returns a wrong word on a collision
 S5   With a threshold of 0, the 64 unused entries   serious    Resolve counts only entries below the labels issued with a   Bench run ``errors`` (threshold 0, empty

@@ -72,12 +72,14 @@ What the chip must provide
 * ``clk`` at 850 MHz, entering at the centre of the south edge.
 * ``rst_n`` synchronous to ``clk``. The block does not synchronize it. After
   release the block clears its memories and takes no word for 130 cycles.
-* End-of-event words at least 382 cycles apart, in a fixed slot of the event
-  period. The track finder must send a lone end-of-event (``trk_eoe`` with
-  ``trk_valid`` low) when an event ends early, rather than an end-of-event
-  sooner than 382 cycles after the last one. An early end-of-event is not a
-  boundary and is only flagged. The top-level owner has to accept this
-  arrangement of the track finder's stream, and it stays open until then.
+* One event per 382-cycle period, with each event's words, configuration
+  packets included, in the first 128 cycles of its period. The end-of-event
+  goes with the event's last word or alone. This meets the block's two rules
+  (interface, Events and the end-of-event rule): an end-of-event is accepted
+  at least 255 + L cycles after the last one, for a lag L of 0 to 2, and a
+  word is taken only 382 or more cycles after the end-of-event before last.
+  Ends can therefore be as close as 255 cycles, and every event gets its own
+  trigger word 350 cycles after its end.
 * ``scan_en`` low in functional operation.
 * Power on M8 and M9 over the block. The block's supply pins are its M9
   straps. The static drop inside the block is held to 2% of the supply per
@@ -243,13 +245,16 @@ new timing models, a new GDS and new netlists. The change touches no port,
 and the pins and the outline are set by the floorplan, which it leaves as it
 is.
 
+Release 1.3 also takes end-of-events that follow each other closely. 1.2
+took an end-of-event as a boundary only 382 cycles or more after the last
+one, so the track finder had to put every end in a fixed slot of the period.
+From 1.3 an end is accepted 255 + L cycles after the last one, and a word is
+ignored if it comes under 382 cycles after the end-of-event before last
+(What the chip must provide). A stream that met 1.2's rule meets 1.3's and
+gives the same words.
+
 Open assumptions
 ----------------
 
-* The end-of-event slot rule in "What the chip must provide" awaits the
-  top-level owner's acceptance. The requirements allow two ends 255 cycles
-  apart (a full event, then a one-track event at the start of the next
-  period), so the block does not yet meet them there, and a later release is
-  to take such ends.
 * The Liberty models carry no on-chip-variation derate (Views): the chip
   takes the differences above from their slack or times the boundary flat.

@@ -104,15 +104,33 @@ An event is the sequence of words taken after the previous accepted
 end-of-event, up to and including the next accepted end-of-event. The
 end-of-event is marked by ``trk_eoe`` high. It may come with a word
 (``trk_valid`` high), which then belongs to the event it ends, or alone
-(``trk_valid`` low). A lone end-of-event lets the sender put every event's end
-in a fixed slot of the 382-cycle event period, however few tracks the event
-has.
+(``trk_valid`` low).
 
-An end-of-event sampled at edge E is accepted if it is the first one since the
-memory clear ended, or if E is at least 382 edges after the edge of the last
-accepted one. Otherwise it is early. An early end-of-event does not end the
-event. Its word, if any, is taken into the current event as usual, and the
-event's trigger word carries the early end-of-event flag.
+Events arrive one per 382-cycle period, and an event's end may fall anywhere
+in its period. Each accepted end-of-event books the labeler for 257 cycles,
+one per grid row and a flush row. The block can start that booking up to two
+cycles late, so ends can follow each other closely. Counted in the edges that
+sample the pins, and only from the end of the memory clear:
+
+* An end-of-event sampled at edge E is accepted if it is the first one, or if
+  it comes at least 255 + L edges after the last accepted one, where L is the
+  lag of that one. The first accepted end has lag 0. An accepted end that
+  comes g edges after the last one has lag max(0, L + 257 - g), which is 0, 1
+  or 2. An end-of-event that is not accepted is early. It does not end the
+  event. Its word, if any, is taken into the current event as usual, and the
+  event's trigger word carries the early end-of-event flag.
+* A word sampled less than 382 edges after the accepted end-of-event before
+  last is ignored, end-of-event and configuration packet included, because
+  that event's buffer may still be in use.
+
+Put another way, the n-th accepted end-of-event after any accepted one comes
+at least 257n - 2 edges after it, so two ends can be as close as 255 edges.
+A sender that puts each event's words, configuration packets included, in the
+first 128 cycles of its own 382-cycle period meets both rules for any number
+of tracks. For example, an event of 128 tracks from cycle 0 ends at cycle 127,
+a one-track event that starts the next period ends at cycle 382, 255 cycles
+later, and the next event's words from cycle 764 are 637 edges after the end
+at 127. All three are accepted and give their own trigger words.
 
 An event takes at most 128 tracks. Every track word taken counts towards the
 cap, including tracks that then fail a cut or fall outside the grid. Track
@@ -252,7 +270,7 @@ edge E+350, for every event. A reset sampled at any edge from E+1 to E+348
 discards the word. A word that a reset sampled at E+349 lets out carries the
 count from before the reset. The first word after a reset has event number 0.
 ``trig_data`` keeps the last word until the next one, and is zero after reset.
-Two accepted end-of-events are at least 382 cycles apart, so trigger words
+Two accepted end-of-events are at least 255 cycles apart, so trigger words
 never overlap.
 
 Errors
@@ -263,7 +281,8 @@ Case                                            Outcome
 =============================================== ===============================================
 Word during reset or the memory clear           Ignored, end-of-event included
 More than 128 track words in an event           Later tracks dropped, track_cap set
-End-of-event under 382 cycles after the last    Not a boundary, early_eoe set
+End-of-event under 255 + L after the last       Not a boundary, early_eoe set
+Word under 382 after the end before last        Ignored, end-of-event included
 More labels needed than LABEL_ENTRIES           Blob gets the null label, label_overflow set
 Packet to an unknown address                    No register changes, config_error set, and the event that uses the set accepts no cluster
 Reserved word type                              Word ignored, its end-of-event still counts

@@ -64,7 +64,8 @@ case, so a design that relied on the collision would fail its tests.
 
 The scan reads rows 0 to 255 of the event's buffer, one per cycle, and writes
 zeros into each row one cycle after reading it. By the time the next event for
-that buffer (the event after next) starts, the buffer is empty.
+that buffer (the event after next) starts, the buffer is empty, because the
+input takes no word of that event until 382 edges after this one's end.
 
 Row labeler
 -----------
@@ -130,13 +131,14 @@ Queues and union engine
 -----------------------
 
 Pairs and deposits enter two queues, 16 pushes a cycle, compacted into
-consecutive slots of a 64-entry circular buffer in 16 banks. The merge queue
+consecutive slots of a 128-entry circular buffer in 16 banks. The merge queue
 sends one pair a cycle, the deposit queue two deposits.
 
-The union engine holds ``LABEL_ENTRIES`` entries of root, track count, radius
-sum and start row in flip-flops. At the start of each scan every root is set to
-its own index and every sum to zero. A new label writes the current row into
-its entry's start row.
+The union engine holds ``LABEL_ENTRIES`` entries of root, track count and
+radius sum in flip-flops, and a start row per entry for each event buffer.
+When the table passes to an event (Latency budget) every root is set to its
+own index and every sum to zero. A new label writes the current row into its
+entry's start row in its buffer's bank.
 
 * Merge (a, b) in cycle t: both roots are read, the smaller is the winner w and
   the larger the loser l. If they differ, every entry whose root is l is
@@ -169,25 +171,26 @@ Worst-case queue backlog
 Drain rule: in each cycle the merge queue sends one entry and the deposit queue
 two, from what they held at the start of the cycle. Pushes that do not fit after
 the cycle's pops are dropped, lowest push slot kept first. ``drain_error`` is
-set if a push was dropped or an entry is still queued 64 cycles after the flush
-row's pushes.
+set if a push of the event was dropped or an entry of it is still queued at its
+drain check, 62 to 64 cycles after its flush row's pushes.
 
 Merge pairs and deposits leave the labeler at up to 16 a row each. Under the
 drain rule the backlog after a row is the largest excess, over the windows of
 rows that end there, of a window's pushes over the pops of all its rows but the
-first. A 64-entry queue that sends p entries a cycle therefore drops a push
-exactly when some k consecutive rows push at least 65 + p(k-1) entries, which
-for the deposit queue is 63 + 2k deposits. The model's queue is held to this
+first. A queue of D entries that sends p entries a cycle therefore drops a push
+exactly when some k consecutive rows push at least D + 1 + p(k-1) entries. The
+model's queue is held to this
 rule on random push sequences in ``tests/test_model.py``, and ``dtc_op_queue``
 takes its pops from the start-of-cycle level and cuts the pushes to the room
 left after them in the same way.
 
-Nothing is ever left at the drain check. A queue never holds more than 64
-entries, and the 64 cycles after the flush row's pushes send at least 64 pairs
-and 128 deposits, so both queues are empty at the check for every grid and every
-``LABEL_ENTRIES``. In the RTL the flush row's pushes land at E+273, the pops run
-at E+274 to E+337 and ``drain_error`` samples the empty flags at E+338. Only a
-dropped push can therefore set ``drain_error``.
+One event alone pushes at most 64 pairs and 88 deposits (below), so it never
+fills a 128-entry queue. Nothing is left at its drain check either. After the
+flush row's pushes at most 60 pairs are queued (16 a row, 64 an event, one pop
+a cycle) and at most 64 deposits (the most deposits of k rows, less two pops a
+row for all but the first), which leave in 60 and 32 cycles. The flush row's
+pushes land at E+273+L and the pops run to E+337, which gives 62 to 64 cycles,
+and ``drain_error`` samples the empty flags at E+338.
 
 No merge pair is ever dropped, because every pair costs its event two cells of
 its own (2P <= C). Take a pair pushed in row u+1 for a previous run x of a blob,
@@ -214,8 +217,7 @@ a labelled blob's leftmost previous run is an arm (a labelled run that carries
 nothing). An event with NL labels and F forks therefore pushes at most NL + F
 deposits. The first run of each chain and the arm that starts each fork are
 distinct runs, so NL + 2F is at most C, and the deposits of an event are at most
-(C + NL)/2. That is 88 at 48 entries, one short of the 89 that a window of 13
-rows needs, so longer windows cannot drop a deposit.
+(C + NL)/2. That is 88 at 48 entries.
 
 Within a row, the bins bound the runs. A blob without current cells that
 deposits j times spans at least 2j-1 bins, a labelled blob at least 2n-1 bins
@@ -246,32 +248,50 @@ the 128 cells shared by the whole event. The rules, for row u, are these:
   gap is paid for by a spare cell of an earlier row, found by following the
   covers back until one is not a fork arm that fills a two-bin gap.
 
-At 48 entries and 128 cells the program finds these maxima.
+At 48 entries and 128 cells the program finds these maxima, and no window of
+13 rows or more holds more than the 88 deposits of a whole event.
 
-======================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
-Rows in the window      1    2    3    4    5    6    7    8    9    10   11   12   13
-======================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
-Most deposits allowed   16   16   32   32   48   48   63   64   76   78   84   86   87
-Deposits for a drop     65   67   69   71   73   75   77   79   81   83   85   87   89
-======================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+======================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Rows in the window      1    2    3    4    5    6    7    8    9    10   11   12
+======================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Most deposits allowed   16   16   32   32   48   48   63   64   76   78   84   86
+Left after the window   16   14   28   26   40   38   51   50   60   60   64   64
+======================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 
-No window reaches a drop, so at 48 entries no deposit is ever dropped. There is
-no margin. At 11 and 12 rows the bound is one deposit short of a drop, which
-means the rules allow the deposit queue to fill all 64 entries. A change to the
-labeler's push rules, the queue depth or the pop rate must be checked again.
-``make queue-bounds`` does that and runs in ``ci-model``. It also runs the
-model's labeler on 4,000 random and constructed grids, at 48 entries and at 1 to
-8 entries where null blobs appear, and fails if a row breaks a rule or its
-charge, or if a window holds more deposits than the table. The largest window
-found there is 62 deposits in 7 rows. The target takes about 40 s.
+The second row takes off two pops for each row of the window but the first,
+which gives the 64 deposits left after the flush row above.
 
-At larger tables the argument no longer closes. At 64 entries the rules allow 90
-deposits in 11 rows against 85 for a drop (``queue_bounds.py --entries 64``),
-while the worst event found queues 63 and drops none, so 64 entries is
-undecided. At 96 entries six rows of 16 isolated cells, two rows apart, push 96
-deposits in 11 rows, and the deposit queue drops 12 of them and sets
-``drain_error`` (``tests/test_model.py``). ``LABEL_ENTRIES`` can therefore not
-grow past 48 without deeper queues or a new bound.
+Across a handover the queues hold the last event's backlog and the next event's
+held entries together. When the next end comes 255 + L to 257 + L cycles after
+the last one, the lag puts the next event's row r into the queues 1 + r cycles
+after the last event's flush row, and its rows are held until the release at
+E+348, 73 to 75 rows. Its row 0 pushes nothing, because the flush row ended
+every run. So t cycles after the flush row the queues hold at most 60 - t pairs
+and 64 - 2t deposits of the last event, and 16(t - 1) pairs and the most
+deposits of t - 1 rows of the next one, with at most 64 pairs and 88 deposits
+in all. The sums peak at 119 pairs (t = 5) and 124 deposits (t = 12), against
+128, so no push is dropped at 48 entries. The margins are 9 and 4, and the
+deposit margin rests on the same window rules as the one-event argument. The
+held entries are applied by E'+157 of the next event's own end E', long before
+its flush row.
+
+A change to the labeler's push rules, the queue depth, the pop rate or the
+schedule must be checked again. ``make queue-bounds`` does that and runs in
+``ci-model``, for every pair of lags and the gaps that hold rows. It also runs
+the model's labeler on 4,000 random and constructed grids, at 48 entries and at
+1 to 8 entries where null blobs appear, and fails if a row breaks a rule or its
+charge, or if a window holds more deposits than the table. The model's queues
+take the worst patterns and random grids in pairs of events across a handover,
+and the most seen there is 75 pairs and 94 deposits. The target takes about
+45 s.
+
+At larger tables the argument no longer closes. At 64 entries one event pushes
+at most 96 deposits, but across a handover the bound reaches 138 deposits
+against 128 (``queue_bounds.py --entries 64``), while the worst pair of events
+found queues far less, so 64 entries is undecided. At 96 entries six rows of 16
+isolated cells, two rows apart, push 96 deposits in 11 rows, which a 64-entry
+queue would drop (``tests/test_model.py``). ``LABEL_ENTRIES`` can therefore not
+grow past 48 without a new bound.
 
 The worst patterns known are combs for merges and teeth for deposits. A comb is
 a group of 16 new labels on even bins joined by a row of odd bins just below it,
@@ -281,8 +301,8 @@ own, followed by rows of isolated cells that use the remaining labels.
 ``model/worst_case.py`` builds these patterns and climbs from them and from
 random grids of up to 128 tracks, with the queues taken as unbounded. With its
 default settings (seed 1, five restarts of 3,000 steps) it finds the backlogs
-below. They are search results. At 48 entries they stay far from the merge bound
-and 13 entries under the full queue that the deposit rules allow.
+below. They are search results. At 48 entries they stay under the 60 pairs and
+64 deposits that the rules allow after the flush row.
 
 ============== ============================ ============================
 LABEL_ENTRIES  Merges after flush (peak)    Deposits after flush (peak)
@@ -305,28 +325,30 @@ passes the bench.
 Latency budget
 --------------
 
-Cycles count from the edge E that samples an accepted end-of-event. One event
-timer in ``dtc_event_ctrl`` runs each event from E to the release, because
-accepted end-of-events are at least 382 cycles apart and an event needs 350.
+Cycles count from the edge E that samples an accepted end-of-event, and L is
+the event's lag, 0 to 2 (interface, Events and the end-of-event rule). Each
+buffer has its own timer in ``dtc_event_ctrl``, which runs its event from E to
+the release. Accepted ends can be 255 cycles apart, so the next event's scan
+runs while the last one drains and resolves.
 
-=============== =================================================================
-Edge            Step
-=============== =================================================================
-E               The end-of-event word is sampled into the pin registers
-E+1             Decode, event boundary, configuration copy and the event's snapshot
-E+2 to E+7      Extrapolation, six stages
-E+8 to E+10     Fill read-modify-write, the event's last write lands at E+10
-E+11            Scan start, the filled buffer is handed to the scan
-E+12 to E+267   Row r read at E+12+r and cleared one cycle later
-E+268           Flush row
-E+17 to E+273   Row r's pairs and deposits enter the queues at E+17+r
-E+274 to E+337  The 64 drain cycles after the flush row's pushes
-E+275 to E+324  Resolve marks the labels issued and not vetoed, one label a cycle
-E+338           ``drain_error`` registered, the last fold has landed
-E+340 to E+347  Resolve: threshold, count, tournament, division
-E+348           Release strobe
-E+349           Output flip-flops loaded, the word is sampled at E+350
-=============== =================================================================
+=================== =================================================================
+Edge                Step
+=================== =================================================================
+E                   The end-of-event word is sampled into the pin registers
+E+1                 Decode, event boundary, configuration copy and the event's snapshot
+E+2 to E+7          Extrapolation, six stages
+E+8 to E+10         Fill read-modify-write, the event's last write lands at E+10
+E+11+L              Scan start, the filled buffer is handed to the scan
+E+12+L to E+267+L   Row r read at E+12+L+r and cleared one cycle later
+E+268+L             Flush row
+E+17+L to E+273+L   Row r's pairs and deposits enter the queues at E+17+L+r
+E+274+L to E+337    The drain cycles after the flush row's pushes, 62 to 64
+E+277 to E+326      Resolve marks the labels issued and not vetoed, one label a cycle
+E+338               ``drain_error`` registered, the last fold has landed
+E+340 to E+347      Resolve: threshold, count, tournament, division
+E+348               Release strobe, and the table passes to a waiting event
+E+349               Output flip-flops loaded, the word is sampled at E+350
+=================== =================================================================
 
 The labeler takes five cycles from a row at its input to the row's pushes:
 the input register, two planning stages, the row loop and the output
@@ -335,9 +357,40 @@ One cycle is spare before resolve starts. The latency is 350 for every event,
 10 under the limit of 360, so a later change of the labeler or the union engine
 can take a few more cycles without moving the trigger word past the limit.
 
-The next event's scan cannot start before E+382+11, so one label table serves
-every event. A buffer is empty again by E+269 and is not filled again before
-the event after next, which starts no earlier than E+383.
+Overlapping events
+~~~~~~~~~~~~~~~~~~
+
+A scan takes 257 cycles, rows 0 to 255 and the flush row, and the labeler
+takes the next event's row 0 straight after the flush row. The labeler's
+per-event state is its label counters, which restart at the flush row, where
+the ended event's label count and overflow flag are kept for its word. An
+event whose end comes 255 cycles after the last one would start its scan two
+cycles before the last flush row, so it starts two cycles late. The input
+stage keeps this lag and takes an end only when the lag stays at 2 or less.
+With L = 2 the drain window is 62 cycles, and at 48 entries the worst merge
+backlog drains in 38.
+
+Until the last event's release at E+348 the label table holds that event's
+result. The next event's scan can start as early as E+268, so its pushes are
+held in the queues, behind what the last event still has queued, and pop only
+after the table has passed to it. The table passes at the later of the next
+scan start and the last release. At that edge every root is set to its own
+index and every sum to zero, and whatever the last event still has queued is
+dropped, which its word has already flagged as ``drain_error``. Each queue
+counts the held entries at its tail, and a push is held when its row came from
+the other buffer than the table's event. Both queues are 128 deep for this
+(Worst-case queue backlog).
+
+Everything else that resolve or the word reads after the next end-of-event is
+kept per buffer: the timer and lag, the track count and flags, the
+configuration snapshot, the start rows of the labels, and the prompt
+histogram. The drain flag, the label count and resolve itself serve one event
+at a time, because the next event reaches each of them only after the last
+one's release.
+
+A buffer is empty again by E+270 and is not filled again before the event
+after next. Its words come at least 382 edges after E, by the input's rule, so
+the event after next reaches the buffer and its histogram after the release.
 
 Resolve and output
 ------------------
@@ -362,17 +415,13 @@ constants it reads and loads it when the boundary passes that stage, so the
 last track of event N and the first track of event N+1, one cycle apart, each
 use their own event's constants.
 
-Each prompt histogram is cleared at the accepted end-of-event of the event
-after the one that used it. Resolve has read it by then (cycle 350 at the
-latest), and the first prompt track of the event after next reaches it several
-cycles later.
+Each prompt histogram is cleared at its own event's release. The next event
+that uses it, the event after next, takes its first word at least 382 edges
+after that event's end, by the input's rule, and so after the release.
 
-The sender puts every end-of-event at a fixed slot of the 382-cycle event
-period, using a lone end-of-event when an event has few tracks. An event that
-starts at cycle 0 with 128 tracks and the next one that starts at cycle 382
-with one track then still end 382 cycles apart. An end-of-event that comes
-earlier than 382 cycles after the last one is not taken as a boundary and is
-flagged, because one label table serves one event at a time.
+The snapshot is kept per buffer, since the next event can end before the last
+one is resolved. Resolve and the output read the snapshot of the event they
+serve.
 
 Reset
 -----

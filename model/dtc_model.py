@@ -4,19 +4,27 @@ import sys
 
 LATENCY = 350
 EVENT_PERIOD = 382
+END_SPACING = 255
 CLEAR_CYCLES = 130
 RESET_DELAY = 1
 TRACK_CAP = 128
 LABEL_ENTRIES = 48
-QUEUE_DEPTH = 64
+QUEUE_DEPTH = 128
 DRAIN_CYCLES = 64
 MERGE_POPS = 1
 DEPOSIT_POPS = 2
 ROWS = 256
 RADIUS_BINS = 32
 FLUSH_ROW = ROWS
+SCAN_CYCLES = ROWS + 1
 CELL_MAX = 3
 PROMPT_MAX = 15
+
+# cycles after an accepted end; the scan start and the pushes move on by the lag
+SCAN_START = 11
+ROW_PUSH = 17
+DRAIN_CHECK = ROW_PUSH + FLUSH_ROW + DRAIN_CYCLES + 1
+RELEASE = 348
 
 QUALITY_MIN = 0x00
 D0_CUT = 0x01
@@ -307,37 +315,76 @@ class QueueResult:
     def __init__(self):
         self.popped = []
         self.dropped = []
+        self.levels = []
         self.peak = 0
+        self.shared_peak = 0
+        self.held_pushes = 0
         self.after_flush = 0
         self.left_at_check = 0
         self.drain_cycles = 0
+        self.ahead_popped = 0
+        self.ahead_discarded = 0
+        self.first_place = 0
+
+    def level_at(self, cycle):
+        """Entries of this event queued at the start of cycle, before its pops."""
+        if 0 <= cycle < len(self.levels):
+            return self.levels[cycle]
+        return 0
 
 
-def simulate_queue(pushes, pops_per_cycle, depth=QUEUE_DEPTH, drain_cycles=DRAIN_CYCLES):
+def simulate_queue(pushes, pops_per_cycle, depth=QUEUE_DEPTH, drain_cycles=DRAIN_CYCLES,
+                   lag=0, handover=0, ahead=0, place=0):
     """Run one queue over the scan; pushes[r] enters in cycle r (r = 0..256), in slot order.
 
     popped holds (cycle, entry) and depth None models an unbounded queue. The drain check
-    is made at the start of cycle 256 + drain_cycles + 1. result.drain_cycles counts the
-    cycles after the flush row until the queue is empty.
+    is made at the start of cycle 256 + drain_cycles + 1 - lag. result.drain_cycles counts
+    the cycles after the flush row until the queue is empty.
+
+    The last event still has ahead entries queued at the start of cycle 0. They pop ahead of
+    ours until the handover cycle, and our entries pushed before it are held behind them.
+    place is the buffer place of our first push, so popped entry n sat in place + n.
     """
     result = QueueResult()
+    result.first_place = place
     queue = []
     drained = False
+    check = FLUSH_ROW + drain_cycles + 1 - lag
+    if handover < 0:
+        ahead = 0
     cycle = 0
-    while cycle <= FLUSH_ROW + drain_cycles or queue:
-        if cycle == FLUSH_ROW + drain_cycles + 1:
+    while cycle < check or queue:
+        result.levels.append(len(queue))
+        if cycle == check:
             result.left_at_check = len(queue)
 
-        taken = queue[:pops_per_cycle]
-        del queue[:pops_per_cycle]
+        # pops, the last event's entries first
+        if cycle < handover:
+            taken = []
+            popped = min(pops_per_cycle, ahead)
+            ahead -= popped
+            result.ahead_popped += popped
+        elif cycle == handover:
+            taken = []
+        else:
+            taken = queue[:pops_per_cycle]
+            del queue[:pops_per_cycle]
         for entry in taken:
             result.popped.append((cycle, entry))
 
+        # The last event's entries left at the handover still take their places in that
+        # cycle, and are discarded at its end.
         if cycle <= FLUSH_ROW:
             entries = pushes[cycle]
-            space = len(entries) if depth is None else depth - len(queue)
+            space = len(entries) if depth is None else max(0, depth - ahead - len(queue))
             queue.extend(entries[:space])
             result.dropped.extend(entries[space:])
+            if cycle < handover:
+                result.held_pushes += len(entries[:space])
+        result.shared_peak = max(result.shared_peak, ahead + len(queue))
+        if cycle == handover:
+            result.ahead_discarded = ahead
+            ahead = 0
         result.peak = max(result.peak, len(queue))
 
         if cycle == FLUSH_ROW:
@@ -386,19 +433,27 @@ class LabelTable:
 class Clustering:
     """Labeler, queues and table of one event."""
 
-    def __init__(self, grid, label_entries=LABEL_ENTRIES, queue_depth=QUEUE_DEPTH):
+    def __init__(self, grid, label_entries=LABEL_ENTRIES, queue_depth=QUEUE_DEPTH, lag=0, handover=0,
+                 ahead=(0, 0), places=(0, 0)):
+        """Cycles count from the push of row 0. handover is the cycle at which the table passes
+        to this event, ahead the last event's merges and deposits queued at cycle 0 and places
+        the buffer places of this event's first merge and deposit."""
         self.trace = label_grid(grid, label_entries)
+        self.schedule = {"lag": lag, "handover": handover, "ahead": ahead, "places": places}
         pair_pushes = [[(pair[1], pair[2]) for pair in row] for row in self.trace.pairs]
         deposit_pushes = [[deposit[1:] for deposit in row] for row in self.trace.deposits]
-        self.merges = simulate_queue(pair_pushes, MERGE_POPS, queue_depth)
-        self.deposits = simulate_queue(deposit_pushes, DEPOSIT_POPS, queue_depth)
+        self.merges = simulate_queue(pair_pushes, MERGE_POPS, queue_depth, DRAIN_CYCLES, lag, handover, ahead[0],
+                                     places[0])
+        self.deposits = simulate_queue(deposit_pushes, DEPOSIT_POPS, queue_depth, DRAIN_CYCLES, lag, handover,
+                                       ahead[1], places[1])
 
         self.drain_error = bool(self.merges.dropped or self.deposits.dropped
                                 or self.merges.left_at_check or self.deposits.left_at_check)
         self.drain_cycles = max(self.merges.drain_cycles, self.deposits.drain_cycles)
 
         # Entries still queued at the drain check never reach the table.
-        last_cycle = FLUSH_ROW + DRAIN_CYCLES
+        self.last_cycle = FLUSH_ROW + DRAIN_CYCLES - lag
+        last_cycle = self.last_cycle
         self.table = LabelTable(label_entries)
         self.merge_log = []
         operations = [(cycle, 0, entry) for cycle, entry in self.merges.popped if cycle <= last_cycle]
@@ -494,13 +549,18 @@ def unpack_word(word):
 class EventRecord:
     """What one accepted end-of-event produced, for the case generator's checks."""
 
-    def __init__(self, eoe_cycle, event, clustering, word):
+    def __init__(self, eoe_cycle, lag, event, clustering, word):
         self.eoe_cycle = eoe_cycle
+        self.lag = lag
         self.word_cycle = eoe_cycle + LATENCY
         self.event = event
         self.clustering = clustering
         self.word = word
         self.sent = True
+
+    def push_cycle(self):
+        """Cycle of the push of row 0."""
+        return self.eoe_cycle + ROW_PUSH + self.lag
 
 
 class Engine:
@@ -527,7 +587,8 @@ class Engine:
         self.active = ConfigSet()
         self.event = None
         self.first_take = None
-        self.last_accepted = None
+        self.last_record = None
+        self.before_last = None
         self.words_sent = 0
 
     def step(self, cycle, rst_n, valid, eoe, data):
@@ -542,6 +603,10 @@ class Engine:
             self.event = Event(self.active.copy())
         if cycle < self.first_take:
             return
+
+        # words within an event period of the end before last, ignored as in the clear
+        if self.before_last is not None and cycle - self.before_last < EVENT_PERIOD:
+            return
         self.taken.append(cycle)
 
         if valid:
@@ -552,21 +617,42 @@ class Engine:
                 self.shadow.write_packet(data)
 
         if eoe:
-            if self.last_accepted is None or cycle - self.last_accepted >= EVENT_PERIOD:
+            last = self.last_record
+            if last is None or cycle - last.eoe_cycle >= END_SPACING + last.lag:
                 self.accept(cycle)
             else:
                 self.event.early_eoe = True
 
     def accept(self, cycle):
-        clustering = Clustering(self.event.grid, self.label_entries, self.queue_depth)
+        last = self.last_record
+        lag = 0 if last is None else max(0, last.lag + SCAN_CYCLES - (cycle - last.eoe_cycle))
+
+        # table and queue handover from the last event
+        push_cycle = cycle + ROW_PUSH + lag
+        scan_start = cycle + SCAN_START + lag
+        handover = scan_start - push_cycle
+        ahead = (0, 0)
+        places = (0, 0)
+        if last is not None:
+            handover = max(scan_start, last.eoe_cycle + RELEASE) - push_cycle
+            offset = push_cycle - last.push_cycle()
+            queues = (last.clustering.merges, last.clustering.deposits)
+            ahead = tuple(queue.level_at(offset) for queue in queues)
+            if self.queue_depth is not None:
+                places = tuple((queue.first_place + len(queue.popped)) % self.queue_depth for queue in queues)
+
+        clustering = Clustering(self.event.grid, self.label_entries, self.queue_depth, lag, handover, ahead,
+                                places)
         word = trigger_word(self.event, clustering, self.words_sent)
         self.words_sent += 1
-        self.records.append(EventRecord(cycle, self.event, clustering, word))
+        record = EventRecord(cycle, lag, self.event, clustering, word)
+        self.records.append(record)
 
         self.active = self.shadow.copy()
         self.shadow.error = 0
         self.event = Event(self.active.copy())
-        self.last_accepted = cycle
+        self.before_last = None if last is None else last.eoe_cycle
+        self.last_record = record
 
     def words(self):
         return [(record.word_cycle, record.word) for record in self.records if record.sent]

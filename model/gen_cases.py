@@ -289,7 +289,7 @@ def word_with_track_config(record, index, config):
     event.prompt = [min(model.PROMPT_MAX, count) for count in event.prompt]
     event.early_eoe = record.event.early_eoe
     event.track_cap = record.event.track_cap
-    clustering = model.Clustering(event.grid, len(record.clustering.table.root))
+    clustering = model.Clustering(event.grid, len(record.clustering.table.root), **record.clustering.schedule)
     return model.trigger_word(event, clustering, record.word >> 56)
 
 
@@ -336,7 +336,7 @@ def word_with_deposit(record, changed, change):
     or left out of the table when that is None."""
     clustering = record.clustering
     table = model.LabelTable(len(clustering.table.root))
-    last_cycle = model.FLUSH_ROW + model.DRAIN_CYCLES
+    last_cycle = clustering.last_cycle
     operations = [(cycle, 0, entry) for cycle, entry in clustering.merges.popped if cycle <= last_cycle]
     operations += [(cycle, 1, entry) for cycle, entry in clustering.deposits.popped if cycle <= last_cycle]
     operations.sort(key=lambda item: (item[0], item[1]))
@@ -359,7 +359,7 @@ def replay_word(record, fold=None, skip_fold=()):
     """Trigger word with the table rebuilt from the popped entries and a faulty fold."""
     clustering = record.clustering
     table = model.LabelTable(len(clustering.table.root))
-    last_cycle = model.FLUSH_ROW + model.DRAIN_CYCLES
+    last_cycle = clustering.last_cycle
     operations = [(cycle, 0, entry) for cycle, entry in clustering.merges.popped if cycle <= last_cycle]
     operations += [(cycle, 1, entry) for cycle, entry in clustering.deposits.popped if cycle <= last_cycle]
     operations.sort(key=lambda item: (item[0], item[1]))
@@ -392,7 +392,7 @@ def fold_timeline(clustering):
     """Per effective merge: (cycle, winner, loser, loser count at the fold, deposits to the winner's
     root popped in the fold cycle)."""
     table = model.LabelTable(len(clustering.table.root))
-    last_cycle = model.FLUSH_ROW + model.DRAIN_CYCLES
+    last_cycle = clustering.last_cycle
     merges = {}
     for cycle, entry in clustering.merges.popped:
         merges.setdefault(cycle, []).append(entry)
@@ -424,11 +424,15 @@ def rebuilt_clustering(clustering, trace):
     entries = len(clustering.table.root)
     pair_pushes = [[(pair[1], pair[2]) for pair in row] for row in trace.pairs]
     deposit_pushes = [[deposit[1:] for deposit in row] for row in trace.deposits]
-    faulty.merges = model.simulate_queue(pair_pushes, model.MERGE_POPS)
-    faulty.deposits = model.simulate_queue(deposit_pushes, model.DEPOSIT_POPS)
+    schedule = clustering.schedule
+    timing = (model.QUEUE_DEPTH, model.DRAIN_CYCLES, schedule["lag"], schedule["handover"])
+    faulty.merges = model.simulate_queue(pair_pushes, model.MERGE_POPS, *timing, schedule["ahead"][0],
+                                         schedule["places"][0])
+    faulty.deposits = model.simulate_queue(deposit_pushes, model.DEPOSIT_POPS, *timing, schedule["ahead"][1],
+                                           schedule["places"][1])
     faulty.drain_error = bool(faulty.merges.dropped or faulty.deposits.dropped
                               or faulty.merges.left_at_check or faulty.deposits.left_at_check)
-    last_cycle = model.FLUSH_ROW + model.DRAIN_CYCLES
+    last_cycle = clustering.last_cycle
     faulty.table = model.LabelTable(entries)
     operations = [(cycle, 0, entry) for cycle, entry in faulty.merges.popped if cycle <= last_cycle]
     operations += [(cycle, 1, entry) for cycle, entry in faulty.deposits.popped if cycle <= last_cycle]
@@ -464,7 +468,7 @@ def word_keeping_loser(record, number):
     takes the loser's sums, and the loser keeps them."""
     clustering = record.clustering
     table = model.LabelTable(len(clustering.table.root))
-    last_cycle = model.FLUSH_ROW + model.DRAIN_CYCLES
+    last_cycle = clustering.last_cycle
     operations = [(cycle, 0, entry) for cycle, entry in clustering.merges.popped if cycle <= last_cycle]
     operations += [(cycle, 1, entry) for cycle, entry in clustering.deposits.popped if cycle <= last_cycle]
     operations.sort(key=lambda item: (item[0], item[1]))
@@ -620,7 +624,7 @@ def case_random(name, seed):
             cycle += 1 if rng.random() < 0.8 else rng.randint(2, 4)
 
         # early end-of-event now and then
-        if last_eoe is not None and rng.random() < 0.3 and cycle - last_eoe < model.EVENT_PERIOD - 1:
+        if last_eoe is not None and rng.random() < 0.3 and cycle - last_eoe < model.END_SPACING:
             case.stimulus.lone_eoe(cycle)
             cycle += 1
 
@@ -803,7 +807,9 @@ def case_deposits():
     pushes = len(deposits.popped) + len(deposits.dropped)
     double = sorted({cycle for cycle, _ in deposits.popped
                      if sum(1 for other, _ in deposits.popped if other == cycle) == 2})
-    case.require(pushes > model.QUEUE_DEPTH and not deposits.dropped, f"{pushes} deposits in one event, none dropped")
+    last_place = (deposits.first_place + pushes - 1) % model.QUEUE_DEPTH
+    case.require(pushes > model.QUEUE_DEPTH // 2 and not deposits.dropped,
+                 f"{pushes} deposits in one event in places {deposits.first_place} to {last_place}, none dropped")
     case.require(len(double) >= 24, f"both deposit pops used in {len(double)} cycles")
 
     for index, eoe in enumerate(slots[6:6 + len(high_rows)]):
@@ -819,11 +825,13 @@ def case_deposits():
     reached = set()
     for record in [titled[title] for title in forks]:
         ports = pop_ports(record.clustering)
+        first_place = record.clustering.deposits.first_place
         for index, (cycle, entry) in enumerate(record.clustering.deposits.popped):
             forced = word_with_deposit(record, index, lambda entry: (entry[0], entry[1], entry[2] | 512))
             if forced != record.word:
-                reached.add((ports[index], index % model.QUEUE_DEPTH))
-    case.require(len(reached) >= 100, f"radius bit 9 of a deposit shows in {len(reached)} of the 128 places and ports")
+                reached.add((ports[index], (first_place + index) % model.QUEUE_DEPTH))
+    case.require(len(reached) >= 100, f"radius bit 9 of a deposit shows in {len(reached)} of the"
+                 f" {model.DEPOSIT_POPS * model.QUEUE_DEPTH} places and ports")
 
     # Every other label is a cluster of its own at threshold 1, so relinking any of them
     # with the merge loses it.
@@ -836,13 +844,17 @@ def case_deposits():
 
     record = titled["more than 64 deposits at threshold 1"]
     deposits = record.clustering.deposits
-    # The queue starts empty each event, so deposit number n sits in place n mod 64. The
-    # small fork's deposits, the last four, are not the leading cluster's and do not show.
-    places = {index % model.QUEUE_DEPTH for index in range(len(deposits.popped))
+    # The queue places run on from event to event, so deposit number n sits n places after
+    # the event's first. The small fork's deposits, the last four, are not the leading
+    # cluster's and do not show.
+    first_place = deposits.first_place
+    places = {(first_place + index) % model.QUEUE_DEPTH for index in range(len(deposits.popped))
               if word_with_deposit(record, index, lambda entry: None) != record.word}
-    case.require(record.event.config.track_threshold() == 1 and len(deposits.popped) > model.QUEUE_DEPTH
-                 and not deposits.dropped and places >= set(range(62)),
-                 "threshold 1: each deposit in queue places 0 to 61 changes the word")
+    leading = {(first_place + index) % model.QUEUE_DEPTH for index in range(62)}
+    case.require(record.event.config.track_threshold() == 1 and len(deposits.popped) > model.QUEUE_DEPTH // 2
+                 and not deposits.dropped and places >= leading,
+                 f"threshold 1: each deposit in queue places {first_place} to"
+                 f" {(first_place + 61) % model.QUEUE_DEPTH} changes the word")
 
     # A label's deposit leaves through one pop port, so the next event moves every label
     # by an odd number of places.
@@ -862,9 +874,10 @@ def case_deposits():
     repeated_pairs = sum(len(row) for row in repeated.trace.pairs)
     case.require(not record.clustering.drain_error and not pushed.dropped and pairs < 16,
                  f"pair wave pushes {pairs} distinct pairs, none dropped")
-    case.require(repeated.merges.dropped and repeated.drain_error and repeated_pairs > model.QUEUE_DEPTH,
+    case.require((repeated.merges.dropped or repeated.merges.left_at_check) and repeated.drain_error,
                  f"without de-duplication the wave pushes {repeated_pairs} pairs,"
-                 f" {len(repeated.merges.dropped)} dropped and drain_error set")
+                 f" {len(repeated.merges.dropped)} dropped, {repeated.merges.left_at_check} left at the drain check"
+                 f" and drain_error set")
 
     # Loaded combs at threshold 1: every join pair merges a tooth that holds sums.
     combs = [titled[f"loaded comb {settings}"] for settings in LOADED_COMBS]
@@ -1223,6 +1236,57 @@ def accepted_with(record, veto=None, prompt=None):
     return model.resolve(event, record.clustering)[0]
 
 
+def word_with_prompt(record, prompt):
+    """Trigger word of a recorded event resolved with another prompt histogram."""
+    event = copy.copy(record.event)
+    event.prompt = prompt
+    return model.trigger_word(event, record.clustering, record.word >> 56)
+
+
+# Ends 255 to 259 cycles apart after the parity events, and the bins of each event's
+# vetoed cluster (its own two prompt tracks) and kept cluster (one prompt track, in the
+# vetoed bin of the event two back, or an even-parity bin the parity events filled)
+CLOSE_VETO_GAPS = (255, 258, 256, 257, 259, 255)
+CLOSE_VETO_BINS = (12, 21, 7, 28, 14, 25)
+CLOSE_VETO_FIRST_KEPT = (5, 6)
+
+
+def close_veto_event(case, config, vetoed_bin, kept_bin):
+    """Two prompt tracks and a three-cell cluster in vetoed_bin, one prompt track and a
+    cluster in kept_bin. Returns the words and the prompt tracks among them."""
+    prompt = [case.maker.prompt(config, vetoed_bin) for _ in range(2)] + [case.maker.prompt(config, kept_bin)]
+    vetoed_row = 8 * vetoed_bin + 2
+    kept_row = 8 * kept_bin + 2
+    cells = [(vetoed_row, 10), (vetoed_row, 11), (vetoed_row + 1, 11), (kept_row, 20), (kept_row, 21),
+             (kept_row + 1, 21)]
+    words = prompt + case.maker.cells(config, cells)
+    case.rng.shuffle(words)
+    return words, set(prompt)
+
+
+# Every-bin events after the close events, with their gaps and VETO_THRESHOLD packets.
+# The first two fill every bin of both histograms, the next two find them cleared, and
+# the last two take their prompt tracks before the other buffer's release.
+EVERY_BIN_GAPS = (model.EVENT_PERIOD,) * 4 + (255, 257)
+EVERY_BIN_PROMPT = (2, 2, 1, 1, 1, 1)
+EVERY_BIN_VETO = {0: (3, 0x6B), 3: (1, 0x6C)}
+
+
+def every_bin_event(case, config, prompt_count, clusters):
+    """prompt_count prompt tracks in every bin and, if asked, a three-cell cluster starting in
+    the rows of each bin."""
+    words = [case.maker.prompt(config, index) for index in range(32) for _ in range(prompt_count)]
+    if clusters:
+        cells = []
+        for index in range(32):
+            row = 8 * index + 3
+            radius = index % 30
+            cells += [(row, radius), (row, radius + 1), (row + 1, radius + 1)]
+        words += case.maker.cells(config, cells)
+    case.rng.shuffle(words)
+    return words
+
+
 def wrapped_prompt(record):
     """Prompt histogram of a recorded event with 4-bit counts that wrap instead of saturating."""
     counts = [0] * 32
@@ -1320,6 +1384,34 @@ def case_veto():
     for (odd, fillers), start, eoe in zip(parity_events, slots[8:], slots[9:]):
         case.stimulus.words(start + 1, parity_event(case, config, odd, fillers))
         case.stimulus.lone_eoe(eoe)
+
+    # close ends: each event takes its words at the start of its window, before the last
+    # event is released
+    close_ends = [slots[13], slots[14]]
+    close_words = []
+    kept_bins = CLOSE_VETO_FIRST_KEPT + CLOSE_VETO_BINS
+    for gap, vetoed_bin, kept_bin in zip(CLOSE_VETO_GAPS, CLOSE_VETO_BINS, kept_bins):
+        start = max(close_ends[-1] + 1, close_ends[-2] + model.EVENT_PERIOD)
+        words, prompt = close_veto_event(case, config, vetoed_bin, kept_bin)
+        case.stimulus.words(start, words)
+        close_ends.append(close_ends[-1] + gap)
+        case.stimulus.lone_eoe(close_ends[-1])
+        close_words.append([(start + index, data, data in prompt) for index, data in enumerate(words)])
+
+    # every-bin events
+    every_ends = close_ends[-2:]
+    every_prompt = []
+    for index, (gap, prompt_count) in enumerate(zip(EVERY_BIN_GAPS, EVERY_BIN_PROMPT)):
+        start = max(every_ends[-1] + 1, every_ends[-2] + model.EVENT_PERIOD)
+        words = every_bin_event(case, config, prompt_count, index >= 2)
+        every_prompt.append([start + offset for offset, data in enumerate(words)
+                             if model.bin_track(data, config)[0] == "prompt"])
+        if index in EVERY_BIN_VETO:
+            value, tag = EVERY_BIN_VETO[index]
+            words.append(model.packet_word(model.VETO_THRESHOLD, value, tag))
+        case.stimulus.words(start, words)
+        every_ends.append(every_ends[-1] + gap)
+        case.stimulus.lone_eoe(every_ends[-1])
     case.run()
 
     fields = [case.fields(eoe) for eoe in slots]
@@ -1370,6 +1462,86 @@ def case_veto():
     case.require(len({(odd, label) for odd, buffer, label in covered}) == 2 * model.LABEL_ENTRIES
                  and len({(odd, buffer) for odd, buffer, label in covered}) == 4,
                  "every label in both parities, both histograms in both parities")
+
+    # close ends
+    buffers = {record.eoe_cycle: index % 2 for index, record in enumerate(case.engine.records)}
+    close = [case.record(eoe) for eoe in close_ends]
+    lags = [record.lag for record in close[2:]]
+    case.require(lags == [2, 1, 2, 2, 0, 2] and [buffers[eoe] for eoe in close_ends[1:]] == [1, 0, 1, 0, 1, 0, 1],
+                 f"close ends at lags {lags}, event 15 in buffer 0")
+    for index, (record, words) in enumerate(zip(close[2:], close_words)):
+        number = index + 15
+        last, before_last = close[index + 1], close[index]
+        release = last.eoe_cycle + model.RELEASE
+        config = record.event.config
+        fields = model.unpack_word(record.word)
+        case.require(config.veto_threshold() == 2 and config.track_threshold() == 3 and fields["tracks"] == len(words)
+                     and fields["accepted"] == 1 and fields["lead_row"] == 8 * kept_bins[index] + 2,
+                     f"event {number}: every word taken, the cluster with two prompt tracks vetoed, the one with one"
+                     f" kept")
+
+        # The words come before the last event's release, so its clear must leave them.
+        late = [0] * 32
+        for cycle, data, prompt in words:
+            if prompt and cycle >= release:
+                late[model.bin_track(data, config)[1]] += 1
+        case.require(all(cycle < release for cycle, _, _ in words) and word_with_prompt(record, late) != record.word,
+                     f"event {number} (buffer {buffers[record.eoe_cycle]}): words at"
+                     f" {words[0][0] - last.eoe_cycle} to {words[-1][0] - last.eoe_cycle} cycles after the last end,"
+                     f" the word differs if the last event's release clears them")
+
+        # The event two back shares the buffer, and its counts must be gone.
+        kept = [min(model.PROMPT_MAX, own + old) for own, old in zip(record.event.prompt, before_last.event.prompt)]
+        case.require(buffers[before_last.eoe_cycle] == buffers[record.eoe_cycle]
+                     and record.event.prompt[kept_bins[index]] == 1 and word_with_prompt(record, kept) != record.word,
+                     f"event {number}: the word differs if event {number - 2}'s prompt counts were not cleared")
+
+    # every-bin events
+    every = [case.record(eoe) for eoe in every_ends]
+    lags = [record.lag for record in every[2:]]
+    case.require(lags == [0, 0, 0, 0, 2, 2] and [buffers[eoe] for eoe in every_ends[2:]] == [0, 1, 0, 1, 0, 1],
+                 f"every-bin events at lags {lags}, event 21 in buffer 0")
+    for index, record in enumerate(every[2:4]):
+        number = index + 21
+        case.require(record.event.prompt == [2] * 32 and model.unpack_word(record.word)["tracks"] == 64,
+                     f"event {number} (buffer {buffers[record.eoe_cycle]}): two prompt tracks in every bin")
+    for index, record in enumerate(every[4:]):
+        number = index + 23
+        last, two_back = every[index + 3], every[index + 2]
+        veto, kept = (3, 32) if index < 2 else (1, 0)
+        fields = model.unpack_word(record.word)
+        case.require(record.event.config.veto_threshold() == veto and record.event.prompt == [1] * 32
+                     and fields["tracks"] == 128 and not fields["track_cap"] and fields["labels"] == 32
+                     and not fields["drain_error"] and fields["accepted"] == kept,
+                     f"event {number}: one prompt track and a three-track cluster in every bin, threshold {veto},"
+                     f" {kept} accepted")
+        if index < 2:
+            # A bin that keeps the counts of the event two back reaches the threshold.
+            missed = []
+            for bin_index in range(32):
+                prompt = list(record.event.prompt)
+                prompt[bin_index] = min(model.PROMPT_MAX, prompt[bin_index] + two_back.event.prompt[bin_index])
+                if word_with_prompt(record, prompt) == record.word:
+                    missed.append(bin_index)
+            case.require(buffers[two_back.eoe_cycle] == buffers[record.eoe_cycle] and not missed,
+                         f"event {number}: the word differs if any single bin of event {number - 2}'s counts"
+                         f" is not cleared, unchanged for bins {missed}")
+        else:
+            # The prompt tracks precede the last event's release, so its clear must leave every bin.
+            release = last.eoe_cycle + model.RELEASE
+            cycles = every_prompt[index + 2]
+            missed = []
+            for bin_index in range(32):
+                prompt = list(record.event.prompt)
+                prompt[bin_index] = 0
+                if word_with_prompt(record, prompt) == record.word:
+                    missed.append(bin_index)
+            case.require(buffers[last.eoe_cycle] != buffers[record.eoe_cycle] and len(cycles) == 32
+                         and max(cycles) < release and not missed,
+                         f"event {number} (buffer {buffers[record.eoe_cycle]}): prompt tracks at"
+                         f" {min(cycles) - last.eoe_cycle} to {max(cycles) - last.eoe_cycle} cycles after the last"
+                         f" end, the word differs if the last event's release clears any single bin,"
+                         f" unchanged for bins {missed}")
     return case
 
 
@@ -1546,6 +1718,166 @@ def case_reset():
     return case
 
 
+# Close ends
+
+NOTE_SET = {**model.REGISTER_DEFAULTS, model.D0_CUT: 0}
+TEN_EVENT_TRACKS = (100, 20, 128, 1, 64, 64, 10, 120, 5, 90)
+
+
+def column_track(row, radius):
+    """Track in cell (row, radius) under the default set with D0_CUT = 0."""
+    return model.track_word(0, 256 * row, 32 * radius, 15)
+
+
+def column_tracks(first_row, count):
+    """Eight tracks a row on bins 0, 4, ..., 28 from first_row on."""
+    return [column_track(first_row + index // 8, 4 * (index % 8)) for index in range(count)]
+
+
+def close_end_streams(stim, start):
+    """Events whose ends come 255 to 257 cycles apart, from cycle start on. Returns the
+    cycles and words that check_close_ends needs."""
+    close = {"start": start}
+
+    # three events of the fault report: 128 tracks, one track 255 cycles later, 64 tracks
+    three = [column_tracks(10, 128), [column_track(50, 0)], column_tracks(90, 64)]
+    stim.words(start, three[0], eoe_on_last=True)
+    stim.word(start + 382, three[1][0], eoe=True)
+    stim.words(start + 764, three[2], eoe_on_last=True)
+    close["three"] = list(zip((start + 127, start + 382, start + 827), three))
+
+    # ten events whose first tracks are 382 cycles apart
+    first = start + 827 + model.EVENT_PERIOD
+    close["ten"] = []
+    for index, count in enumerate(TEN_EVENT_TRACKS):
+        words = column_tracks(24 * index, count)
+        stim.words(first + index * model.EVENT_PERIOD, words, eoe_on_last=True)
+        close["ten"].append((first + index * model.EVENT_PERIOD + count - 1, words))
+
+    # ends at the spacing limit at lags 1 and 2, and words at the window limit
+    ends = [close["ten"][-1][0] + model.EVENT_PERIOD]
+    for gap in (256, 256, 257, 257, 257, 257, 258, 257, 257, 257, 257):
+        ends.append(ends[-1] + gap)
+    for end in ends:
+        stim.lone_eoe(end)
+    close["ends"] = ends
+
+    # one cycle short of the spacing: early
+    close["early"] = [ends[1] + 255, ends[2] + 256]
+    for cycle in close["early"]:
+        stim.lone_eoe(cycle)
+
+    # One cycle short of the window the word is ignored, the next cycle is taken. Two more
+    # tracks make a cluster with the taken one, so the word shows which was taken.
+    window = {2: "track", 3: "track", 4: "eoe ignored", 5: "eoe taken", 6: "packet",
+              8: "eoe ignored", 9: "eoe taken", 10: "packet"}
+    close["window"] = window
+    for index, kind in window.items():
+        edge = ends[index - 2] + model.EVENT_PERIOD
+        if kind == "track":
+            stim.word(edge - 1, column_track(60, 4))
+            stim.words(edge, [column_track(62, 8), column_track(63, 8), column_track(64, 8)])
+        elif kind == "eoe ignored":
+            stim.word(edge - 1, column_track(60, 4), eoe=True)
+        elif kind == "eoe taken":
+            stim.word(edge, column_track(62, 8), eoe=True)
+        else:
+            stim.word(edge - 1, model.packet_word(0x80, 1, 0x70 + index))
+            stim.word(edge, model.packet_word(model.TRACK_THRESHOLD, 3, 0x78 + index))
+
+    # the worst merge backlog, then an event at lag 2 whose first rows push behind it
+    worst = worst_case.WORST_MERGE
+    shared = patterns.merge_combs(7, 2) + patterns.isolated_rows((12,))[:8]
+    backlog_end = ends[-1] + model.EVENT_PERIOD
+    pair = [[column_track(row, radius) for row, radius in cells] for cells in (worst, shared)]
+    stim.words(ends[-2] + model.EVENT_PERIOD, pair[0])
+    stim.lone_eoe(backlog_end)
+    stim.words(backlog_end + 1, pair[1])
+    stim.lone_eoe(backlog_end + model.END_SPACING)
+    close["pair"] = list(zip((backlog_end, backlog_end + model.END_SPACING), pair))
+    return close
+
+
+def own_clusters(case, eoe, words):
+    """The word of the event at eoe has the cluster fields and labels of its tracks alone."""
+    config = model.ConfigSet()
+    config.registers = dict(NOTE_SET)
+    alone = binned_word(config, words)
+    word = case.record(eoe).word
+    compared = CLUSTER_FIELDS | 0x7F << 44
+    return (word & compared) == (alone & compared)
+
+
+def check_close_ends(case, close):
+    records = {record.eoe_cycle: record for record in case.engine.records}
+    start = close["start"]
+    case.require(case.record(close["three"][0][0]).event.config.registers == NOTE_SET,
+                 "close ends run under the default set with D0_CUT = 0")
+
+    # three events
+    fields = [case.fields(eoe) for eoe, _ in close["three"]]
+    sent = [cycle - start for cycle, _ in case.words if start + 127 + model.LATENCY <= cycle <= start + 1177]
+    case.require(sent == [477, 732, 1177], f"three events: words at edges {sent}")
+    case.require([field["tracks"] for field in fields] == [128, 1, 64]
+                 and not any(field["early_eoe"] for field in fields),
+                 "three events: tracks 128, 1 and 64, no early end")
+    case.require(all(own_clusters(case, eoe, words) for eoe, words in close["three"]),
+                 "three events: each word has its own event's clusters")
+    second = case.record(close["three"][1][0])
+    case.require(second.lag == 2 and second.clustering.deposits.held_pushes == 1,
+                 "three events: the second ends 255 cycles on at lag 2 and its deposit is held to the handover")
+
+    # ten events
+    ten = [records.get(eoe) for eoe, _ in close["ten"]]
+    case.require(all(record is not None and record.sent for record in ten),
+                 f"ten events: {sum(record is not None for record in ten)} words")
+    if all(record is not None for record in ten):
+        case.require([model.unpack_word(record.word)["tracks"] for record in ten] == list(TEN_EVENT_TRACKS)
+                     and not any(model.unpack_word(record.word)["early_eoe"] for record in ten),
+                     "ten events: every track counted, no early end")
+        case.require(all(own_clusters(case, eoe, words) for eoe, words in close["ten"]),
+                     "ten events: each word has its own event's clusters")
+        case.require(ten[3].lag == 2, "ten events: the fourth ends 255 cycles after the third")
+
+    # spacing limits
+    ends = close["ends"]
+    lags = [records[end].lag if end in records else None for end in ends]
+    case.require(lags == [0, 1, 2, 2, 2, 2, 2, 1, 1, 1, 1, 1], f"ends at the spacing limit, lags {lags}")
+    case.require(not any(cycle in records for cycle in close["early"])
+                 and case.fields(ends[2])["early_eoe"] == 1 and case.fields(ends[3])["early_eoe"] == 1,
+                 "an end one cycle short of 255 + lag is early at lags 1 and 2")
+
+    # window limits
+    for index, kind in close["window"].items():
+        lag = lags[index - 1]
+        fields = case.fields(ends[index])
+        if kind == "track":
+            case.require(fields["tracks"] == 3 and fields["accepted"] == 1 and fields["lead_tracks"] == 3
+                         and fields["lead_row"] == 62,
+                         f"lag {lag}: a track one cycle short of the window ignored, the next taken")
+        elif kind == "eoe ignored":
+            case.require(fields["tracks"] == 0 and fields["early_eoe"] == 0,
+                         f"lag {lag}: an end-of-event word one cycle short of the window ignored entirely")
+        elif kind == "eoe taken":
+            case.require(fields["tracks"] == 1 and fields["early_eoe"] == 1,
+                         f"lag {lag}: an end-of-event word at the window limit taken, and early")
+        else:
+            used = case.fields(ends[index + 1])
+            case.require(used["tag"] == 0x78 + index and used["config_error"] == 0,
+                         f"lag {lag}: a packet one cycle short of the window ignored, the next taken")
+
+    # shared queues
+    later = case.record(close["pair"][1][0])
+    merges = later.clustering.merges
+    case.require(later.lag == 2 and later.clustering.schedule["ahead"][0] > 0 and merges.held_pushes > 0
+                 and merges.ahead_discarded == 0,
+                 f"lag 2 behind the worst merge backlog: {later.clustering.schedule['ahead'][0]} merges ahead,"
+                 f" {merges.held_pushes} held")
+    flags = [case.fields(eoe)[name] for eoe, _ in close["pair"] for name in ("drain_error", "label_overflow")]
+    case.require(all(own_clusters(case, eoe, words) for eoe, words in close["pair"]) and not any(flags),
+                 "both events of the shared queues keep their own clusters, no drain error or label overflow")
+
+
 def case_errors():
     case = Case("errors", 909)
     maker = case.maker
@@ -1558,7 +1890,7 @@ def case_errors():
     words = maker.cells(config, [(30, 4), (30, 5), (31, 5)])
     stim.words(first + 1, words)
     stim.word(first + 10, maker.cell(config, 31, 6), eoe=True)
-    stim.lone_eoe(slots[0] - 1)
+    stim.lone_eoe(first + model.END_SPACING - 1)
     stim.lone_eoe(slots[0])
 
     # event 1: 130 track words, the last two dropped; packets do not count
@@ -1592,12 +1924,12 @@ def case_errors():
     stim.words(slots[4] + 1, words)
     stim.lone_eoe(slots[5])
 
-    # event 6: end-of-event one cycle early, then the real slot; threshold 1 and a packet to
-    # address 0x80 for event 7
+    # event 6: end-of-event one cycle before the spacing allows, then the real slot; threshold 1
+    # and a packet to address 0x80 for event 7
     stim.word(slots[5] + 1, maker.cell(config, 5, 5))
     stim.word(slots[5] + 2, model.packet_word(model.TRACK_THRESHOLD, 1, 0x60))
     stim.word(slots[5] + 3, model.packet_word(0x80, 1, 0x61))
-    stim.lone_eoe(slots[6] - 1)
+    stim.lone_eoe(slots[5] + model.END_SPACING - 1)
     stim.lone_eoe(slots[6])
 
     # events 7 to 12: three events whose set carries the error bit, each followed by an event
@@ -1627,6 +1959,14 @@ def case_errors():
         if index < len(unknown_addresses):
             stim.word(end, model.packet_word(unknown_addresses[index], 1, 0x62 + index))
         stim.lone_eoe(slots[clean])
+
+    # close ends: the default set with D0_CUT = 0, then the streams
+    setup = slots[12] + model.EVENT_PERIOD
+    packets = [(model.RADIUS_OFFSET, 0), (model.D0_CUT, 0), (model.TRACK_THRESHOLD, 3)]
+    for index, (address, value) in enumerate(packets):
+        stim.word(slots[12] + 1 + index, model.packet_word(address, value, 0x70))
+    stim.lone_eoe(setup)
+    close = close_end_streams(stim, setup + model.END_SPACING)
     case.run()
 
     fields = [case.fields(eoe) for eoe in slots]
@@ -1642,7 +1982,8 @@ def case_errors():
     case.require(fields[4]["tracks"] == 25 and fields[4]["accepted"] == 1 and fields[4]["lead_tracks"] == 2,
                  "out-of-grid and low-quality tracks counted in tracks only")
     case.require(fields[5]["accepted"] == 4, "rows 0 and 255 not adjacent")
-    case.require(fields[6]["early_eoe"] == 1 and fields[6]["tracks"] == 1, "end-of-event one cycle early")
+    case.require(fields[6]["early_eoe"] == 1 and fields[6]["tracks"] == 1,
+                 "end-of-event one cycle before the spacing allows")
 
     reached = 0
     for index, words in enumerate(error_words):
@@ -1668,6 +2009,8 @@ def case_errors():
                  "one cluster of 128 tracks in radius bin 31")
     case.require(reached == CLUSTER_BITS_REACHABLE,
                  f"every bit of the cluster fields but bit 6 set in an errored event's word, {reached:07x}")
+
+    check_close_ends(case, close)
     return case
 
 

@@ -1,6 +1,8 @@
-"""Bounds on the merge and deposit queue backlogs, and their per-row rules checked on model-run grids."""
+"""Bounds on the merge and deposit queue backlogs, within an event and across the handover between
+events, and their per-row rules checked on model-run grids."""
 
 import argparse
+import math
 import random
 import sys
 import time
@@ -145,11 +147,12 @@ def best_deposits(values, cells):
     return best
 
 
-def window_maxima(labels, cells, longest, table=None):
+def window_maxima(labels, cells, longest, table=None, more=None):
     """Most deposits in a window of 1..longest rows, over row sequences that keep the rules.
 
     Rows before the window are run until the set of reachable states stops growing, so the
     window can start after any history. Labels and cells are budgets of the whole event.
+    Windows keep growing past longest while more(maxima) holds.
     """
     moves = row_moves(table or row_table(), labels)
     start = np.full((labels + 1, cells + 1), NEG, dtype=np.int16)
@@ -166,10 +169,76 @@ def window_maxima(labels, cells, longest, table=None):
         values = following
 
     maxima = []
-    for _ in range(longest):
+    while len(maxima) < longest or (more and more(maxima)):
         values = advance(values, moves, labels, cells, True)
         maxima.append(best_deposits(values, cells))
     return maxima, history
+
+
+# Backlogs within an event and across the handover
+
+LAGS = range(model.SCAN_CYCLES - model.END_SPACING + 1)
+
+
+class QueueBound:
+    """One queue's pops and the most pushes of one event, in all and in any run of rows.
+
+    windows(rows) bounds the pushes of any rows consecutive rows and is 0 for no rows.
+    """
+
+    def __init__(self, pops, total, windows, flush_pushes):
+        self.pops = pops
+        self.total = total
+        self.windows = windows
+        lengths = range(1, total // pops + 2)
+        self.own = max(windows(rows) - pops * (rows - 1) for rows in lengths)
+        ending = windows if flush_pushes else (lambda rows: windows(rows - 1))
+        self.after = max(ending(rows) - pops * (rows - 1) for rows in lengths)
+
+    def first(self, rows):
+        # Row 0 of an event pushes nothing, because the flush row before it ended every run.
+        return self.windows(rows - 1) if rows > 1 else 0
+
+
+def handover_levels(queue, lag, gap):
+    """Most entries queued from the last event's flush row to the next event's drain check.
+
+    Cycles count from the last event's end, the next end comes gap cycles later. Returns the
+    most, the next event's rows held at the handover, the cycle after the next end by which
+    its held entries are applied, and a bound on its entries left at its drain check.
+
+    The last event's backlog after its flush row only drains, and the next event's entries
+    queue behind it and pop only after the handover. The two events are bounded apart and
+    the bounds added, so one stream need not reach the sum.
+    """
+    lag_next = max(0, lag + model.SCAN_CYCLES - gap)
+    flush = model.ROW_PUSH + lag + model.FLUSH_ROW
+    first_push = gap + model.ROW_PUSH + lag_next
+    flush_next = first_push + model.FLUSH_ROW
+    handover = max(model.RELEASE, gap + model.SCAN_START + lag_next)
+    most = level = 0
+    for cycle in range(flush + 1, gap + model.DRAIN_CHECK):
+        rows = min(max(0, cycle - first_push + 1), model.FLUSH_ROW + 1)
+        if cycle <= handover:
+            # The handover cycle pops nothing and still counts the last event's entries.
+            popping = min(cycle, handover - 1) - flush
+            level = max(0, queue.after - queue.pops * popping) + queue.first(rows)
+        else:
+            since = queue.after - queue.pops * (cycle - flush_next) if cycle >= flush_next else queue.own
+            level = max(0, queue.first(rows) - queue.pops * (cycle - handover), since)
+        most = max(most, level)
+    held = min(max(0, handover - first_push + 1), model.FLUSH_ROW + 1)
+    held_out = handover + math.ceil(queue.first(held) / queue.pops) - gap if held else 0
+    return most, held, held_out, level
+
+
+def handover_levels_all(queues):
+    """handover_levels of every queue for every lag of the last event and every gap up to an event period.
+
+    Returns {(lag, gap): {name: (most, held rows, held out, left)}}.
+    """
+    return {(lag, gap): {name: handover_levels(queue, lag, gap) for name, queue in queues.items()}
+            for lag in LAGS for gap in range(model.END_SPACING + lag, model.EVENT_PERIOD + 1)}
 
 
 # Rows of model-run grids
@@ -301,6 +370,9 @@ def check_grid(grid, label_entries, table=None):
         failures.append("D <= NL + F")
     if trace.labels_issued + 2 * forks > cells:
         failures.append("NL + 2F <= C")
+    first = next((u for u, row in enumerate(rows) if row.cells), len(rows))
+    if any(pairs[:first + 1]) or any(deposits[:first + 1]):
+        failures.append("no push up to the first occupied row")
 
     # per row
     above = RowCounts(0)
@@ -415,14 +487,61 @@ def window_sums(deposits, longest):
             for rows in range(1, longest + 1)]
 
 
-def check_grids(count, seed, label_entries, table, maxima):
+def shifted_pushes(trace, cells, to_end):
+    """Pairs and deposits of each row, moved so that the first occupied row is row 0, or with
+    to_end so that the last one is row 255. Nothing but the start rows depends on the row."""
+    rows = [row for row, _ in cells]
+    offset = model.ROWS - 1 - max(rows) if to_end else -min(rows)
+    moved = []
+    for pushes in (trace.pairs, trace.deposits):
+        row_pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
+        for row, entries in enumerate(pushes):
+            if entries:
+                row_pushes[row + offset] = entries
+        moved.append(row_pushes)
+    return moved
+
+
+def handover_run(last, following, lag, gap, depth):
+    """The model's merge and deposit queues over two events whose ends are gap cycles apart."""
+    lag_next = max(0, lag + model.SCAN_CYCLES - gap)
+    first_push = gap + model.ROW_PUSH + lag_next
+    handover = max(gap + model.SCAN_START + lag_next, model.RELEASE) - first_push
+    runs = []
+    for pops, pushes, next_pushes in zip((model.MERGE_POPS, model.DEPOSIT_POPS), last, following):
+        ahead = model.simulate_queue(pushes, pops, depth, model.DRAIN_CYCLES, lag,
+                                     model.SCAN_START - model.ROW_PUSH)
+        behind = model.simulate_queue(next_pushes, pops, depth, model.DRAIN_CYCLES, lag_next, handover,
+                                      ahead.level_at(first_push - model.ROW_PUSH - lag))
+        runs.append((ahead, behind))
+    return runs
+
+
+HANDOVER_SPACINGS = (0, 1, 2, 3, 20, 60)
+
+
+def check_grids(count, seed, label_entries, table, maxima, levels, depth):
     """Model-run grids at the table size and at a few small ones, where null blobs appear.
 
-    Grids at the table size also have their deposit windows held against the relaxation.
+    Grids at the table size also have their deposit windows held against the relaxation, and
+    each is queued by the model as the last event, moved to the end of the scan, before the
+    next such grid, moved to its start. The queue levels are held against levels.
     """
     rng = random.Random(seed)
     failed = {}
     largest = [0] * len(maxima)
+
+    def note(found, description):
+        seen = set()
+        for failure in found:
+            name = failure.split(" (row")[0]
+            if name not in failed:
+                failed[name] = [0, f"{failure}, {description}"]
+            if name not in seen:
+                failed[name][0] += 1
+                seen.add(name)
+
+    events = []
     for index in range(count):
         cells = random_cells(rng)
         entries = label_entries if index % 2 else rng.choice((1, 2, 4, 8))
@@ -434,36 +553,51 @@ def check_grids(count, seed, label_entries, table, maxima):
             largest = [max(pair) for pair in zip(largest, sums)]
             found += [f"window above the relaxation ({rows} rows)"
                       for rows, (total, most) in enumerate(zip(sums, maxima), start=1) if total > most]
-        seen = set()
-        for failure in found:
-            name = failure.split(" (row")[0]
-            if name not in failed:
-                failed[name] = [0, f"{failure}, {entries} entries, cells {cells}"]
-            if name not in seen:
-                failed[name][0] += 1
-                seen.add(name)
-    return failed, largest
+            if cells:
+                events.append((cells, shifted_pushes(trace, cells, True), shifted_pushes(trace, cells, False)))
+        note(found, f"{entries} entries, cells {cells}")
+
+    # handovers, the worst known patterns after themselves first
+    known = []
+    for cells in (worst_case.WORST_DEPOSIT, worst_case.WORST_MERGE):
+        trace = model.label_grid(patterns.grid_from_cells(cells), label_entries)
+        known.append((cells, shifted_pushes(trace, cells, True), shifted_pushes(trace, cells, False)))
+    peaks = [0, 0]
+    for index, (last, following) in enumerate([(event, event) for event in known] + list(zip(events, events[1:]))):
+        lag = LAGS[index % len(LAGS)]
+        gap = model.END_SPACING + lag + HANDOVER_SPACINGS[index // len(LAGS) % len(HANDOVER_SPACINGS)]
+        found = []
+        for number, (name, (ahead, behind)) in enumerate(zip(("merges", "deposits"),
+                                                              handover_run(last[1], following[2], lag, gap, depth))):
+            peaks[number] = max(peaks[number], behind.shared_peak)
+            if behind.shared_peak > levels[lag, gap][name][0]:
+                found.append(f"{name} above the handover bound")
+            if ahead.dropped or behind.dropped:
+                found.append(f"{name} dropped across a handover")
+            if ahead.left_at_check or behind.left_at_check:
+                found.append(f"{name} left at a drain check across a handover")
+        note(found, f"lag {lag}, gap {gap}, last event cells {last[0]} moved to the end, "
+                    f"next event cells {following[0]} moved to the start")
+    return failed, largest, peaks, len(known) + max(0, len(events) - 1)
 
 
 def main(arguments):
     parser = argparse.ArgumentParser()
     parser.add_argument("--entries", type=int, default=model.LABEL_ENTRIES)
     parser.add_argument("--cells", type=int, default=model.TRACK_CAP)
+    parser.add_argument("--depth", type=int, default=model.QUEUE_DEPTH)
     parser.add_argument("--grids", type=int, default=0, help="model-run grids to check the row rules on")
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args(arguments)
     started = time.time()
     status = 0
-    depth, pops = model.QUEUE_DEPTH, model.DEPOSIT_POPS
+    depth, pops = options.depth, model.DEPOSIT_POPS
 
-    # merges and the drain
+    # merges
     most_pairs = options.cells // 2
     print(f"merges: at most {most_pairs} pairs an event, queue of {depth}: "
           + ("no drop" if most_pairs <= depth else "DROP POSSIBLE"))
     status |= most_pairs > depth
-    drained = model.DRAIN_CYCLES * min(model.MERGE_POPS, pops) >= depth
-    print(f"drain: {model.DRAIN_CYCLES} cycles empty a full queue: {'yes' if drained else 'NO'}")
-    status |= not drained
 
     # deposits
     event_most = (options.cells + options.entries) // 2
@@ -471,7 +605,12 @@ def main(arguments):
     while event_most >= depth + 1 + pops * (longest - 1):
         longest += 1
     table = row_table()
-    maxima, history = window_maxima(options.entries, options.cells, longest, table)
+
+    # Windows grow until a longer one cannot raise the backlog bounds.
+    def more(maxima):
+        return event_most - pops * len(maxima) > max(most - pops * rows for rows, most in enumerate(maxima))
+
+    maxima, history = window_maxima(options.entries, options.cells, longest, table, more)
     print(f"deposits at {options.entries} entries and {options.cells} cells: at most {event_most} an event, "
           f"history settled after {history} rows")
     for rows, most in enumerate(maxima, start=1):
@@ -479,14 +618,67 @@ def main(arguments):
         verdict = "no drop" if most < need else "DROP POSSIBLE"
         print(f"  {rows:2d} rows: at most {most:3d} deposits, a drop needs {need:3d}: {verdict}")
         status |= most >= need
-    print(f"  {longest} rows or more: at most {event_most} deposits, a drop needs {depth + 1 + pops * (longest - 1)} or more")
+    print(f"  {len(maxima)} rows or more: at most {event_most} deposits, a drop needs "
+          f"{depth + 1 + pops * (len(maxima) - 1)} or more")
+
+    # backlog after the flush row and the drain
+    # A row pushes at most SLOTS pairs and the flush row none.
+    queues = {
+        "merges": QueueBound(model.MERGE_POPS, most_pairs, lambda rows: min(most_pairs, SLOTS * max(0, rows)), False),
+        "deposits": QueueBound(pops, event_most, lambda rows: 0 if rows <= 0 else min(
+            event_most, maxima[rows - 1] if rows <= len(maxima) else event_most), True),
+    }
+    worst_lag = max(LAGS)
+    window = model.DRAIN_CHECK - 1 - (model.ROW_PUSH + worst_lag + model.FLUSH_ROW)
+    print(f"drain: {window} cycles from the flush row's pushes to the drain check at lag {worst_lag}")
+    for name, queue in queues.items():
+        cycles = math.ceil(queue.after / queue.pops)
+        print(f"  {name}: at most {queue.after} queued after the flush row, out in {cycles} cycles: "
+              + ("yes" if cycles <= window else "NO"))
+        status |= cycles > window
+
+    # handover
+    levels = handover_levels_all(queues)
+    print(f"handover: most entries queued from the last event's flush row to the next event's drain check, "
+          f"queue of {depth}, next end at E'")
+    print(f"  {'lags':6s}{'gaps':10s}{'held rows':>9s}{'merges':>8s}{'deposits':>10s}{'held out by':>13s}"
+          f"{'left at check':>15s}")
+    pairs = {}
+    for (lag, gap), bounds in sorted(levels.items()):
+        lag_next = max(0, lag + model.SCAN_CYCLES - gap)
+        pairs.setdefault((lag, lag_next), []).append((gap, bounds))
+    for (lag, lag_next), gaps in sorted(pairs.items(), key=lambda item: (item[0][0], -item[0][1])):
+        first, final = gaps[0][0], gaps[-1][0]
+        span = f"{first}" if first == final else f"{first}-{final}"
+        most = [max(bounds[name][0] for _, bounds in gaps) for name in queues]
+        held = max(bounds["merges"][1] for _, bounds in gaps)
+        held_out = max(bounds[name][2] for _, bounds in gaps for name in queues)
+        held_out = f"E'+{held_out}"
+        left = " ".join(str(max(bounds[name][3] for _, bounds in gaps)) for name in queues)
+        print(f"  {lag} {lag_next}   {span:10s}{held:9d}{most[0]:8d}{most[1]:10d}{held_out:>13s}{left:>15s}")
+    for name, queue in queues.items():
+        most = max(bounds[name][0] for bounds in levels.values())
+        print(f"  {name}: at most {most} across a handover and {queue.own} within an event, {depth - most} to spare: "
+              + ("no drop" if most <= depth else "DROP POSSIBLE"))
+        status |= most > depth
+
+    # The backlog after the flush row assumes that the entries held at the event's start are out by then.
+    late = max(bounds[name][3] for bounds in levels.values() for name in queues)
+    held_out = max(bounds[name][2] for bounds in levels.values() for name in queues)
+    flush = model.ROW_PUSH + model.FLUSH_ROW
+    applied = not late and held_out < flush
+    print(f"  next event's held entries applied by E'+{held_out}, before its flush row at E'+{flush} or later, "
+          f"and none left at its drain check at E'+{model.DRAIN_CHECK}: " + ("yes" if applied else "NO"))
+    status |= not applied
 
     if options.grids:
-        failed, largest = check_grids(options.grids, options.seed, options.entries, table, maxima)
+        failed, largest, peaks, runs = check_grids(options.grids, options.seed, options.entries, table, maxima,
+                                                   levels, depth)
         print(f"row rules on {options.grids} model-run grids (seed {options.seed}): "
               + ("all kept" if not failed else f"{len(failed)} broken"))
-        print(f"  most deposits seen in 1..{longest} rows at {options.entries} entries: "
+        print(f"  most deposits seen in 1..{len(maxima)} rows at {options.entries} entries: "
               + " ".join(str(total) for total in largest))
+        print(f"  most seen across {runs} handovers of the model's queues: {peaks[0]} merges, {peaks[1]} deposits")
         for name, (count, first) in sorted(failed.items()):
             print(f"  {name}: {count} grids, first {first}")
         status |= bool(failed)

@@ -1,7 +1,7 @@
 // Configuration registers. Packets write the shadow set, which is copied to the active
 // set at each accepted end-of-event. A packet in the word of that end-of-event is
 // written first, so the copy carries it. The ending event's own set is kept as its
-// snapshot for resolve, since the next event's set is active by then.
+// buffer's snapshot for resolve and output, since the next event's set is active by then.
 module dtc_config (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,6 +10,8 @@ module dtc_config (
   input  logic [7:0]  packet_address,
   input  logic [7:0]  packet_tag,
   input  logic        boundary,
+  input  logic        boundary_buffer,
+  input  logic        snapshot_buffer,
   output logic [3:0]  quality_min,
   output logic [15:0] d0_cut,
   output logic [15:0] radius_gain,
@@ -132,19 +134,31 @@ module dtc_config (
     end
   end
 
-  // Snapshot of the ending event's set
+  // Snapshots of the ending events' sets, one per buffer
+  logic [7:0] snapshot_track_threshold_q [2];
+  logic [3:0] snapshot_veto_threshold_q [2];
+  logic [7:0] snapshot_tag_q [2];
+  logic       snapshot_error_q [2];
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_track_threshold <= TRACK_THRESHOLD_DEFAULT;
-      event_veto_threshold <= VETO_THRESHOLD_DEFAULT;
-      event_tag <= '0;
-      event_config_error <= 1'b0;
-    end else if (boundary) begin
-      event_track_threshold <= track_threshold_q;
-      event_veto_threshold <= veto_threshold_q;
-      event_tag <= tag_q;
-      event_config_error <= error_q;
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        snapshot_track_threshold_q[b] <= TRACK_THRESHOLD_DEFAULT;
+        snapshot_veto_threshold_q[b] <= VETO_THRESHOLD_DEFAULT;
+        snapshot_tag_q[b] <= '0;
+        snapshot_error_q[b] <= 1'b0;
+      end else if (boundary && (boundary_buffer == 1'(b))) begin
+        snapshot_track_threshold_q[b] <= track_threshold_q;
+        snapshot_veto_threshold_q[b] <= veto_threshold_q;
+        snapshot_tag_q[b] <= tag_q;
+        snapshot_error_q[b] <= error_q;
+      end
     end
   end
+
+  assign event_track_threshold = snapshot_track_threshold_q[snapshot_buffer];
+  assign event_veto_threshold = snapshot_veto_threshold_q[snapshot_buffer];
+  assign event_tag = snapshot_tag_q[snapshot_buffer];
+  assign event_config_error = snapshot_error_q[snapshot_buffer];
 
 endmodule

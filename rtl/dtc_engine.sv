@@ -14,8 +14,10 @@ module dtc_engine #(
   output logic [7:0]  scan_out
 );
 
-  localparam int MERGE_WIDTH = 14;
-  localparam int DEPOSIT_WIDTH = 27;
+  // Queued labels are never null, so they take only the bits of an issued label.
+  localparam int LABEL_BITS = $clog2(LABEL_ENTRIES);
+  localparam int MERGE_WIDTH = 2 * LABEL_BITS;
+  localparam int DEPOSIT_WIDTH = LABEL_BITS + 20;
 
   // Reset register
   // The pin drives this flip-flop alone, and the flip-flop drives the reset of every
@@ -39,9 +41,10 @@ module dtc_engine #(
   logic [7:0]  packet_tag;
   logic        boundary;
   logic        boundary_buffer;
-  logic [7:0]  event_tracks;
-  logic        event_track_cap;
-  logic        event_early_eoe;
+  logic [1:0]  boundary_lag;
+  logic [15:0] event_tracks;
+  logic [1:0]  event_track_cap;
+  logic [1:0]  event_early_eoe;
 
   dtc_input u_input (
     .clk(clk),
@@ -61,6 +64,7 @@ module dtc_engine #(
     .packet_tag(packet_tag),
     .boundary(boundary),
     .boundary_buffer(boundary_buffer),
+    .boundary_lag(boundary_lag),
     .event_tracks(event_tracks),
     .event_track_cap(event_track_cap),
     .event_early_eoe(event_early_eoe)
@@ -76,6 +80,7 @@ module dtc_engine #(
   logic [3:0]  event_veto_threshold;
   logic [7:0]  event_tag;
   logic        event_config_error;
+  logic        event_buffer;
 
   dtc_config u_config (
     .clk(clk),
@@ -85,6 +90,8 @@ module dtc_engine #(
     .packet_address(packet_address),
     .packet_tag(packet_tag),
     .boundary(boundary),
+    .boundary_buffer(boundary_buffer),
+    .snapshot_buffer(event_buffer),
     .quality_min(quality_min),
     .d0_cut(d0_cut),
     .radius_gain(radius_gain),
@@ -130,8 +137,8 @@ module dtc_engine #(
   );
 
   // Prompt histograms
-  logic         event_buffer;
-  logic [127:0] prompt_counts;
+  logic [255:0] prompt_counts;
+  logic         release_word;
 
   dtc_prompt_hist u_prompt_hist (
     .clk(clk),
@@ -139,9 +146,8 @@ module dtc_engine #(
     .increment_valid(prompt_valid),
     .increment_buffer(prompt_buffer),
     .increment_bin(prompt_bin),
-    .boundary(boundary),
-    .boundary_buffer(boundary_buffer),
-    .read_buffer(event_buffer),
+    .clear(release_word),
+    .clear_buffer(event_buffer),
     .read_counts(prompt_counts)
   );
 
@@ -182,26 +188,29 @@ module dtc_engine #(
   logic [27:0]  sram_write_address;
   logic [255:0] sram_write_data;
   logic [255:0] sram_write_mask;
-  logic         scan_start;
   logic         row_valid;
   logic         row_flush;
+  logic         row_buffer;
   logic [7:0]   row_index;
   logic [63:0]  row_data;
   logic         merge_empty;
   logic         merge_overflow;
   logic         deposit_empty;
   logic         deposit_overflow;
+  logic         push_buffer;
+  logic         table_init;
+  logic         queue_hold;
   logic         apply_enable;
   logic         drain_error;
   logic         resolve_prepare;
   logic         resolve_start;
-  logic         release_word;
 
   dtc_event_ctrl u_event_ctrl (
     .clk(clk),
     .rst_n(reset_n_q),
     .boundary(boundary),
     .boundary_buffer(boundary_buffer),
+    .boundary_lag(boundary_lag),
     .fill_read_enable(fill_read_enable),
     .fill_read_buffer(fill_read_buffer),
     .fill_read_row(fill_read_row),
@@ -218,15 +227,18 @@ module dtc_engine #(
     .sram_write_address(sram_write_address),
     .sram_write_data(sram_write_data),
     .sram_write_mask(sram_write_mask),
-    .scan_start(scan_start),
     .row_valid(row_valid),
     .row_flush(row_flush),
+    .row_buffer(row_buffer),
     .row_index(row_index),
     .row_data(row_data),
+    .push_buffer(push_buffer),
     .merge_empty(merge_empty),
     .merge_overflow(merge_overflow),
     .deposit_empty(deposit_empty),
     .deposit_overflow(deposit_overflow),
+    .table_init(table_init),
+    .queue_hold(queue_hold),
     .apply_enable(apply_enable),
     .drain_error(drain_error),
     .event_buffer(event_buffer),
@@ -293,6 +305,7 @@ module dtc_engine #(
   logic [127:0] deposit_count;
   logic [191:0] deposit_radius_sum;
   logic         new_label_valid;
+  logic         new_label_buffer;
   logic [6:0]   new_label_first;
   logic [5:0]   new_label_number;
   logic [7:0]   new_label_row;
@@ -304,11 +317,12 @@ module dtc_engine #(
   ) u_labeler (
     .clk(clk),
     .rst_n(reset_n_q),
-    .scan_start(scan_start),
     .row_valid(row_valid),
     .row_flush(row_flush),
+    .row_buffer(row_buffer),
     .row_index(row_index),
     .row_data(row_data),
+    .push_buffer(push_buffer),
     .pair_valid(pair_valid),
     .pair_keep(pair_keep),
     .pair_other(pair_other),
@@ -317,6 +331,7 @@ module dtc_engine #(
     .deposit_count(deposit_count),
     .deposit_radius_sum(deposit_radius_sum),
     .new_label_valid(new_label_valid),
+    .new_label_buffer(new_label_buffer),
     .new_label_first(new_label_first),
     .new_label_number(new_label_number),
     .new_label_row(new_label_row),
@@ -330,8 +345,8 @@ module dtc_engine #(
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      merge_push_data[s*MERGE_WIDTH +: MERGE_WIDTH] = {pair_keep[s*7 +: 7], pair_other[s*7 +: 7]};
-      deposit_push_data[s*DEPOSIT_WIDTH +: DEPOSIT_WIDTH] = {deposit_label[s*7 +: 7], deposit_count[s*8 +: 8], deposit_radius_sum[s*12 +: 12]};
+      merge_push_data[s*MERGE_WIDTH +: MERGE_WIDTH] = {pair_keep[s*7 +: LABEL_BITS], pair_other[s*7 +: LABEL_BITS]};
+      deposit_push_data[s*DEPOSIT_WIDTH +: DEPOSIT_WIDTH] = {deposit_label[s*7 +: LABEL_BITS], deposit_count[s*8 +: 8], deposit_radius_sum[s*12 +: 12]};
     end
   end
 
@@ -346,7 +361,8 @@ module dtc_engine #(
   ) u_merge_queue (
     .clk(clk),
     .rst_n(reset_n_q),
-    .clear(scan_start),
+    .hold(queue_hold),
+    .handover(table_init),
     .push_valid(pair_valid),
     .push_data(merge_push_data),
     .pop_valid(merge_pop_valid),
@@ -361,7 +377,8 @@ module dtc_engine #(
   ) u_deposit_queue (
     .clk(clk),
     .rst_n(reset_n_q),
-    .clear(scan_start),
+    .hold(queue_hold),
+    .handover(table_init),
     .push_valid(deposit_valid),
     .push_data(deposit_push_data),
     .pop_valid(deposit_pop_valid),
@@ -377,12 +394,12 @@ module dtc_engine #(
   logic [LABEL_ENTRIES*7-1:0]  table_root;
   logic [LABEL_ENTRIES*8-1:0]  table_count;
   logic [LABEL_ENTRIES*12-1:0] table_radius_sum;
-  logic [LABEL_ENTRIES*8-1:0]  table_start_row;
+  logic [LABEL_ENTRIES*16-1:0] table_start_row;
   logic                        union_busy;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      union_deposit_label[p*7 +: 7] = deposit_pop_data[p*DEPOSIT_WIDTH + 20 +: 7];
+      union_deposit_label[p*7 +: 7] = 7'(deposit_pop_data[p*DEPOSIT_WIDTH + 20 +: LABEL_BITS]);
       union_deposit_count[p*8 +: 8] = deposit_pop_data[p*DEPOSIT_WIDTH + 12 +: 8];
       union_deposit_radius_sum[p*12 +: 12] = deposit_pop_data[p*DEPOSIT_WIDTH +: 12];
     end
@@ -393,15 +410,16 @@ module dtc_engine #(
   ) u_union (
     .clk(clk),
     .rst_n(reset_n_q),
-    .init(scan_start),
+    .init(table_init),
     .merge_valid(merge_pop_valid & apply_enable),
-    .merge_a(merge_pop_data[13:7]),
-    .merge_b(merge_pop_data[6:0]),
+    .merge_a(7'(merge_pop_data[LABEL_BITS +: LABEL_BITS])),
+    .merge_b(7'(merge_pop_data[0 +: LABEL_BITS])),
     .deposit_valid(deposit_pop_valid & {2{apply_enable}}),
     .deposit_label(union_deposit_label),
     .deposit_count(union_deposit_count),
     .deposit_radius_sum(union_deposit_radius_sum),
     .new_label_valid(new_label_valid),
+    .new_label_buffer(new_label_buffer),
     .new_label_first(new_label_first),
     .new_label_number(new_label_number),
     .new_label_row(new_label_row),
@@ -425,6 +443,7 @@ module dtc_engine #(
     .rst_n(reset_n_q),
     .prepare(resolve_prepare),
     .start(resolve_start),
+    .buffer(event_buffer),
     .track_threshold(event_track_threshold),
     .veto_threshold(event_veto_threshold),
     .prompt_counts(prompt_counts),
@@ -449,11 +468,11 @@ module dtc_engine #(
     .lead_radius(lead_radius),
     .lead_row(lead_row),
     .tag(event_tag),
-    .tracks(event_tracks),
+    .tracks(event_tracks[8*event_buffer +: 8]),
     .labels(labels_issued),
     .label_overflow(label_overflow),
-    .track_cap(event_track_cap),
-    .early_eoe(event_early_eoe),
+    .track_cap(event_track_cap[event_buffer]),
+    .early_eoe(event_early_eoe[event_buffer]),
     .drain_error(drain_error),
     .config_error(event_config_error),
     .trig_valid(trig_valid),

@@ -1,7 +1,9 @@
 // Input stage of the engine. The west pins are registered, then each word is decoded.
 // No word is taken until 130 edges after reset is released, while the grid memories
 // are cleared. The decode splits tracks from packets, applies the track cap and the
-// end-of-event rule, and marks every track with the buffer index of its event.
+// end-of-event rule, and marks every track with the buffer index of its event. An end
+// is accepted when the labeler can take its event's scan at most two cycles late, and
+// a word is ignored while the event before last may still hold its buffer.
 module dtc_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,13 +22,16 @@ module dtc_input (
   output logic [7:0]  packet_tag,
   output logic        boundary,
   output logic        boundary_buffer,
-  output logic [7:0]  event_tracks,
-  output logic        event_track_cap,
-  output logic        event_early_eoe
+  output logic [1:0]  boundary_lag,
+  output logic [15:0] event_tracks,
+  output logic [1:0]  event_track_cap,
+  output logic [1:0]  event_early_eoe
 );
 
   localparam int CLOSED_EDGES = 130;
   localparam int EVENT_PERIOD = 382;
+  localparam int SCAN_CYCLES = 257;
+  localparam int MAX_LAG = 2;
   localparam int TRACK_CAP = 128;
 
   // Take window after reset
@@ -70,6 +75,11 @@ module dtc_input (
   end
 
   // Word decode
+  // A word within EVENT_PERIOD edges of the end before last is dropped whole, like a word
+  // during the memory clear, because that event's buffer and histogram may still be busy.
+  logic       word_open;
+  logic       word_valid;
+  logic       word_eoe;
   logic       is_track;
   logic       is_packet;
   logic       at_cap;
@@ -78,38 +88,58 @@ module dtc_input (
   logic       accept_eoe;
   logic       early_eoe;
   logic [7:0] tracks_next;
+  logic [9:0] lag_excess;
+  logic [1:0] lag_next;
 
   logic       parity_q;
   logic       first_q;
+  logic       before_last_q;
   logic [8:0] gap_q;
+  logic [8:0] gap_before_q;
+  logic [1:0] lag_q;
   logic [7:0] tracks_q;
   logic       track_cap_q;
   logic       early_eoe_q;
 
-  assign is_track = pin_valid_q & (pin_type_q == 2'b00);
-  assign is_packet = pin_valid_q & (pin_type_q == 2'b01);
+  assign word_open = ~before_last_q | (gap_before_q == 9'(EVENT_PERIOD));
+  assign word_valid = pin_valid_q & word_open;
+  assign word_eoe = pin_eoe_q & word_open;
+  assign is_track = word_valid & (pin_type_q == 2'b00);
+  assign is_packet = word_valid & (pin_type_q == 2'b01);
   assign at_cap = tracks_q == 8'(TRACK_CAP);
   assign take_track = is_track & ~at_cap;
   assign drop_track = is_track & at_cap;
-  assign accept_eoe = pin_eoe_q & (first_q | (gap_q == 9'(EVENT_PERIOD)));
-  assign early_eoe = pin_eoe_q & ~accept_eoe;
+  assign accept_eoe = word_eoe & (first_q | (10'(gap_q) >= 10'(SCAN_CYCLES - MAX_LAG) + 10'(lag_q)));
+  assign early_eoe = word_eoe & ~accept_eoe;
   assign tracks_next = tracks_q + 8'(take_track);
 
+  // Booking lag
+  // The scan of an event takes SCAN_CYCLES, so the next one starts late by what is left
+  // of it. An accepted end leaves at most MAX_LAG.
+  assign lag_excess = 10'(lag_q) + 10'(SCAN_CYCLES) - 10'(gap_q);
+  assign lag_next = (first_q || lag_excess[9] || (lag_excess == 10'd0)) ? 2'd0 : lag_excess[1:0];
+
   // Event state
-  // The gap counter saturates at the event period, so it reads the edges since the
-  // last accepted end-of-event whenever that matters.
+  // Both gap counters saturate at the event period, so each reads the edges since its
+  // end whenever that matters.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parity_q <= 1'b0;
       first_q <= 1'b1;
+      before_last_q <= 1'b0;
       gap_q <= '0;
+      gap_before_q <= '0;
+      lag_q <= '0;
       tracks_q <= '0;
       track_cap_q <= 1'b0;
       early_eoe_q <= 1'b0;
     end else if (accept_eoe) begin
       parity_q <= ~parity_q;
       first_q <= 1'b0;
+      before_last_q <= ~first_q;
       gap_q <= 9'd1;
+      gap_before_q <= (gap_q == 9'(EVENT_PERIOD)) ? gap_q : gap_q + 9'd1;
+      lag_q <= lag_next;
       tracks_q <= '0;
       track_cap_q <= 1'b0;
       early_eoe_q <= 1'b0;
@@ -117,22 +147,27 @@ module dtc_input (
       if (gap_q != 9'(EVENT_PERIOD)) begin
         gap_q <= gap_q + 9'd1;
       end
+      if (gap_before_q != 9'(EVENT_PERIOD)) begin
+        gap_before_q <= gap_before_q + 9'd1;
+      end
       tracks_q <= tracks_next;
       track_cap_q <= track_cap_q | drop_track;
       early_eoe_q <= early_eoe_q | early_eoe;
     end
   end
 
-  // Ended event
+  // Ended events, one record per buffer
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_tracks <= '0;
-      event_track_cap <= 1'b0;
-      event_early_eoe <= 1'b0;
-    end else if (accept_eoe) begin
-      event_tracks <= tracks_next;
-      event_track_cap <= track_cap_q | drop_track;
-      event_early_eoe <= early_eoe_q;
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        event_tracks[8*b +: 8] <= '0;
+        event_track_cap[b] <= 1'b0;
+        event_early_eoe[b] <= 1'b0;
+      end else if (accept_eoe && (parity_q == 1'(b))) begin
+        event_tracks[8*b +: 8] <= tracks_next;
+        event_track_cap[b] <= track_cap_q | drop_track;
+        event_early_eoe[b] <= early_eoe_q;
+      end
     end
   end
 
@@ -143,11 +178,13 @@ module dtc_input (
       packet_valid <= 1'b0;
       boundary <= 1'b0;
       boundary_buffer <= 1'b0;
+      boundary_lag <= '0;
     end else begin
       track_valid <= take_track;
       packet_valid <= is_packet;
       boundary <= accept_eoe;
       boundary_buffer <= parity_q;
+      boundary_lag <= lag_next;
     end
   end
 

@@ -5,17 +5,19 @@
 // total takes only the blob's leftmost previous run and its current cells, and the
 // blob's other carrying runs leave as one deposit, summed off a binary copy of the
 // carried totals. Pairs and deposits leave per two-bin slot, slot s for the previous run
-// that starts at radius 2s or 2s+1.
+// that starts at radius 2s or 2s+1. The flush row after row 255 ends the event: the
+// label count and overflow are kept for its word, and the next event's rows can follow.
 module dtc_labeler #(
   parameter int LABEL_ENTRIES = 64
 ) (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          scan_start,
   input  logic          row_valid,
   input  logic          row_flush,
+  input  logic          row_buffer,
   input  logic [7:0]    row_index,
   input  logic [63:0]   row_data,
+  output logic          push_buffer,
   output logic [15:0]   pair_valid,
   output logic [111:0]  pair_keep,
   output logic [111:0]  pair_other,
@@ -24,6 +26,7 @@ module dtc_labeler #(
   output logic [127:0]  deposit_count,
   output logic [191:0]  deposit_radius_sum,
   output logic          new_label_valid,
+  output logic          new_label_buffer,
   output logic [6:0]    new_label_first,
   output logic [5:0]    new_label_number,
   output logic [7:0]    new_label_row,
@@ -138,6 +141,8 @@ module dtc_labeler #(
   // Input register
   logic        input_valid_q;
   logic [7:0]  input_row_q;
+  logic        input_flush_q;
+  logic        input_buffer_q;
   logic [63:0] input_data_q;
 
   always_ff @(posedge clk) begin
@@ -151,6 +156,8 @@ module dtc_labeler #(
   always_ff @(posedge clk) begin
     if (row_valid) begin
       input_row_q <= row_index;
+      input_flush_q <= row_flush;
+      input_buffer_q <= row_buffer;
       input_data_q <= row_flush ? 64'd0 : row_data;
     end
   end
@@ -177,8 +184,6 @@ module dtc_labeler #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      previous_occupancy_q <= '0;
-    end else if (scan_start) begin
       previous_occupancy_q <= '0;
     end else if (input_valid_q) begin
       previous_occupancy_q <= current;
@@ -246,6 +251,8 @@ module dtc_labeler #(
   // First plan register
   logic             early_valid_q;
   logic [7:0]       early_row_q;
+  logic             early_flush_q;
+  logic             early_buffer_q;
   logic [SLOTS-1:0] early_current_run_q;
   logic [SLOTS-1:0] early_previous_run_q;
   logic [SLOTS-1:0] early_blob_last_q;
@@ -269,6 +276,8 @@ module dtc_labeler #(
   always_ff @(posedge clk) begin
     if (input_valid_q) begin
       early_row_q <= input_row_q;
+      early_flush_q <= input_flush_q;
+      early_buffer_q <= input_buffer_q;
       early_current_run_q <= current_run;
       early_previous_run_q <= previous_run;
       early_blob_last_q <= blob_last;
@@ -320,6 +329,8 @@ module dtc_labeler #(
   // Second plan register
   logic             plan_valid_q;
   logic [7:0]       plan_row_q;
+  logic             plan_flush_q;
+  logic             plan_buffer_q;
   logic [SLOTS-1:0] plan_current_run_q;
   logic [SLOTS-1:0] plan_previous_run_q;
   logic [SLOTS-1:0] plan_blob_last_q;
@@ -344,6 +355,8 @@ module dtc_labeler #(
   always_ff @(posedge clk) begin
     if (early_valid_q) begin
       plan_row_q <= early_row_q;
+      plan_flush_q <= early_flush_q;
+      plan_buffer_q <= early_buffer_q;
       plan_current_run_q <= early_current_run_q;
       plan_previous_run_q <= early_previous_run_q;
       plan_blob_last_q <= early_blob_last_q;
@@ -475,24 +488,18 @@ module dtc_labeler #(
         carry_sum_q[s] <= '0;
         carry_carry_q[s] <= '0;
       end
-    end else if (scan_start) begin
-      next_label_q <= '0;
-      label_room_q <= 7'(LABEL_ENTRIES);
-      overflow_q <= 1'b0;
-      carried_q <= '0;
-      for (int h = 0; h < SLOTS / 2; h++) begin
-        carried_pair_q[h] <= '0;
-      end
-      for (int s = 0; s < SLOTS; s++) begin
-        prev_label_q[s] <= NULL_LABEL;
-        carry_sum_q[s] <= '0;
-        carry_carry_q[s] <= '0;
-      end
     end else if (plan_valid_q) begin
-      next_label_q <= next_label_q + issued;
-      label_room_q <= label_room_q - issued;
-      if (row_overflow) begin
-        overflow_q <= 1'b1;
+      // The flush row leaves no run, so only the label counters need a new start.
+      if (plan_flush_q) begin
+        next_label_q <= '0;
+        label_room_q <= 7'(LABEL_ENTRIES);
+        overflow_q <= 1'b0;
+      end else begin
+        next_label_q <= next_label_q + issued;
+        label_room_q <= label_room_q - issued;
+        if (row_overflow) begin
+          overflow_q <= 1'b1;
+        end
       end
       carried_q <= total;
       for (int h = 0; h < SLOTS / 2; h++) begin
@@ -564,6 +571,7 @@ module dtc_labeler #(
   logic [7:0]       deposit_count_q [SLOTS];
   logic [11:0]      deposit_radius_q [SLOTS];
   logic             new_label_valid_q;
+  logic             push_buffer_q;
   logic [6:0]       new_label_first_q;
   logic [5:0]       new_label_number_q;
   logic [7:0]       new_label_row_q;
@@ -574,14 +582,15 @@ module dtc_labeler #(
       deposit_valid_q <= '0;
       new_label_valid_q <= 1'b0;
     end else begin
-      pair_valid_q <= (plan_valid_q & ~scan_start) ? pair : '0;
-      deposit_valid_q <= (plan_valid_q & ~scan_start) ? deposit : '0;
-      new_label_valid_q <= plan_valid_q & ~scan_start & (issued != '0);
+      pair_valid_q <= plan_valid_q ? pair : '0;
+      deposit_valid_q <= plan_valid_q ? deposit : '0;
+      new_label_valid_q <= plan_valid_q & (issued != '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (plan_valid_q) begin
+      push_buffer_q <= plan_buffer_q;
       new_label_first_q <= next_label_q;
       new_label_number_q <= 6'(issued);
       new_label_row_q <= plan_row_q;
@@ -612,7 +621,24 @@ module dtc_labeler #(
   assign new_label_first = new_label_first_q;
   assign new_label_number = new_label_number_q;
   assign new_label_row = new_label_row_q;
-  assign labels_issued = next_label_q;
-  assign label_overflow = overflow_q;
+  assign push_buffer = push_buffer_q;
+  assign new_label_buffer = push_buffer_q;
+
+  // Ended event's label count
+  logic [6:0] labels_issued_q;
+  logic       label_overflow_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      labels_issued_q <= '0;
+      label_overflow_q <= 1'b0;
+    end else if (plan_valid_q && plan_flush_q) begin
+      labels_issued_q <= next_label_q;
+      label_overflow_q <= overflow_q;
+    end
+  end
+
+  assign labels_issued = labels_issued_q;
+  assign label_overflow = label_overflow_q;
 
 endmodule

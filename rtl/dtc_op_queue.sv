@@ -2,16 +2,20 @@
 // Up to 16 pushes a cycle are compacted, lowest push slot first, into consecutive
 // places of a circular buffer kept in 16 banks, so each bank takes at most one write.
 // Up to POP_PORTS entries held at the start of a cycle leave in that cycle through
-// the pop registers, and pushes that do not fit after those pops are dropped.
+// the pop registers, and pushes that do not fit after those pops are dropped. Pushes
+// of the next event, while the table still serves the last one, are held at the tail
+// and never pop. At the handover the last event's entries left are dropped and the held
+// ones become live.
 module dtc_op_queue #(
   parameter int WIDTH      = 14,
   parameter int POP_PORTS  = 1,
-  parameter int DEPTH      = 64,
+  parameter int DEPTH      = 128,
   parameter int PUSH_PORTS = 16
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        clear,
+  input  logic                        hold,
+  input  logic                        handover,
   input  logic [PUSH_PORTS-1:0]       push_valid,
   input  logic [PUSH_PORTS*WIDTH-1:0] push_data,
   output logic [POP_PORTS-1:0]        pop_valid,
@@ -31,15 +35,19 @@ module dtc_op_queue #(
   logic [POINTER_BITS-1:0] head_q;
   logic [POINTER_BITS-1:0] tail_q;
   logic [LEVEL_BITS-1:0]   level_q;
+  logic [LEVEL_BITS-1:0]   held_q;
   logic                    overflow_q;
+  logic                    held_overflow_q;
   logic [POP_PORTS-1:0]    pop_valid_q;
   logic [WIDTH-1:0]        pop_data_q [POP_PORTS];
 
-  // Pops from the start-of-cycle level
+  // Pops from the start-of-cycle live level
+  logic [LEVEL_BITS-1:0] live;
   logic [LEVEL_BITS-1:0] pops;
   logic [LEVEL_BITS-1:0] room;
 
-  assign pops = (level_q > LEVEL_BITS'(POP_PORTS)) ? LEVEL_BITS'(POP_PORTS) : level_q;
+  assign live = level_q - held_q;
+  assign pops = handover ? '0 : (live > LEVEL_BITS'(POP_PORTS)) ? LEVEL_BITS'(POP_PORTS) : live;
   assign room = LEVEL_BITS'(DEPTH) - level_q + pops;
 
   // Push compaction
@@ -101,7 +109,7 @@ module dtc_op_queue #(
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       for (int r = 0; r < ROWS; r++) begin
-        if (bank_write[b] && !clear && (bank_row[b] == ROW_BITS'(r))) begin
+        if (bank_write[b] && (bank_row[b] == ROW_BITS'(r))) begin
           entry_q[b][r] <= bank_data[b];
         end
       end
@@ -114,18 +122,28 @@ module dtc_op_queue #(
       head_q <= '0;
       tail_q <= '0;
       level_q <= '0;
+      held_q <= '0;
       overflow_q <= 1'b0;
-    end else if (clear) begin
-      head_q <= '0;
-      tail_q <= '0;
-      level_q <= '0;
-      overflow_q <= 1'b0;
+      held_overflow_q <= 1'b0;
+    end else if (handover) begin
+      head_q <= head_q + POINTER_BITS'(live);
+      tail_q <= tail_q + POINTER_BITS'(accepted);
+      level_q <= held_q + LEVEL_BITS'(accepted);
+      held_q <= '0;
+      overflow_q <= held_overflow_q | dropped;
+      held_overflow_q <= 1'b0;
     end else begin
       head_q <= head_q + POINTER_BITS'(pops);
       tail_q <= tail_q + POINTER_BITS'(accepted);
       level_q <= level_q - pops + LEVEL_BITS'(accepted);
-      if (dropped) begin
+      if (hold) begin
+        held_q <= held_q + LEVEL_BITS'(accepted);
+      end
+      if (dropped && !hold) begin
         overflow_q <= 1'b1;
+      end
+      if (dropped && hold) begin
+        held_overflow_q <= 1'b1;
       end
     end
   end
@@ -154,7 +172,7 @@ module dtc_op_queue #(
         pop_valid_q[p] <= 1'b0;
         pop_data_q[p] <= '0;
       end else begin
-        pop_valid_q[p] <= ~clear & (LEVEL_BITS'(p) < pops);
+        pop_valid_q[p] <= LEVEL_BITS'(p) < pops;
         if (LEVEL_BITS'(p) < pops) begin
           pop_data_q[p] <= pop_read[p];
         end
@@ -170,7 +188,7 @@ module dtc_op_queue #(
   end
 
   assign pop_valid = pop_valid_q;
-  assign empty = level_q == '0;
+  assign empty = live == '0;
   assign overflow = overflow_q;
 
 endmodule

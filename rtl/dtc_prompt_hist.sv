@@ -1,16 +1,15 @@
 // Prompt-track histograms, one per event buffer, 32 bins of 4-bit saturating counts.
-// At each accepted end-of-event the other buffer's histogram is cleared. Its event has
-// been resolved by then, and the event that starts now is the next to fill it.
+// A histogram is cleared at its own event's release. The next event of that buffer
+// takes no word before then.
 module dtc_prompt_hist (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         increment_valid,
   input  logic         increment_buffer,
   input  logic [4:0]   increment_bin,
-  input  logic         boundary,
-  input  logic         boundary_buffer,
-  input  logic         read_buffer,
-  output logic [127:0] read_counts
+  input  logic         clear,
+  input  logic         clear_buffer,
+  output logic [255:0] read_counts
 );
 
   logic [3:0] count_q [2][32];
@@ -20,7 +19,7 @@ module dtc_prompt_hist (
       for (int i = 0; i < 32; i++) begin
         if (!rst_n) begin
           count_q[b][i] <= '0;
-        end else if (boundary && (boundary_buffer != 1'(b))) begin
+        end else if (clear && (clear_buffer == 1'(b))) begin
           count_q[b][i] <= '0;
         end else if (increment_valid && (increment_buffer == 1'(b)) && (increment_bin == 5'(i)) && (count_q[b][i] != 4'd15)) begin
           count_q[b][i] <= count_q[b][i] + 4'd1;
@@ -30,8 +29,10 @@ module dtc_prompt_hist (
   end
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      read_counts[4*i +: 4] = count_q[read_buffer][i];
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 32; i++) begin
+        read_counts[128*b + 4*i +: 4] = count_q[b][i];
+      end
     end
   end
 

@@ -2,7 +2,8 @@
 // pass of one or two labels a cycle marks the labels that were issued and whose start
 // row is not vetoed. From start, stage 1 marks the accepted clusters, stages 2 to 4
 // count them and pick the leading one in a tournament (most tracks, then lowest label),
-// and stages 5 to 7 divide its radius sum by its track count.
+// and stages 5 to 7 divide its radius sum by its track count. The event's buffer picks
+// its start rows and prompt histogram.
 module dtc_resolve #(
   parameter int LABEL_ENTRIES = 64
 ) (
@@ -10,14 +11,15 @@ module dtc_resolve #(
   input  logic                        rst_n,
   input  logic                        prepare,
   input  logic                        start,
+  input  logic                        buffer,
   input  logic [7:0]                  track_threshold,
   input  logic [3:0]                  veto_threshold,
-  input  logic [127:0]                prompt_counts,
+  input  logic [255:0]                prompt_counts,
   input  logic [6:0]                  labels_issued,
   input  logic [LABEL_ENTRIES*7-1:0]  root,
   input  logic [LABEL_ENTRIES*8-1:0]  count,
   input  logic [LABEL_ENTRIES*12-1:0] radius_sum,
-  input  logic [LABEL_ENTRIES*8-1:0]  start_row,
+  input  logic [LABEL_ENTRIES*16-1:0] start_row,
   output logic [6:0]                  accepted,
   output logic [7:0]                  lead_tracks,
   output logic [4:0]                  lead_radius,
@@ -31,47 +33,59 @@ module dtc_resolve #(
   localparam int STAGE_3_OUT = SIZE / 16;
   localparam int FINAL_LEVELS = (SIZE > 64) ? 3 : 2;
 
-  // The eligibility pass takes at most 48 cycles.
+  // The eligibility pass takes at most 49 cycles.
   localparam int LANES = (LABEL_ENTRIES + 47) / 48;
   localparam int STEPS = (LABEL_ENTRIES + LANES - 1) / LANES;
   localparam int PADDED = STEPS * LANES;
   localparam int STEP_BITS = $clog2(STEPS);
 
-  // Track threshold
+  // Track threshold and buffer
   // A threshold of zero acts as one, which also rejects clusters without tracks.
   logic [7:0] threshold_q;
+  logic       buffer_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       threshold_q <= '0;
+      buffer_q <= 1'b0;
     end else if (prepare) begin
       threshold_q <= (track_threshold == 8'd0) ? 8'd1 : track_threshold;
+      buffer_q <= buffer;
     end
   end
+
+  logic [LABEL_ENTRIES*8-1:0] event_start_row;
+  logic [127:0]               event_prompt;
+
+  assign event_start_row = start_row[LABEL_ENTRIES*8*buffer_q +: LABEL_ENTRIES*8];
+  assign event_prompt = prompt_counts[128*buffer_q +: 128];
 
   // Eligibility pass
   // The issued labels, the start rows, the veto threshold and the histogram hold still
   // from prepare on, so each label's veto bin is looked up once here instead of by one
-  // multiplexer per label in stage 1. The results shift in LANES at a time and end in
-  // label order after STEPS cycles.
+  // multiplexer per label in stage 1. The bins are registered before the histogram
+  // lookup, and the results shift in LANES at a time and end in label order.
   logic                 pass_active_q;
+  logic                 lookup_active_q;
   logic [STEP_BITS-1:0] step_q;
+  logic [STEP_BITS-1:0] lookup_step_q;
   logic [PADDED-1:0]    eligible_q;
   logic [LANES-1:0]     lane_eligible;
   logic [6:0]           lane_label [LANES];
   logic [4:0]           lane_bin [LANES];
+  logic [4:0]           lane_bin_q [LANES];
   logic [3:0]           lane_prompt [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_label[l] = 7'(step_q) * 7'(LANES) + 7'(l);
       lane_bin[l] = '0;
       for (int k = 0; k < STEPS; k++) begin
         if ((k * LANES + l < LABEL_ENTRIES) && (step_q == STEP_BITS'(k))) begin
-          lane_bin[l] = start_row[8*(k*LANES+l) + 3 +: 5];
+          lane_bin[l] = event_start_row[8*(k*LANES+l) + 3 +: 5];
         end
       end
-      lane_prompt[l] = prompt_counts[4*lane_bin[l] +: 4];
+      lane_label[l] = 7'(lookup_step_q) * 7'(LANES) + 7'(l);
+      lane_prompt[l] = event_prompt[4*lane_bin_q[l] +: 4];
       lane_eligible[l] = (lane_label[l] < labels_issued) & ((veto_threshold == 4'd0) | (lane_prompt[l] < veto_threshold));
     end
   end
@@ -79,20 +93,31 @@ module dtc_resolve #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_active_q <= 1'b0;
+      lookup_active_q <= 1'b0;
       step_q <= '0;
-    end else if (prepare) begin
-      pass_active_q <= 1'b1;
-      step_q <= '0;
-    end else if (pass_active_q) begin
-      step_q <= step_q + STEP_BITS'(1);
-      if (step_q == STEP_BITS'(STEPS - 1)) begin
-        pass_active_q <= 1'b0;
+    end else begin
+      lookup_active_q <= pass_active_q;
+      if (prepare) begin
+        pass_active_q <= 1'b1;
+        step_q <= '0;
+      end else if (pass_active_q) begin
+        step_q <= step_q + STEP_BITS'(1);
+        if (step_q == STEP_BITS'(STEPS - 1)) begin
+          pass_active_q <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pass_active_q) begin
+    lookup_step_q <= step_q;
+    for (int l = 0; l < LANES; l++) begin
+      lane_bin_q[l] <= lane_bin[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_active_q) begin
       eligible_q <= {lane_eligible, eligible_q[PADDED-1:LANES]};
     end
   end
@@ -118,7 +143,7 @@ module dtc_resolve #(
     accept = '0;
     for (int i = 0; i < LABEL_ENTRIES; i++) begin
       entry_count[i] = count[8*i +: 8];
-      entry_row[i] = start_row[8*i +: 8];
+      entry_row[i] = event_start_row[8*i +: 8];
       accept[i] = (root[7*i +: 7] == 7'(i)) & (entry_count[i] >= threshold_q) & eligible_q[i];
     end
   end

@@ -3,7 +3,8 @@
 // relinked to the smaller one in the same cycle. The loser's sums are folded into
 // the winner one cycle later. A deposit looks up its root in one cycle and adds into
 // it in the next, and a deposit whose root loses a merge in the lookup cycle adds into
-// that merge's winner instead, together with the fold.
+// that merge's winner instead, together with the fold. Start rows are kept per event
+// buffer, since the next event issues labels while resolve still reads the last one's.
 module dtc_union #(
   parameter int LABEL_ENTRIES = 64
 ) (
@@ -18,20 +19,21 @@ module dtc_union #(
   input  logic [15:0]                 deposit_count,
   input  logic [23:0]                 deposit_radius_sum,
   input  logic                        new_label_valid,
+  input  logic                        new_label_buffer,
   input  logic [6:0]                  new_label_first,
   input  logic [5:0]                  new_label_number,
   input  logic [7:0]                  new_label_row,
   output logic [LABEL_ENTRIES*7-1:0]  root,
   output logic [LABEL_ENTRIES*8-1:0]  count,
   output logic [LABEL_ENTRIES*12-1:0] radius_sum,
-  output logic [LABEL_ENTRIES*8-1:0]  start_row,
+  output logic [LABEL_ENTRIES*16-1:0] start_row,
   output logic                        busy
 );
 
   logic [6:0]  root_q [LABEL_ENTRIES];
   logic [7:0]  count_q [LABEL_ENTRIES];
   logic [11:0] radius_sum_q [LABEL_ENTRIES];
-  logic [7:0]  start_row_q [LABEL_ENTRIES];
+  logic [7:0]  start_row_q [2][LABEL_ENTRIES];
 
   logic       fold_valid_q;
   logic [LABEL_ENTRIES-1:0] fold_winner_q;
@@ -277,11 +279,13 @@ module dtc_union #(
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LABEL_ENTRIES; i++) begin
-      if (!rst_n) begin
-        start_row_q[i] <= '0;
-      end else if (start_write[i]) begin
-        start_row_q[i] <= new_label_row;
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < LABEL_ENTRIES; i++) begin
+        if (!rst_n) begin
+          start_row_q[b][i] <= '0;
+        end else if (start_write[i] && (new_label_buffer == 1'(b))) begin
+          start_row_q[b][i] <= new_label_row;
+        end
       end
     end
   end
@@ -292,7 +296,8 @@ module dtc_union #(
       root[i*7 +: 7] = root_q[i];
       count[i*8 +: 8] = count_q[i];
       radius_sum[i*12 +: 12] = radius_sum_q[i];
-      start_row[i*8 +: 8] = start_row_q[i];
+      start_row[i*8 +: 8] = start_row_q[0][i];
+      start_row[(LABEL_ENTRIES+i)*8 +: 8] = start_row_q[1][i];
     end
   end
 

@@ -7,6 +7,8 @@ module dtc_engine_tb;
   localparam int EXPECT_DEPTH = 1 << 10;
   localparam longint LATENCY = 350;
   localparam longint EVENT_PERIOD = 382;
+  localparam longint SCAN_CYCLES = 257;
+  localparam longint MAX_LAG = 2;
   localparam longint CLEAR_CYCLES = 130;
   localparam longint WATCHDOG_MARGIN = 2000;
   localparam int MAX_REPORTS = 40;
@@ -169,30 +171,51 @@ module dtc_engine_tb;
   endfunction
 
   // Accepted end-of-events
+  // A word under EVENT_PERIOD edges after the end before last is ignored. An end is
+  // accepted when it is the first, or when the last event's scan leaves it at most
+  // MAX_LAG cycles of lag.
   function automatic void derive_events();
     bit in_reset = 1'b1;
-    bit have_accepted = 1'b0;
+    int ends = 0;
     longint last_accepted = 0;
+    longint before_last = 0;
+    longint lag = 0;
     longint first_taken = 0;
     longint accepted[$];
+    int accepted_count = 0;
 
     for (int i = 1; i <= stim_count; i++) begin
       longint cycle = longint'(stim[i][127:100]);
       // A reset sampled at E+349 acts at E+350, with the word already out, so only E+1 to E+348 discard it.
       if (stim[i][98] === 1'b0) begin
-        if (have_accepted && cycle > last_accepted && cycle <= last_accepted + LATENCY - 2)
+        // Icarus cannot take the size of a local queue, so the count is kept beside it.
+        while (accepted_count > 0 && cycle > accepted[accepted_count - 1] && cycle <= accepted[accepted_count - 1] + LATENCY - 2) begin
           void'(accepted.pop_back());
+          accepted_count--;
+        end
         in_reset = 1'b1;
-        have_accepted = 1'b0;
+        ends = 0;
       end
       else begin
         if (in_reset)
           first_taken = cycle + CLEAR_CYCLES;
         in_reset = 1'b0;
-        if (stim[i][96] === 1'b1 && cycle >= first_taken && (!have_accepted || cycle - last_accepted >= EVENT_PERIOD)) begin
-          accepted.push_back(cycle);
-          have_accepted = 1'b1;
-          last_accepted = cycle;
+        if (stim[i][96] === 1'b1 && cycle >= first_taken && !(ends >= 2 && cycle - before_last < EVENT_PERIOD)) begin
+          if (ends == 0) begin
+            accepted.push_back(cycle);
+            accepted_count++;
+            lag = 0;
+            ends = 1;
+            last_accepted = cycle;
+          end
+          else if (cycle - last_accepted >= SCAN_CYCLES - MAX_LAG + lag) begin
+            accepted.push_back(cycle);
+            accepted_count++;
+            lag = (lag + SCAN_CYCLES > cycle - last_accepted) ? lag + SCAN_CYCLES - (cycle - last_accepted) : 0;
+            ends++;
+            before_last = last_accepted;
+            last_accepted = cycle;
+          end
         end
       end
     end

@@ -336,11 +336,12 @@ def test_no_merge_with_null():
 
 def test_queue_timing_and_drop_order():
     pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
-    pushes[0] = list(range(70))
+    pushes[0] = list(range(140))
     result = model.simulate_queue(pushes, 1)
-    assert result.dropped == list(range(64, 70))
+    assert model.QUEUE_DEPTH == 128
+    assert result.dropped == list(range(128, 140))
     assert result.popped[0] == (1, 0)
-    assert result.peak == 64
+    assert result.peak == 128
 
 
 def test_drain_check_counts_64_cycles():
@@ -350,7 +351,65 @@ def test_drain_check_counts_64_cycles():
     assert result.left_at_check == 0 and result.drain_cycles == 64
     pushes[model.FLUSH_ROW - 1] = [98, 99]
     result = model.simulate_queue(pushes, 1)
-    assert result.left_at_check == 0 and result.dropped == [63]
+    assert result.after_flush == 65 and result.left_at_check == 1 and not result.dropped
+    assert model.DRAIN_CHECK == 338
+
+
+def test_drain_window_shrinks_with_the_lag():
+    pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
+    pushes[model.FLUSH_ROW] = list(range(62))
+    assert [model.simulate_queue(pushes, 1, lag=lag).left_at_check for lag in (0, 1, 2)] == [0, 0, 0]
+
+    # The merge popped in the last cycle before the check at lag 1 is late at lag 2.
+    pushes[model.FLUSH_ROW] = list(range(63))
+    assert [model.simulate_queue(pushes, 1, lag=lag).left_at_check for lag in (0, 1, 2)] == [0, 0, 1]
+    result = model.simulate_queue(pushes, 1, lag=1)
+    assert result.popped[-1] == (model.FLUSH_ROW + model.DRAIN_CYCLES - 1, 62)
+
+    # the worst merge backlog at every lag
+    cells = patterns.merge_combs(255, 3)
+    for lag in (0, 1, 2):
+        clustering = model.Clustering(patterns.grid_from_cells(cells), lag=lag)
+        assert clustering.last_cycle == model.FLUSH_ROW + model.DRAIN_CYCLES - lag
+        assert not clustering.drain_error
+
+
+def test_held_entries_wait_for_the_handover():
+    pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
+    pushes[0] = ["a", "b"]
+    pushes[5] = ["c"]
+    result = model.simulate_queue(pushes, 1, handover=5, ahead=3)
+    # The last event's three entries pop in cycles 0 to 2; ours wait, none pops at the
+    # handover, and the first pops one cycle after it.
+    assert result.ahead_popped == 3 and result.ahead_discarded == 0
+    assert result.popped == [(6, "a"), (7, "b"), (8, "c")]
+    assert result.held_pushes == 2
+
+    # entries of the last event left at the handover are discarded
+    result = model.simulate_queue(pushes, 2, handover=5, ahead=20)
+    assert result.ahead_popped == 10 and result.ahead_discarded == 10
+    assert result.popped[0] == (6, "a") and result.shared_peak == 20
+
+    # without a handover after cycle 0 the last event's entries are gone
+    result = model.simulate_queue(pushes, 1, handover=-6, ahead=20)
+    assert result.ahead_popped == 0 and result.popped[0] == (1, "a")
+
+
+def test_held_entries_share_the_depth():
+    pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
+    pushes[0] = list(range(16))
+    pushes[1] = list(range(16, 32))
+    # 120 of the last event's entries, one pops a cycle, so cycle 0 has room for 9
+    result = model.simulate_queue(pushes, 1, handover=40, ahead=120)
+    assert result.dropped == list(range(9, 16)) + list(range(17, 32))
+    assert result.held_pushes == 10 and result.shared_peak == model.QUEUE_DEPTH
+
+    # The last event's entries left at the handover still fill their places in that cycle.
+    pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
+    pushes[3] = list(range(16))
+    result = model.simulate_queue(pushes, 1, depth=20, handover=3, ahead=10)
+    assert result.ahead_popped == 3 and result.ahead_discarded == 7
+    assert result.dropped == list(range(13, 16))
 
 
 @pytest.mark.parametrize("entries", [48, 64, 96])
@@ -363,34 +422,39 @@ def test_worst_patterns_drain_in_time(entries):
 
 def test_drain_error_when_the_merge_queue_overflows():
     pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
-    pushes[model.FLUSH_ROW] = list(range(65))
+    pushes[model.FLUSH_ROW] = list(range(129))
     result = model.simulate_queue(pushes, 1)
-    assert result.dropped == [64] and result.left_at_check == 0
+    assert result.dropped == [128] and result.left_at_check == 64
 
 
-def window_full(counts, pops):
-    """A window of rows first..last that pushes at least QUEUE_DEPTH + 1 + pops * (last - first)."""
+def window_full(counts, pops, depth):
+    """A window of rows first..last that pushes at least depth + 1 + pops * (last - first)."""
     pushed = 0
     best_start = 0
     for last, count in enumerate(counts):
         best_start = max(best_start, pops * last - pushed)
         pushed += count
-        if pushed - pops * last + best_start >= model.QUEUE_DEPTH + 1:
+        if pushed - pops * last + best_start >= depth + 1:
             return True
     return False
 
 
-def test_queue_drops_exactly_when_a_window_is_full():
+@pytest.mark.parametrize("depth", [64, model.QUEUE_DEPTH])
+def test_queue_drops_exactly_when_a_window_is_full(depth):
     rng = random.Random(9)
     outcomes = set()
     for _ in range(1000):
         pushes = [[] for _ in range(model.FLUSH_ROW + 1)]
         for row in rng.sample(range(model.FLUSH_ROW + 1), rng.randint(1, 40)):
             pushes[row] = list(range(rng.randint(1, 16)))
+        first = rng.randint(0, model.FLUSH_ROW)
+        for row in range(first, min(model.FLUSH_ROW + 1, first + rng.randint(0, 16))):
+            pushes[row] = list(range(rng.randint(8, 16)))
         for pops in (model.MERGE_POPS, model.DEPOSIT_POPS):
-            full = window_full([len(row) for row in pushes], pops)
-            result = model.simulate_queue(pushes, pops)
-            assert bool(result.dropped) == full and result.left_at_check == 0
+            full = window_full([len(row) for row in pushes], pops, depth)
+            result = model.simulate_queue(pushes, pops, depth)
+            assert bool(result.dropped) == full
+            assert result.left_at_check == max(0, result.after_flush - pops * model.DRAIN_CYCLES)
             outcomes.add((pops, full))
     assert len(outcomes) == 4
 
@@ -415,17 +479,19 @@ def test_queue_bounds_are_reached():
     trace = model.label_grid(patterns.grid_from_cells(comb), 96)
     assert len(comb) == 124 and [len(trace.pairs[row]) for row in (246, 249, 252, 255)] == [15] * 4
 
-    # Six rows of isolated cells put 96 deposits into 11 rows, where 85 already overflow the queue.
+    # Six rows of isolated cells put 96 deposits into 11 rows, where 85 already overflow a queue
+    # of 64. The queue of 128 takes them all.
     isolated = patterns.isolated_rows(range(200, 212, 2))
-    clustering = model.Clustering(patterns.grid_from_cells(isolated), label_entries=96)
+    clustering = model.Clustering(patterns.grid_from_cells(isolated), label_entries=96, queue_depth=64)
     assert [len(clustering.trace.deposits[row]) for row in range(201, 212, 2)] == [16] * 6
     assert sum(len(row) for row in clustering.trace.deposits) == (len(isolated) + clustering.trace.labels_issued) // 2
     assert len(clustering.deposits.dropped) == 12 and clustering.drain_error
+    assert not model.Clustering(patterns.grid_from_cells(isolated), label_entries=96).drain_error
     assert not model.Clustering(patterns.grid_from_cells(isolated)).drain_error
 
 
 def applied_entries(clustering):
-    last = model.FLUSH_ROW + model.DRAIN_CYCLES
+    last = clustering.last_cycle
     merges = [("merge", entry) for cycle, entry in clustering.merges.popped if cycle <= last]
     deposits = [("deposit", entry) for cycle, entry in clustering.deposits.popped if cycle <= last]
     return merges + deposits
@@ -496,7 +562,7 @@ def test_clear_window():
 
 def test_early_end_of_event():
     first = FIRST_TAKE + 5
-    words = {first: (0, 1, 0), first + 381: (1, 1, cell_track(5, 5)), first + 382: (0, 1, 0),
+    words = {first: (0, 1, 0), first + 254: (1, 1, cell_track(5, 5)), first + 382: (0, 1, 0),
              first + 383: (0, 1, 0), first + 764: (0, 1, 0)}
     engine = model.run(stimulus_with(words, first + 1200))
     cycles = [cycle for cycle, _ in engine.words()]
@@ -565,6 +631,175 @@ def test_config_error_accepts_no_cluster():
     assert sent[1] & ((1 << 28) - 1) == 0
 
 
+# Close ends
+
+def column_track(row, radius):
+    return model.track_word(0, 256 * row, 32 * radius, 15)
+
+
+def column_tracks(first_row, count):
+    return [column_track(first_row + index // 8, 4 * (index % 8)) for index in range(count)]
+
+
+STREAM_START = FIRST_TAKE + 1 + model.END_SPACING
+
+
+def close_stream(events, length=1600, **options):
+    """events: (edge, words) with the end on the last word, edges from STREAM_START, under
+    the default set with D0_CUT = 0. Returns the engine and the sent words without the
+    word of the set-up event."""
+    setup = STREAM_START - model.END_SPACING
+    words = {setup - 1: (1, 0, model.packet_word(model.D0_CUT, 0, 0x11)), setup: (0, 1, 0)}
+    for edge, tracks in events:
+        for index, data in enumerate(tracks):
+            words[STREAM_START + edge + index] = (1, int(index == len(tracks) - 1), data)
+    engine = model.run(stimulus_with(words, STREAM_START + length), **options)
+    sent = [(cycle - STREAM_START, model.unpack_word(word)) for cycle, word in engine.words()]
+    assert sent[0][0] == setup + model.LATENCY - STREAM_START
+    return engine, sent[1:]
+
+
+def column_fields(first_row, count, threshold=3):
+    """accepted, lead_tracks and lead_row of count tracks laid by column_tracks."""
+    columns = [count // 8 + (radius < count % 8) for radius in range(8)]
+    accepted = sum(1 for tracks in columns if tracks >= threshold)
+    lead = max(columns) if accepted else 0
+    return {"accepted": accepted, "lead_tracks": lead, "lead_row": first_row if accepted else 0,
+            "labels": sum(1 for tracks in columns if tracks)}
+
+
+def test_three_events_of_the_fault_report():
+    events = [(0, column_tracks(10, 128)), (382, [column_track(50, 0)]), (764, column_tracks(90, 64))]
+    engine, sent = close_stream(events)
+    assert [edge for edge, _ in sent] == [477, 732, 1177]
+    assert [fields["tracks"] for _, fields in sent] == [128, 1, 64]
+    assert not any(fields["early_eoe"] or fields["drain_error"] for _, fields in sent)
+    for (_, fields), row, count in zip(sent, (10, 50, 90), (128, 1, 64)):
+        assert {name: fields[name] for name in ("accepted", "lead_tracks", "lead_row", "labels")} \
+            == column_fields(row, count)
+    assert [record.lag for record in engine.records] == [0, 0, 2, 0]
+
+    # the old rule's outcome: no word at 732, and 65 tracks and 9 labels at 1177
+    assert not any(fields["tracks"] == 65 or fields["labels"] == 9 for _, fields in sent)
+
+
+def test_ten_events_382_cycles_apart():
+    counts = (100, 20, 128, 1, 64, 64, 10, 120, 5, 90)
+    events = [(index * model.EVENT_PERIOD, column_tracks(24 * index, count)) for index, count in enumerate(counts)]
+    engine, sent = close_stream(events, length=4200)
+    ends = [edge + count - 1 for (edge, _), count in zip(events, counts)]
+    assert len(sent) == 10
+    assert [edge for edge, _ in sent] == [end + model.LATENCY for end in ends]
+    assert [fields["tracks"] for _, fields in sent] == list(counts)
+    assert not any(fields["early_eoe"] for _, fields in sent)
+    for (_, fields), index, count in zip(sent, range(10), counts):
+        assert {name: fields[name] for name in ("accepted", "lead_tracks", "lead_row", "labels")} \
+            == column_fields(24 * index, count)
+    assert [fields["event_number"] for _, fields in sent] == list(range(1, 11))
+    assert [record.lag for record in engine.records[1:]] == [0, 0, 0, 2, 0, 0, 0, 0, 0, 0]
+
+
+@pytest.mark.parametrize("lag", [1, 2])
+def test_end_spacing_limit(lag):
+    # Ends 256 apart from a lag 0 end give lag 1, then lag 2.
+    first = FIRST_TAKE + 3
+    ends = [first, first + 256] + ([first + 512] if lag == 2 else [])
+    words = {end: (0, 1, 0) for end in ends}
+    last = ends[-1]
+    words[last + 254 + lag] = (0, 1, 0)
+    words[last + 255 + lag] = (0, 1, 0)
+    engine = model.run(stimulus_with(words, last + 700))
+    assert [record.lag for record in engine.records] == list(range(lag + 1)) + [min(2, lag + 1)]
+    assert [record.eoe_cycle for record in engine.records] == ends + [last + 255 + lag]
+    assert model.unpack_word(engine.records[-1].word)["early_eoe"] == 1
+    assert [cycle for cycle, _ in engine.words()][-1] == last + 255 + lag + model.LATENCY
+
+
+@pytest.mark.parametrize("kind", ["track", "eoe", "packet"])
+@pytest.mark.parametrize("lag", [0, 1, 2])
+def test_window_limit(kind, lag):
+    first = FIRST_TAKE + 3
+    second = first + 257 - lag
+    third = second + 382
+    words = {first: (0, 1, 0), second: (0, 1, 0), third: (0, 1, 0), third + 382: (0, 1, 0)}
+    limit = first + model.EVENT_PERIOD
+    if kind == "track":
+        words[limit - 1] = (1, 0, cell_track(60, 4))
+        words[limit] = (1, 0, cell_track(62, 8))
+    elif kind == "eoe":
+        words[limit - 1] = (1, 1, cell_track(60, 4))
+    else:
+        words[limit - 1] = (1, 0, model.packet_word(0x80, 1, 0x31))
+        words[limit] = (1, 0, model.packet_word(model.TRACK_THRESHOLD, 3, 0x32))
+    engine = model.run(stimulus_with(words, third + 382 + 400))
+    assert [record.lag for record in engine.records] == [0, lag, 0, 0]
+    assert limit - 1 not in engine.taken and limit in engine.taken
+    fields = [model.unpack_word(word) for _, word in engine.words()]
+    if kind == "track":
+        assert fields[2]["tracks"] == 1 and engine.records[2].event.track_words == [cell_track(62, 8)]
+    elif kind == "eoe":
+        assert fields[2]["tracks"] == 0 and fields[2]["early_eoe"] == 0
+
+        # the same word one cycle later is taken, and early
+        del words[limit - 1]
+        words[limit] = (1, 1, cell_track(60, 4))
+        fields = [model.unpack_word(word) for _, word in model.run(stimulus_with(words, third + 800)).words()]
+        assert fields[2]["tracks"] == 1 and fields[2]["early_eoe"] == 1
+    else:
+        assert fields[3]["tag"] == 0x32 and fields[3]["config_error"] == 0
+
+
+SHARED_LATER = patterns.merge_combs(7, 2)
+
+
+def shared_queues(**options):
+    """The worst merge backlog, then an event 255 cycles on whose first rows push merges."""
+    worst = [column_track(row, radius) for row, radius in worst_case.WORST_MERGE]
+    later = [column_track(row, radius) for row, radius in SHARED_LATER]
+    backlog_end = len(worst) - 1
+    return close_stream([(0, worst), (backlog_end + model.END_SPACING - len(later) + 1, later)], 900, **options)
+
+
+def test_shared_queues_keep_each_event_apart():
+    engine, sent = shared_queues()
+    backlog, shared = engine.records[1], engine.records[2]
+    assert shared.lag == 2
+    assert shared.clustering.schedule["handover"] == model.RELEASE - model.END_SPACING - model.ROW_PUSH - 2
+    assert shared.clustering.schedule["ahead"] == (worst_case.WORST_MERGE_BACKLOG, 1)
+    assert shared.clustering.merges.held_pushes == 30 and shared.clustering.merges.ahead_discarded == 0
+    assert backlog.clustering.merges.after_flush == worst_case.WORST_MERGE_BACKLOG
+    assert all(cycle > shared.clustering.schedule["handover"] for cycle, _ in shared.clustering.merges.popped)
+    assert not backlog.clustering.drain_error and not shared.clustering.drain_error
+
+    # Each word has the clusters of its own event alone.
+    for record, cells in ((backlog, worst_case.WORST_MERGE), (shared, SHARED_LATER)):
+        assert record.clustering.clusters() == model.Clustering(patterns.grid_from_cells(cells)).clusters()
+    assert [(fields["accepted"], fields["lead_tracks"], fields["lead_row"]) for _, fields in sent] \
+        == [(3, 31, 248), (2, 31, 3)]
+
+
+def test_shared_queues_drop_the_next_event_at_a_smaller_depth():
+    # At a depth of 48 the 15 merges held in cycle 4 fit beside 33 of the last event's. In
+    # cycle 7 it still has 31, one pops, so 3 of the next 15 fit.
+    engine, sent = shared_queues(queue_depth=48)
+    backlog, shared = engine.records[1], engine.records[2]
+    assert not backlog.clustering.drain_error
+    assert len(shared.clustering.merges.dropped) == 12 and shared.clustering.drain_error
+    assert shared.clustering.merges.held_pushes == 18 and shared.clustering.merges.shared_peak == 48
+    assert [fields["drain_error"] for _, fields in sent] == [0, 1]
+
+
+def test_queue_places_run_on_across_events():
+    engine, _ = shared_queues()
+    places = [record.clustering.schedule["places"] for record in engine.records]
+    merges = [len(record.clustering.merges.popped) for record in engine.records]
+    deposits = [len(record.clustering.deposits.popped) for record in engine.records]
+    assert places[0] == (0, 0)
+    for index in (1, 2):
+        assert places[index] == (sum(merges[:index]) % model.QUEUE_DEPTH, sum(deposits[:index]) % model.QUEUE_DEPTH)
+    assert places[2][0] > 0
+
+
 def test_track_cap():
     words = {FIRST_TAKE + index: (1, 0, cell_track(index, 3)) for index in range(128)}
     words[FIRST_TAKE + 128] = (1, 0, model.packet_word(model.TRACK_THRESHOLD, 1, 1))
@@ -572,6 +807,23 @@ def test_track_cap():
     engine = model.run(stimulus_with(words, FIRST_TAKE + 500))
     fields = model.unpack_word(engine.words()[0][1])
     assert fields["tracks"] == 128 and fields["track_cap"] == 1 and fields["lead_tracks"] == 128
+
+
+def test_reset_starts_the_spacing_again():
+    first = FIRST_TAKE
+    words = {first: (0, 1, 0), first + 256: (0, 1, 0)}
+    stimulus = stimulus_with(words, first + 2000)
+    reset = first + 300
+    stimulus[reset] = (0, 0, 0, 0)
+    take = reset + 1 + model.CLEAR_CYCLES
+    stimulus[take] = (1, 0, 1, 0)
+    stimulus[take + 1] = (1, 1, 0, cell_track(5, 5))
+    stimulus[take + 255] = (1, 0, 1, 0)
+    engine = model.run(stimulus)
+    assert [(record.eoe_cycle, record.lag) for record in engine.records] == [(first, 0), (first + 256, 1),
+                                                                            (take, 0), (take + 255, 2)]
+    assert model.unpack_word(engine.records[-1].word)["tracks"] == 1
+    assert engine.records[2].clustering.schedule["places"] == (0, 0)
 
 
 def test_reset_discards_pending_word():

@@ -13,14 +13,15 @@ module dtc_resolve_tb;
   logic                        reset_n_q;
   logic                        prepare = 1'b0;
   logic                        start = 1'b0;
+  logic                        buffer = 1'b0;
   logic [7:0]                  track_threshold = '0;
   logic [3:0]                  veto_threshold = '0;
-  logic [127:0]                prompt_counts = '0;
+  logic [255:0]                prompt_counts = '0;
   logic [6:0]                  labels_issued = '0;
   logic [LABEL_ENTRIES*7-1:0]  root = '0;
   logic [LABEL_ENTRIES*8-1:0]  count = '0;
   logic [LABEL_ENTRIES*12-1:0] radius_sum = '0;
-  logic [LABEL_ENTRIES*8-1:0]  start_row = '0;
+  logic [LABEL_ENTRIES*16-1:0] start_row = '0;
   logic [6:0]                  accepted;
   logic [7:0]                  lead_tracks;
   logic [4:0]                  lead_radius;
@@ -33,6 +34,7 @@ module dtc_resolve_tb;
     .rst_n(reset_n_q),
     .prepare(prepare),
     .start(start),
+    .buffer(buffer),
     .track_threshold(track_threshold),
     .veto_threshold(veto_threshold),
     .prompt_counts(prompt_counts),
@@ -58,6 +60,9 @@ module dtc_resolve_tb;
   int with_lead = 0;
   int ties = 0;
   int vetoed = 0;
+  int other_differs = 0;
+  int other_rows_differ = 0;
+  int other_histogram_differs = 0;
   int seed;
 
   function automatic void fail(string text);
@@ -68,20 +73,48 @@ module dtc_resolve_tb;
   int unsigned roots [LABEL_ENTRIES];
   int unsigned counts [LABEL_ENTRIES];
   int unsigned sums [LABEL_ENTRIES];
-  int unsigned rows [LABEL_ENTRIES];
-  int unsigned histogram [32];
+  int unsigned rows [2][LABEL_ENTRIES];
+  int unsigned histogram [2][32];
+
+  // Reference result of one event buffer's start rows and histogram
+  typedef struct {
+    int unsigned accepted;
+    int unsigned tracks;
+    int unsigned radius;
+    int unsigned row;
+    bit          tie;
+    int unsigned vetoed;
+  } result_t;
+
+  function automatic result_t reference(int bank, int histogram_bank, int unsigned labels, int unsigned threshold, int unsigned veto);
+    result_t result;
+    result = '{0, 0, 0, 0, 0, 0};
+    for (int i = 0; i < labels; i++) begin
+      if (roots[i] != i || counts[i] == 0 || counts[i] < threshold) continue;
+      if (veto != 0 && histogram[histogram_bank][rows[bank][i] >> 3] >= veto) begin
+        result.vetoed++;
+        continue;
+      end
+      result.accepted++;
+      if (counts[i] == result.tracks) result.tie = 1'b1;
+      if (counts[i] > result.tracks) begin
+        result.tracks = counts[i];
+        result.radius = sums[i] / counts[i];
+        result.row = rows[bank][i];
+      end
+    end
+    return result;
+  endfunction
 
   initial begin
-    int unsigned want_accepted;
-    int unsigned want_tracks;
-    int unsigned want_radius;
-    int unsigned want_row;
+    result_t     want;
+    result_t     other;
+    int          bank;
     int unsigned count_range;
     int unsigned threshold;
     int unsigned veto;
     int unsigned labels;
     int unsigned gap;
-    bit          tie_seen;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -98,51 +131,49 @@ module dtc_resolve_tb;
         counts[i] = ($urandom_range(0, 3) == 0) ? 0 : $urandom_range(1, count_range);
         sums[i] = $urandom_range(0, 31 * counts[i]);
         if ($urandom_range(0, 7) == 0) sums[i] = 31 * counts[i];
-        rows[i] = $urandom_range(0, 255);
+        rows[0][i] = $urandom_range(0, 255);
+        rows[1][i] = ($urandom_range(0, 3) == 0) ? rows[0][i] : $urandom_range(0, 255);
       end
-      for (int b = 0; b < 32; b++) histogram[b] = ($urandom_range(0, 1) == 0) ? 0 : $urandom_range(0, 15);
+      for (int b = 0; b < 32; b++) begin
+        histogram[0][b] = ($urandom_range(0, 1) == 0) ? 0 : $urandom_range(0, 15);
+        histogram[1][b] = ($urandom_range(0, 2) == 0) ? histogram[0][b] : (($urandom_range(0, 1) == 0) ? 0 : $urandom_range(0, 15));
+      end
+      bank = $urandom_range(0, 1);
       threshold = ($urandom_range(0, 5) == 0) ? $urandom_range(0, 255) : $urandom_range(0, 6);
       veto = $urandom_range(0, 15);
       labels = ($urandom_range(0, 3) == 0) ? LABEL_ENTRIES : $urandom_range(0, LABEL_ENTRIES);
 
-      // Reference
-      want_accepted = 0;
-      want_tracks = 0;
-      want_radius = 0;
-      want_row = 0;
-      tie_seen = 1'b0;
-      for (int i = 0; i < labels; i++) begin
-        if (roots[i] != i || counts[i] == 0 || counts[i] < threshold) continue;
-        if (veto != 0 && histogram[rows[i] >> 3] >= veto) begin
-          vetoed++;
-          continue;
-        end
-        want_accepted++;
-        if (counts[i] == want_tracks) tie_seen = 1'b1;
-        if (counts[i] > want_tracks) begin
-          want_tracks = counts[i];
-          want_radius = sums[i] / counts[i];
-          want_row = rows[i];
-        end
-      end
-      if (want_tracks != 0) with_lead++;
-      if (tie_seen) ties++;
+      // Reference, and the result the other buffer's start rows and histogram would give
+      want = reference(bank, bank, labels, threshold, veto);
+      other = reference(1 - bank, bank, labels, threshold, veto);
+      if (other.accepted != want.accepted || other.row != want.row) other_rows_differ++;
+      other = reference(bank, 1 - bank, labels, threshold, veto);
+      if (other.accepted != want.accepted || other.row != want.row) other_histogram_differs++;
+      other = reference(1 - bank, 1 - bank, labels, threshold, veto);
+      vetoed += want.vetoed;
+      if (want.tracks != 0) with_lead++;
+      if (want.tie) ties++;
+      if (other.accepted != want.accepted || other.row != want.row) other_differs++;
 
       // Start rows, histogram, labels and thresholds, then prepare
       // While the eligibility pass runs, the sums and roots still change as they do
       // while the queues drain, so they carry random values until start.
-      for (int i = 0; i < LABEL_ENTRIES; i++) begin
-        start_row[8*i +: 8] = 8'(rows[i]);
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < LABEL_ENTRIES; i++) begin
+          start_row[(b*LABEL_ENTRIES+i)*8 +: 8] = 8'(rows[b][i]);
+        end
+        for (int k = 0; k < 32; k++) prompt_counts[128*b + 4*k +: 4] = 4'(histogram[b][k]);
       end
-      for (int b = 0; b < 32; b++) prompt_counts[4*b +: 4] = 4'(histogram[b]);
+      buffer = 1'(bank);
       track_threshold = 8'(threshold);
       veto_threshold = 4'(veto);
       labels_issued = 7'(labels);
       prepare = 1'b1;
       @(negedge clk);
       prepare = 1'b0;
-      gap = ($urandom_range(0, 1) == 0) ? PASS_CYCLES + 1 : $urandom_range(PASS_CYCLES + 1, PASS_CYCLES + 20);
+      gap = ($urandom_range(0, 1) == 0) ? PASS_CYCLES + 2 : $urandom_range(PASS_CYCLES + 2, PASS_CYCLES + 20);
       for (int c = 1; c < gap; c++) begin
+        buffer = 1'($urandom);
         for (int i = 0; i < LABEL_ENTRIES; i++) begin
           root[7*i +: 7] = 7'($urandom);
           count[8*i +: 8] = 8'($urandom);
@@ -162,12 +193,14 @@ module dtc_resolve_tb;
       start = 1'b0;
       repeat (STAGES - 1) @(negedge clk);
 
-      if ({accepted, lead_tracks, lead_radius, lead_row} !== {7'(want_accepted), 8'(want_tracks), 5'(want_radius), 8'(want_row)})
-        fail($sformatf("trial %0d: accepted %0d lead %0d/%0d/%0d, expected %0d lead %0d/%0d/%0d", trial,
-                       accepted, lead_tracks, lead_radius, lead_row, want_accepted, want_tracks, want_radius, want_row));
+      if ({accepted, lead_tracks, lead_radius, lead_row} !== {7'(want.accepted), 8'(want.tracks), 5'(want.radius), 8'(want.row)})
+        fail($sformatf("trial %0d buffer %0d: accepted %0d lead %0d/%0d/%0d, expected %0d lead %0d/%0d/%0d (other buffer %0d lead %0d/%0d/%0d)", trial, bank,
+                       accepted, lead_tracks, lead_radius, lead_row, want.accepted, want.tracks, want.radius, want.row,
+                       other.accepted, other.tracks, other.radius, other.row));
     end
-    $display("seed %0d: %0d trials, %0d with a leading cluster, %0d with tied leaders, %0d clusters vetoed", seed, TRIALS, with_lead, ties, vetoed);
-    if (with_lead < TRIALS / 4 || ties < TRIALS / 10 || vetoed < TRIALS) fail("stimulus did not reach every case");
+    $display("seed %0d: %0d trials, %0d with a leading cluster, %0d with tied leaders, %0d clusters vetoed, %0d where the other buffer would change the result (%0d by its start rows, %0d by its histogram)",
+             seed, TRIALS, with_lead, ties, vetoed, other_differs, other_rows_differ, other_histogram_differs);
+    if (with_lead < TRIALS / 4 || ties < TRIALS / 10 || vetoed < TRIALS || other_differs < TRIALS / 4 || other_rows_differ < TRIALS / 10 || other_histogram_differs < TRIALS / 10) fail("stimulus did not reach every case");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -15,13 +15,14 @@ module dtc_union_tb;
   logic [15:0]                 deposit_count;
   logic [23:0]                 deposit_radius_sum;
   logic                        new_label_valid;
+  logic                        new_label_buffer;
   logic [6:0]                  new_label_first;
   logic [5:0]                  new_label_number;
   logic [7:0]                  new_label_row;
   logic [LABEL_ENTRIES*7-1:0]  root;
   logic [LABEL_ENTRIES*8-1:0]  count;
   logic [LABEL_ENTRIES*12-1:0] radius_sum;
-  logic [LABEL_ENTRIES*8-1:0]  start_row;
+  logic [LABEL_ENTRIES*16-1:0] start_row;
   logic                        busy;
 
   dtc_union #(
@@ -38,6 +39,7 @@ module dtc_union_tb;
     .deposit_count(deposit_count),
     .deposit_radius_sum(deposit_radius_sum),
     .new_label_valid(new_label_valid),
+    .new_label_buffer(new_label_buffer),
     .new_label_first(new_label_first),
     .new_label_number(new_label_number),
     .new_label_row(new_label_row),
@@ -59,7 +61,7 @@ module dtc_union_tb;
   int model_root [LABEL_ENTRIES];
   int model_count [LABEL_ENTRIES];
   int model_radius [LABEL_ENTRIES];
-  int model_start [LABEL_ENTRIES];
+  int model_start [2][LABEL_ENTRIES];
   bit model_fold_valid;
   int model_fold_winner;
   int model_fold_loser;
@@ -181,7 +183,7 @@ module dtc_union_tb;
     if (new_label_valid) begin
       for (int i = 0; i < LABEL_ENTRIES; i++) begin
         if (i >= int'(new_label_first) && i < int'(new_label_first) + int'(new_label_number)) begin
-          model_start[i] = int'(new_label_row);
+          model_start[new_label_buffer][i] = int'(new_label_row);
         end
       end
     end
@@ -204,8 +206,10 @@ module dtc_union_tb;
       if (int'(count[i*8 +: 8]) != model_count[i] || int'(radius_sum[i*12 +: 12]) != model_radius[i]) begin
         fail($sformatf("entry %0d sums %0d/%0d, expected %0d/%0d", i, count[i*8 +: 8], radius_sum[i*12 +: 12], model_count[i], model_radius[i]));
       end
-      if (int'(start_row[i*8 +: 8]) != model_start[i]) begin
-        fail($sformatf("entry %0d start row %0d, expected %0d", i, start_row[i*8 +: 8], model_start[i]));
+      for (int b = 0; b < 2; b++) begin
+        if (int'(start_row[(b*LABEL_ENTRIES+i)*8 +: 8]) != model_start[b][i]) begin
+          fail($sformatf("entry %0d start row %0d in bank %0d, expected %0d", i, start_row[(b*LABEL_ENTRIES+i)*8 +: 8], b, model_start[b][i]));
+        end
       end
     end
     checks++;
@@ -249,6 +253,7 @@ module dtc_union_tb;
     deposit_count = 16'($urandom);
     deposit_radius_sum = 24'($urandom);
     new_label_valid = 1'b0;
+    new_label_buffer = 1'($urandom);
     new_label_first = 7'($urandom);
     new_label_number = 6'($urandom);
     new_label_row = 8'($urandom);
@@ -274,6 +279,10 @@ module dtc_union_tb;
     deposit_count[port*8 +: 8] = 8'(tracks);
     deposit_radius_sum[port*12 +: 12] = 12'(radius);
   endtask
+
+  function automatic int bank_row(int bank, int i);
+    return int'(start_row[(bank*LABEL_ENTRIES+i)*8 +: 8]);
+  endfunction
 
   function automatic int entry_count(int i);
     return int'(count[i*8 +: 8]);
@@ -306,7 +315,8 @@ module dtc_union_tb;
       model_root[i] = i;
       model_count[i] = 0;
       model_radius[i] = 0;
-      model_start[i] = 0;
+      model_start[0][i] = 0;
+      model_start[1][i] = 0;
       plain_parent[i] = i;
       plain_count[i] = 0;
       plain_radius[i] = 0;
@@ -382,17 +392,49 @@ module dtc_union_tb;
     check_value("repeat leaves busy low", int'(busy), 0);
     compare_plain("repeats");
 
-    // Start rows
+    // Start rows, one bank per event buffer: a write to one bank leaves the other alone
     new_label_valid = 1'b1;
+    new_label_buffer = 1'b0;
     new_label_first = 7'd0;
     new_label_number = 6'd16;
     new_label_row = 8'd3;
     step();
     new_label_valid = 1'b1;
+    new_label_buffer = 1'b0;
     new_label_first = 7'(LABEL_ENTRIES - 5);
     new_label_number = 6'd5;
     new_label_row = 8'd200;
     step();
+    new_label_valid = 1'b1;
+    new_label_buffer = 1'b1;
+    new_label_first = 7'd4;
+    new_label_number = 6'd8;
+    new_label_row = 8'd77;
+    step();
+    check_value("bank 0 start row of 5 after a bank 1 write", bank_row(0, 5), 3);
+    check_value("bank 1 start row of 5", bank_row(1, 5), 77);
+    check_value("bank 1 start row of 3", bank_row(1, 3), 0);
+    new_label_valid = 1'b1;
+    new_label_buffer = 1'b1;
+    new_label_first = 7'(LABEL_ENTRIES - 1);
+    new_label_number = 6'd1;
+    new_label_row = 8'd255;
+    step();
+    check_value("bank 0 last start row after a bank 1 write", bank_row(0, LABEL_ENTRIES - 1), 200);
+    check_value("bank 1 last start row", bank_row(1, LABEL_ENTRIES - 1), 255);
+    new_label_valid = 1'b1;
+    new_label_buffer = 1'b0;
+    new_label_first = 7'd0;
+    new_label_number = 6'd12;
+    new_label_row = 8'd9;
+    step();
+    check_value("bank 1 start row of 5 after a bank 0 write", bank_row(1, 5), 77);
+    check_value("bank 0 start row of 5 rewritten", bank_row(0, 5), 9);
+
+    // Start rows are kept through init
+    init = 1'b1;
+    step();
+    check_value("bank 1 start row of 5 after init", bank_row(1, 5), 77);
 
     // Random merges and deposits over a few rounds, with init between them
     for (int round = 0; round < 30; round++) begin
@@ -409,8 +451,9 @@ module dtc_union_tb;
             deposit(p, int'($urandom % 32'(span)), int'($urandom % 3), int'($urandom % 40));
           end
         end
-        if (($urandom % 50) == 0) begin
+        if (($urandom % 20) == 0) begin
           new_label_valid = 1'b1;
+          new_label_buffer = 1'($urandom);
           new_label_first = 7'($urandom % 32'(LABEL_ENTRIES));
           new_label_number = 6'($urandom % 17);
           new_label_row = 8'($urandom);

@@ -21,6 +21,10 @@ done
 mkdir -p "$build"
 cd "$root"
 
+# Results of an earlier run must never stand in for this one's
+rm -f "$build"/*.result
+rm -rf "$build/mutants"
+
 command -v verilator > /dev/null || { echo "FAIL unit tests: verilator not found"; exit 1; }
 command -v python3 > /dev/null || { echo "FAIL unit tests: python3 not found"; exit 1; }
 
@@ -66,8 +70,23 @@ mutants=(
   "coinciding_adds_lost@dtc_union@union_48@assign combine = deposit_ok[0] & deposit_ok[1] & (deposit_target[0] == deposit_target[1]);@assign combine = 1'b0;"
   "no_redirect@dtc_union@union_48@redirect[p] = relink & (a_wins ? (deposit_root[p] == root_b) : (deposit_root[p] == root_a));@redirect[p] = 1'b0;"
   "room_without_pops@dtc_op_queue@deposit_queue@assign room = LEVEL_BITS'(DEPTH) - level_q + pops;@assign room = LEVEL_BITS'(DEPTH) - level_q;"
-  "overflow_not_set@dtc_op_queue@merge_queue@if (dropped) begin@if (1'b0) begin"
+  "overflow_not_set@dtc_op_queue@merge_queue@if (dropped && !hold) begin@if (1'b0) begin"
   "no_rotation@dtc_op_queue@deposit_queue@bank_place[b] = 4'(b) - tail_q[3:0];@bank_place[b] = 4'(b);"
+  "held_entries_pop@dtc_op_queue@merge_queue@assign live = level_q - held_q;@assign live = level_q;"
+  "held_entries_pop_deposit@dtc_op_queue@deposit_queue@assign live = level_q - held_q;@assign live = level_q;"
+  "handover_keeps_leftovers@dtc_op_queue@deposit_queue@head_q <= head_q + POINTER_BITS'(live);@head_q <= head_q;"
+  "pop_at_handover@dtc_op_queue@merge_queue@assign pops = handover ? '0 : @assign pops = 1'b0 ? '0 : "
+  "held_overflow_lost@dtc_op_queue@merge_queue@overflow_q <= held_overflow_q | dropped;@overflow_q <= dropped;"
+  "held_overflow_on_live@dtc_op_queue@deposit_queue@if (dropped && !hold) begin@if (dropped) begin"
+  "empty_counts_held@dtc_op_queue@merge_queue@assign empty = live == '0;@assign empty = level_q == '0;"
+  "held_released_when_hold_falls@dtc_op_queue@deposit_queue@if (hold) begin@held_q <= '0; if (hold) begin"
+  "labels_not_reset_at_flush@dtc_labeler@labeler_48@if (plan_flush_q) begin@if (1'b0) begin"
+  "overflow_not_reset_at_flush@dtc_labeler@labeler_48@        overflow_q <= 1'b0;@        overflow_q <= overflow_q;"
+  "live_label_count@dtc_labeler@labeler_48@assign labels_issued = labels_issued_q;@assign labels_issued = next_label_q;"
+  "labels_taken_every_row@dtc_labeler@labeler_48@end else if (plan_valid_q && plan_flush_q) begin@end else if (plan_valid_q) begin"
+  "push_buffer_early@dtc_labeler@labeler_48@push_buffer_q <= plan_buffer_q;@push_buffer_q <= early_buffer_q;"
+  "start_bank_inverted@dtc_union@union_48@start_write[i] && (new_label_buffer == 1'(b))@start_write[i] && (new_label_buffer != 1'(b))"
+  "start_rows_both_banks@dtc_union@union_48@end else if (start_write[i] && (new_label_buffer == 1'(b))) begin@end else if (start_write[i]) begin"
 )
 if [ "$full" -eq 1 ]; then
   mutants+=(
@@ -124,7 +143,7 @@ if [ "$mutants_wanted" -eq 1 ]; then
   for mutant in "${mutants[@]}"; do
     IFS='@' read -r name unit config find replace <<< "$mutant"
     dir="$build/mutants/$name"
-    rm -rf "$dir"
+    rm -rf "$dir" "$dir.result"
     mkdir -p "$dir"
     if ! FIND="$find" REPLACE="$replace" python3 - "rtl/$unit.sv" "$dir/$unit.sv" <<'PY'
 import os, sys
