@@ -37,7 +37,38 @@ estimate_parasitics -global_routing
 report_stage "after slew and load repair"
 
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 0 -max_utilization 75
+
+# Hold margins by endpoint
+# Clock uncertainty set on a pin replaces the clock's own, so each pin gets
+# the SDC's hold uncertainty plus the difference of its margin over the
+# register margin. The free ports stay out: scan_en reaches every flop.
+set sdc_file [open [dict get $sdc_files $flow_mode]]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> clock_hold_uncertainty]} {
+    error "no hold uncertainty in [dict get $sdc_files $flow_mode]"
+}
+
+set data_inputs [get_ports -quiet [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $flow_free_ports || [get_clocks -quiet $name] ne ""} continue
+    set name
+}]]
+set port_registers [dict create]
+foreach path_end [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [$path_end pin]]
+    dict set port_registers [get_full_name $cell] $cell
+}
+set port_clock_pins [get_pins -of_objects [dict values $port_registers] -filter "is_clock"]
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $grt_hold_margin_port_ps - $grt_hold_margin_ps}] $port_clock_pins
+
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_name" *] -filter "is_clock"]
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $grt_hold_margin_sram_ps - $grt_hold_margin_ps}] $sram_clock_pins
+puts "hold margins: $grt_hold_margin_ps ps, [llength $port_clock_pins] port registers $grt_hold_margin_port_ps ps, [llength $sram_clock_pins] SRAM clock pins $grt_hold_margin_sram_ps ps"
+
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_utilization 75
+unset_clock_uncertainty -hold $port_clock_pins
+unset_clock_uncertainty -hold $sram_clock_pins
 # Hold buffers and resized cells load nets that repair_design left within
 # its margin, so slew and load are repaired once more.
 repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct

@@ -86,12 +86,17 @@ set min_clock_layer M4
 # Timed on the same endpoints of r7 (scripts/report_wire_gap.tcl), the
 # fitted wire model read the 500 worst setup endpoints at most 11.2 ps
 # better than their extraction in nine cases of ten, and hold at FF 4.5 ps.
-# The platform's model read setup 55.5 ps better. Hold takes the largest
-# gap instead: 16.4 ps at FF in r9b, and in r9 scan_in[1] went from +9.9 ps
-# at global route to -5.9 ps at SS in sign-off. Slew and load were not
+# The platform's model read setup 55.5 ps better. Slew and load were not
 # measured that way and take 10%.
 set grt_setup_margin_ps 15
-set grt_hold_margin_ps 20
+# Hold takes the largest gap of each kind of endpoint, measured on r19
+# against its sign-off (scripts/report_hold_gap.tcl): 12.2 ps between
+# registers, 24.9 ps into the SRAMs and 15.0 ps from scan_in[1] (15.8 ps in
+# r9). Paths from input ports and into SRAMs get their extra margin as hold
+# uncertainty on the capturing clock pins.
+set grt_hold_margin_ps 12
+set grt_hold_margin_port_ps 20
+set grt_hold_margin_sram_ps 25
 set grt_slew_margin_pct 10
 set grt_cap_margin_pct 10
 # The ECO's slew rounds aim this many percent under the kit's slew limit,
