@@ -663,16 +663,45 @@ Hold at FF      5.1 ps           4.5 ps
 =============== ================ ================
 
 The repair at global route aims at 15 ps of setup, which covers that gap
-with a few ps to spare, and at 20 ps of hold. The hold margin was 10 ps up
-to r9, where the path from ``scan_in[1]`` to its chain's first flop read
-+9.9 ps at global route and lost 15.8 ps on its extraction. Slew and load
-are repaired to 10% under their limits. A fanout limit of 32 applies to that
-repair, and ``repair_design`` splits such a net with its smallest buffer
-without coming back to the new net's slew, so it runs a second time at
-once, and a third time after hold repair, whose buffers load nets already
-repaired. In r14, with one pass, two such BUFx2 drove 32 loads each over 86
-and 102 um and routed at up to 342 ps against 320 (run record "r14: where
-the slew misses come from").
+with a few ps to spare. Slew and load are repaired to 10% under their
+limits. A fanout limit of 32 applies to that repair, and ``repair_design``
+splits such a net with its smallest buffer without coming back to the new
+net's slew, so it runs a second time at once, and a third time after hold
+repair, whose buffers load nets already repaired. In r14, with one pass, two
+such BUFx2 drove 32 loads each over 86 and 102 um and routed at up to 342 ps
+against 320 (run record "r14: where the slew misses come from").
+
+Hold takes its margin from the largest gap of each kind of endpoint. The
+hold margin was 10 ps up to r9, where the path from ``scan_in[1]`` to its
+chain's first flop read +9.9 ps at global route and lost 15.8 ps on its
+extraction, and 20 ps for every endpoint from r11 to r19. Most endpoints
+lose far less. On r19 we timed each hold endpoint on the global-route
+estimate (the worse of SS and FF) and took sign-off's worst slack over both
+modes and all three corners (``scripts/report_hold_gap.tcl``). Over the
+endpoints under 40 ps on the estimate, the gap was:
+
+=============================== ========= ======== ======== ========
+Endpoint                        Endpoints Median   99th     Largest
+=============================== ========= ======== ======== ========
+Scan link, one clock driver     5,750     0.8 ps   3.5 ps   11.8 ps
+Scan link, two clock drivers    2,384     1.0 ps   9.7 ps   12.2 ps
+D pin, one clock driver         389       1.4 ps   3.0 ps   3.9 ps
+D pin, two clock drivers        1,269     1.9 ps   10.2 ps  12.0 ps
+SRAM input                      170       6.8 ps   23.4 ps  24.9 ps
+D pin from an input port        53        -4.6 ps  -0.2 ps  1.6 ps
+SI pin from ``scan_in``         5         5.7 ps   7.9 ps   15.0 ps
+=============================== ========= ======== ======== ========
+
+Nearly every endpoint is worst at FF in sign-off. The estimate reads the
+clock tree about 15 ps slower than the extraction at FF, which cancels where
+both registers hang on one driver. Between two drivers the leaves move apart
+by up to about 11 ps, and long data wires, such as the SRAMs' write masks,
+add the rest. So the repair at global route aims at 12 ps
+between registers, at 20 ps on paths from the input ports and at 25 ps into
+the SRAMs, whose gap the old margin did not cover. The extra margin of the
+last two is set as hold uncertainty on the capturing clock pins for the
+repair alone. Before that repair, r19's registers sat mostly between 12 and
+20 ps: at 12 ps the repair takes about 570 buffers where 20 ps took 3,176.
 
 After routing, two ECO stages work on the extracted wires. The first swaps
 the Vt of cells in place, which keeps every wire: failing setup paths to

@@ -58,6 +58,7 @@ r20a 7038d7a   detailed placement -143.5     -20.1      --     --       --    15
 r20  8bb566e   detailed placement -1.5       -0.006     --     --       --    15,975       `r20 <r20-close-events-trial.rst>`_
 r20  8bb566e   clock tree         -9.5       -0.010     +5.0   --       --    16,332       `r20 <r20-close-events-trial.rst>`_
 r20  8bb566e   global route       -8.8       -35.0      -22.7  0        --    16,497       `r20 <r20-close-events-trial.rst>`_
+r21  638ae0d   global route       -5.1       -0.024     +12.0  0        --    13,975       `r21 <r21-hold-margins.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -109,3 +110,5 @@ release; its sign-off failed only ``rebuilt`` and ``record``, by design.
 r20a and r20 took branch ``events-255`` (two events in flight) from an empty
 build folder to detailed placement and into global route, where r20 was
 stopped before its hold repair (its hold figure is from before that repair).
+r21 is main's flow with hold margins by endpoint at global route, from an
+empty build folder through global route.
