@@ -142,22 +142,24 @@ Not checked
 -----------
 
 Nothing after global route: no detailed route, extraction, ECO or sign-off,
-so the new margins are not yet confirmed on this layout. The gaps were
-measured on one layout (r19), against a global route made afresh on its
-database, and a fresh route reads hold lower than the stage's own state
-after its incremental routes. On r21's database a fresh route read the
-worst register endpoint at +4.9 ps at FF (``u_deposit_queue.entry_q[0][71]_reg/SI``,
-a scan link between two clock drivers), with 58 register endpoints under
-12 ps, the worst port path at +14.2 ps and the worst SRAM input at +27.0
-ps; on r19's database it read +13.0 ps where the stage had read +19.3. So
-some register paths may lose more than the 12 ps margin before sign-off. Two register endpoints there lost 12.0 and
-12.2 ps, so a register path repaired to exactly 12 ps can land a fraction of
-a picosecond under zero at sign-off. The flow's hold Vt swap on the
-extracted wires, and the ECO that adds buffers, would then have to mend it;
-the second routed with 50 shorts on r14's database. The SRAM figures rest
-on the SRAM's typical-only view. Delay cells in place of buffers were not
-tried: 2,860 of the 2,953 cells that r19 buffered at global route for hold
-took a single buffer, so fewer cells per endpoint would save little. The scan
-links between clock drivers that still need buffers (421) could go with a
-chain order that steps only from a later to an earlier leaf, which needs the
-clock arrivals at the stitch and was not tried.
+so the new margins are not yet confirmed on this layout.
+
+The gaps were measured on one layout (r19), against a global route made
+afresh on its database. Two register endpoints there lost 12.0 and 12.2 ps.
+A fresh route also reads hold lower than the stage's own state after its
+incremental routes: on r19's database it read +13.0 ps where the stage had
+read +19.3. On r21's database a fresh route read the worst register
+endpoint at +4.9 ps at FF (``u_deposit_queue.entry_q[0][71]_reg/SI``, a scan
+link between two clock drivers), with 58 register endpoints under 12 ps, the
+worst port path at +14.2 ps and the worst SRAM input at +27.0 ps. So some
+register paths may end under zero at sign-off. The flow's hold Vt swap on
+the extracted wires, and the ECO that adds buffers, would then have to mend
+them, and the second routed with 50 shorts on r14's database. The SRAM
+figures rest on the SRAM's typical-only view.
+
+Delay cells in place of buffers were not tried: 2,860 of the 2,953 cells
+that r19 buffered at global route for hold took a single buffer, so fewer
+cells per endpoint would save little. The scan links between clock drivers
+that still need buffers (421) could go with a chain order that steps only
+from a later to an earlier leaf, which needs the clock arrivals at the
+stitch and was not tried.
