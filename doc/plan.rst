@@ -558,9 +558,11 @@ Floorplan
 
 The RTL was frozen at commit e68cedc, and releases 1.0 to 1.2 were built
 from it. A later RTL change needs a reason from a report, a review or a
-failing test, written in its commit. The only one so far is the
-configuration-error gate of the output unit (commit e14aa59), and the outline
-stays as fixed at the freeze.
+failing test, written in its commit. There are two so far, the
+configuration-error gate of the output unit (commit e14aa59) and the mend for
+ends 255 cycles apart (commit f4aaaa3), and the outline stays as fixed at the
+freeze. The second change brought the netlist to 58.5% of the core, a miss of
+the 52% target that stands in ``signoff/pending``.
 
 The outline is fixed from the frozen netlist. It is a 2:1 rectangle, long
 east-west, sized for 52% utilization of cells and macros over the core, with
@@ -584,25 +586,33 @@ settings), and the floorplan stops if a netlist no longer fits it at the
 placement density of 62%.
 
 Data flows west to east, and each group of units gets a region sized from its
-synthesized cell area at 70% density, in that order:
+synthesized cell area at 70% density over the full core height, in that
+order. The space left over goes into gaps beside the SRAM columns, twice as
+much on their pin sides, where the SRAM inputs take hold buffers. The table
+below is for main's netlist (run r22b).
 
 ============== ================================================ ========== ========
 Region         Holds                                            Width (um) Cells
 ============== ================================================ ========== ========
-West strip     Input, configuration, extrapolation, histograms  16.6       9,405
+West strip     Input, configuration, extrapolation, histograms  16.3       9,183
 SRAM column A  Buffer 0, rows 0 to 127 south and 128 to 255     8.4        2 SRAMs
                north, mirrored so that the pins face east
-Channel        Fill, event control, labeler, both queues        91.8       47,711
+Channel        Fill, event control, labeler, both queues        107.2      53,127
 SRAM column B  Buffer 1, pins facing west into the channel      8.4        2 SRAMs
-Centre-east    The label table (``dtc_union``), square           55.7       16,914
-East strip     Resolve and output, next to the ``trig_`` pins   11.3       7,362
+Centre-east    The label table (``dtc_union``)                  31.6       18,582
+East strip     Resolve and output, next to the ``trig_`` pins   12.5       8,483
 ============== ================================================ ========== ========
 
 The channel is the widest region because the labeler and its 16-port queues
 are most of the logic. It sits between the two columns, so both buffers' read
 data reaches the labeler over the channel, and only the cell addresses of the
-fill go east over column A and the three queue pops over column B. The table
-is square so that the relink broadcast from its centre stays short.
+fill go east over column A and the three queue pops over column B. Up to
+release 1.2 the table region was square, to keep the relink broadcast short.
+With the 128-deep queues that left 0.7 um on the pin side of column B, the
+placer put queue cells on both sides of the column, and global route
+overflowed there (run r22). Sized over the full height, the table still
+came out compact: in r22b the merge loop had +295.7 ps after placement,
+against +218.7 ps with the square region.
 
 The SRAM pins are all on one long edge on M4. Column A is mirrored, so both
 columns face the channel. Each SRAM has a 2 um keep-out. Every SRAM pin must

@@ -131,16 +131,13 @@ dict for {region area} $region_area {
 }
 set fence_density [expr {max(0.70, $fenced_area / ($core_height * $logic_width * 0.85))}]
 
-# The label table is one compact, square region, so that the relink
-# broadcast from its centre stays short; the other regions run the full core
-# height.
+# Every region runs the full core height. The regions only set the SRAM
+# columns, since placement takes the fences out, and a square table region
+# (as up to release 1.2) left the channel too narrow for the 128-deep queues:
+# in run r22 they spilled past column B and global route overflowed there.
 set free_width $logic_width
 dict for {region area} $region_area {
-    if {$region eq "union"} {
-        set width [expr {min(sqrt($area / $fence_density), $core_height)}]
-    } else {
-        set width [expr {$area / ($core_height * $fence_density)}]
-    }
+    set width [expr {$area / ($core_height * $fence_density)}]
     dict set region_width $region $width
     set free_width [expr {$free_width - $width}]
 }
@@ -179,11 +176,6 @@ take union [dict get $region_width union]
 take union_east [dict get $gap_width union_east]
 take east [dict get $region_width east]
 dict set boxes east [lreplace [dict get $boxes east] 2 2 [expr {$margin + $core_width}]]
-set union_height [expr {[dict get $region_area union] / ($fence_density * [dict get $region_width union])}]
-set union_lower [expr {$bottom + round(($core_height - $union_height) / 2 / $row_height) * $row_height}]
-set union_upper [expr {$union_lower + ceil($union_height / $row_height) * $row_height}]
-dict set boxes union [lreplace [dict get $boxes union] 1 1 $union_lower]
-dict set boxes union [lreplace [dict get $boxes union] 3 3 $union_upper]
 
 # SRAM columns
 # Column A holds buffer 0 and column B buffer 1, the low phi half south and
