@@ -17,6 +17,7 @@ Floorplan (``check-floorplan``)      column A's south SRAM turned to R0        e
 Floorplan, pins on tracks            r5's own placement, north SRAMs off-track exit 1 --
 Floorplan, starting utilization      utilization read on r9's stitched         exit 1 exit 0
                                      database (49.3%), synthesis buffers out
+Floorplan, pending utilization row   row present, figure 52.1% (r21)          exit 1 exit 0
 Loop slack (``report-loops``)        root registers renamed, or unclocked      exit 1 exit 0
 Loop slack, every register clocked   one root register's clock pin cut (r8)    exit 1 exit 0
 Four-state reset (``check-reset-x``) reset of ``trig_valid`` removed           exit 1 exit 0
@@ -138,6 +139,15 @@ Once placement removed the synthesis buffers, the floorplan check read the
 utilization on the stitched database, 49.3% of the core, and failed CI
 (clean clone of commit 6d3c02f) against 52% +- 2. It now reads the
 floorplan's own database, 52.2% on the same build, and passes.
+
+With the close end-of-events the netlist reads 58.5% (run r22), and the miss
+stands in ``signoff/pending`` under ``starting_utilization``. The check then
+prints the figure as pending and passes. It fails when the row is there and
+the figure is within the target, so that the row cannot outlive the miss:
+on main's floorplan database before the change (52.1%, run r21) with the row
+present it failed (``FAIL: starting utilization 52.1% of the core (52% +- 2),
+and signoff/pending lists no miss of it``), and on r22's database without the
+row it failed as before.
 
 Spare cells
 -----------

@@ -1,5 +1,5 @@
 r20: two events in flight, a trial up to global route
-====================================================
+=====================================================
 
 r20 is the change that takes events ending 255 cycles apart (branch
 ``events-255``, commit 8bb566e, built on main's a1bba20), run on an empty build folder from synthesis into global
@@ -8,7 +8,9 @@ change costs in cells, area and timing before the next layout. It was meant to
 stop after global route, because the label-table fault stays open and the next
 layout is to carry both mends, and it was stopped during global route's hold
 repair, once the cell count was clear. An earlier start of the same flow on commit
-7038d7a (r20a) was taken to detailed placement only.
+7038d7a (r20a) was taken to detailed placement only. The branch was not
+kept. The change was built again on main, with the same schedule and narrower
+queue entries, as commit f4aaaa3 (run r22).
 
 Why
 ---

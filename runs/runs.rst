@@ -59,6 +59,9 @@ r20  8bb566e   detailed placement -1.5       -0.006     --     --       --    15
 r20  8bb566e   clock tree         -9.5       -0.010     +5.0   --       --    16,332       `r20 <r20-close-events-trial.rst>`_
 r20  8bb566e   global route       -8.8       -35.0      -22.7  0        --    16,497       `r20 <r20-close-events-trial.rst>`_
 r21  638ae0d   global route       -5.1       -0.024     +12.0  0        --    13,975       `r21 <r21-hold-margins.rst>`_
+r22  f4aaaa3   detailed placement 0.0        0          --     --       --    15,650       `r22 <r22-events-trial.rst>`_
+r22  f4aaaa3   clock tree         -0.1       -0.0001    +4.9   --       --    15,969       `r22 <r22-events-trial.rst>`_
+r22  f4aaaa3   global route       stopped    --         --     167      --    --           `r22 <r22-events-trial.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -111,4 +114,7 @@ r20a and r20 took branch ``events-255`` (two events in flight) from an empty
 build folder to detailed placement and into global route, where r20 was
 stopped before its hold repair (its hold figure is from before that repair).
 r21 is main's flow with hold margins by endpoint at global route, from an
-empty build folder through global route.
+empty build folder through global route. r22 took main with the close
+end-of-events (f4aaaa3) from an empty build folder into global route, which
+stopped on its overflow; r22b is the same netlist on the full-height
+floorplan, from one ``make signoff`` of a clean checkout.

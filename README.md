@@ -8,7 +8,9 @@ The block is **signed off** as release 1.2: one `make signoff` from a clean chec
 
 Release 1.2 carries 858 spare cells in 45 islands in its base layers, and the flow has a metal-only ECO stage. Both were rehearsed on a real change of function in `eco/config_error` (run r18e, below).
 
-Main has moved on from 1.2 and is not signed off as it stands. Its RTL, specification, model and vectors carry that configuration-error rule (an event whose configuration set has the error bit accepts no cluster), and its shift-mode constraints now time every scan link and scan output, where 1.2's timed only the links into free registers. Run r19 laid main out once as a trial (commit 2218052, [runs/r19-shift-timing.rst](runs/r19-shift-timing.rst)): its sign-off failed only `rebuilt` and `record`, which compare a build with 1.2's views and figures, and the shift mode met setup and hold at every corner with all 9,423 SI pins and 8 `scan_out` ports timed. Two faults against the requirements remain in main's function and are open below. A mend of the first is built and verified on branch `events-255` but does not fit the frozen outline, so it is not merged (run r20, [runs/r20-close-events-trial.rst](runs/r20-close-events-trial.rst)). The next release is to carry both mends in a new layout.
+Main has moved on from 1.2 and is not signed off as it stands. Its RTL, specification, model and vectors carry the configuration-error rule (an event whose configuration set has the error bit accepts no cluster), and its shift-mode constraints time every scan link and scan output, where 1.2's timed only the links into free registers. Run r19 laid that main out once as a trial (commit 2218052, [runs/r19-shift-timing.rst](runs/r19-shift-timing.rst)): its sign-off failed only `rebuilt` and `record`, which compare a build with 1.2's views and figures, and the shift mode met setup and hold at every corner with all 9,423 SI pins and 8 `scan_out` ports timed.
+
+Main now also takes end-of-events as close as 255 cycles apart, as the requirements allow, and each event gets its own trigger word, still 350 cycles after its end (commit f4aaaa3). That costs about 8,100 cells, mostly in 128-deep queues, and the starting utilization at the frozen outline rose from 52.1% to 58.5%, a miss listed in `signoff/pending`. Run r22 took that netlist through global route as a trial ([runs/r22-events-trial.rst](runs/r22-events-trial.rst)) and overflowed beside SRAM column B, which the floorplan of commit a7ba3a8 mends (r22b). The global-route hold repair now takes its margin by kind of endpoint, which took r19's netlist from 4,429 hold buffers to 1,994 (run r21, [runs/r21-hold-margins.rst](runs/r21-hold-margins.rst)). The label-table fault is still open, so the next release is not built yet.
 
 Release 1.1 builds from main with `make signoff FLOW_RELEASE=1.1`, which takes 1.1's block settings from `flow/release-1.1` (no spare kit) and main's stage scripts, whose changes since 1.1 act only on spare cells and on the dates in the GDS and SPEF. That build was not run. Commit 9874a6e builds 1.1 as released. `FLOW_RELEASE=1.0` still selects release 1.0's stage scripts (run r15 rebuilt r12 with them). A build of either now fails `rebuilt` and `record` against 1.2's views and figures by design.
 
@@ -54,10 +56,11 @@ Closed:
 - The metal-only ECO stage (`make eco-metal`, `flow/eco_metal.tcl`): a patch of spare connections, cuts and clock joins, with no cell added, removed, moved, resized or swapped, and only the changed nets routed again; `make check-base` compares cells and the layers under M1 with the base.
 - The rehearsal of a change of function on r18's base (run r18e, [runs/r18e-eco-rehearsal.rst](runs/r18e-eco-rehearsal.rst)): an event whose configuration set has the error bit accepts no cluster. The layout change uses three spare cells. The rule is now in main's RTL, specification, model and vectors (commit e14aa59), so `eco/config_error` stays in the tree, outside the build and CI, and runs at commit bf4452e, release 1.2's base.
 - Shift-mode constraints that time every scan link and `scan_out` port (`scan_en` held on the scan flops' SE pins), with `make check-scan-timing`, which fails on any untimed one, in CI on the stitched database and in the own checks on the final one. Measured on r19.
-- The queue bounds at 48 entries: nothing is left at the drain check for any grid, an event pushes at most half its cells as merge pairs, and `model/queue_bounds.py` (in CI) closes the deposit windows, so no event of 128 tracks sets `drain_error` (the plan's Worst-case queue backlog; no margin on deposits). At 64 entries the bound does not close, and at 96 a drop exists.
+- The queue bounds at 48 entries: one event pushes at most 64 merge pairs and 88 deposits, so it never fills a 128-deep queue, and what it leaves after its flush row (60 pairs, 64 deposits) is out by its drain check at every lag. Across a handover, with the next event's entries held behind the last event's backlog, the queues hold at most 119 pairs and 124 deposits of 128. `model/queue_bounds.py` (in CI) closes both (the plan's Worst-case queue backlog; 4 deposits to spare). At 64 entries the bound does not close across a handover.
 - Release hashes repeat: the GDS is written with its dates cleared and every SPEF with a fixed `*DATE`, and the SHA-256 of the GDS, netlists and SPEF are in each release's run record.
 - The specification ([doc/interface.rst](doc/interface.rst)), the plan with its floorplan, clocking, wire model, margins and ECO readiness ([doc/plan.rst](doc/plan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst)).
-- The bit-exact model in `model/`, the RTL with `LABEL_ENTRIES` = 48 (frozen at e68cedc, with the configuration-error gate since), and its self-checking bench (`tb/dtc_engine_tb.sv`).
+- The bit-exact model in `model/`, the RTL with `LABEL_ENTRIES` = 48 (frozen at e68cedc, with the configuration-error gate and the close end-of-events since), and its self-checking bench (`tb/dtc_engine_tb.sv`).
+- End-of-events as close as 255 cycles apart (commit f4aaaa3). An end is accepted 255 + L cycles after the last one, where L (0 to 2) is the lag of the last event's scan start, and a word under 382 cycles after the end-of-event before last is ignored (interface, Events and the end-of-event rule). Each buffer keeps its own timer, record, snapshot, start rows and histogram, and the queues hold the next event's entries until the table passes at the last release. The bench's `errors` run carries the three-event stream (words at +477, +732 and +1177 with 128, 1 and 64 tracks), ten events 382 cycles apart with 1 to 128 tracks, and both rules' limits at lags 1 and 2, and these vectors fail on the RTL before the change. The `veto` run catches a histogram kept or cleared wrongly in any one bin. Model tests (113), unit benches (8 runs and 27 broken copies, 9 datapath runs and 26 broken copies), the bench, coverage and mutants (27 of 30, 17 of 20 in control) pass in CI.
 - The flow in `flow/` from synthesis to GDS and the views: synthesis that keeps register arrays one word wide (so the `rtl` check pairs every register), synthesis buffers removed before placement, spare islands on the global placement, clock gates cloned to 8 registers within 30 um ahead of the scan stitch, scan chains ordered by clone that start next to their ports, a clock tree with no buffers below the gates and its leaves sized for balance, a wire model fitted to the extraction with repair margins from the measured gap, global route with slew repair after the fanout split and after hold repair, detailed route, an ECO by Vt swap that keeps every wire, and an ECO that adds buffers and routes their nets again.
 - The hand-off views (`make views`) and their comparison with flat timing (`make compare-views`). The integration notes (Views) give what the chip takes off the models' slack.
 - The project's own checks on r18's final database. Each was seen failing once on a bad input ([runs/own-checks.rst](runs/own-checks.rst)).
@@ -66,11 +69,12 @@ Closed:
 
 Open:
 - The register clock spread is 62.8 ps at SS against the plan's 50 ps. What is left comes from the free registers' trunk, whose last nets drive up to 11 leaves over up to 96 um ([runs/r13-clock-attempts.rst](runs/r13-clock-attempts.rst)). Not taken up in 1.2.
-- Hold buffers are 4,322 against 1.1's target of fewer than 4,194. Of r16's, 1,230 sat on scan links with one clock driver at both ends, which only the 20 ps hold margin at global route asks for. Not taken up in 1.2.
+- Hold buffers: 4,322 in 1.2 against 1.1's target of fewer than 4,194. The global-route repair now aims at 12 ps between registers, 20 ps from input ports and 25 ps into the SRAMs, from the largest gap of each kind of endpoint between r19's global route and its sign-off, and r21 took r19's netlist through global route with 1,994 hold buffers in all (r19: 4,429). Two register endpoints of r19 lost 12.0 and 12.2 ps to sign-off, so a few may need the Vt-swap ECO; no layout with these margins has been signed off yet.
 - The ECO that adds cells routed clean in r16 (and had nothing to do in r18), but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)).
-- Events whose ends come less than 382 cycles apart. The requirements allow ends 255 cycles apart (an event of 128 tracks, then one of a single track in the next 382-cycle period), and the block takes the later end as early: the two events become one word, and the next event's track can be counted in it. The block relies on a fixed slot for every end, which the top-level owner has not accepted. Branch `events-255` (commits 1901cd4 to 995f2cf) holds a mend at the same latency of 350: each accepted end books the labeler for 257 cycles and may start its scan up to two cycles late, every event keeps its own timer, records, configuration snapshot and start rows, the label table passes to the next event at the last one's release, and 128-deep queues hold the next event's entries until then, with the interface, model, vectors, bench and unit benches to match and a cross-event deposit bound of 126 of 128. There its `errors` run carries the three-event stream (words at +477, +732 and +1177 with 128, 1 and 64 tracks), which fails on main's RTL at the missing word of the one-track event. CI on a clean clone of its merge (847 s, empty HOME) passed the model, bench, coverage, mutants (28 of 30 and 16 of 20) and unit benches and failed the floorplan check: starting utilization 59.5% of the frozen core against 52% +- 2. In run r20 it synthesized to 91,260 cells with 12,535 flip-flops and held 97,317 after the clock tree, and global route's 5,215 hold endpoints put the routed block at about 103,600 cells, over the ceiling of 100,000. A mend that fits must cost no more than about two points of utilization over the frozen netlist, and item 2 below needs room too.
-- Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built: a design that reuses entries and retires finished clusters was tried on a model of the queues and table and still lost clusters of events within the cap, and it came to about 101,600 cells against the ceiling of 100,000.
-- The configuration-error rule and the shift constraints are in no release yet.
+- Starting utilization: 58.5% of the frozen core against 52% +- 2, since the mend for close end-of-events added about 8,100 cells to the netlist frozen at 52.1%. The outline stays as fixed at RTL freeze, and the miss stands in `signoff/pending`, where the floorplan check reads it.
+- The layout of main. r22 (commit f4aaaa3) placed the new netlist at 64.4% and met timing there, but global route overflowed (167) beside SRAM column B, where the queues had been placed on both sides of the column. Commit a7ba3a8 sizes the floorplan's regions over the full core height, which moves column B 19 um east; r22b is that layout.
+- Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built. Reusing the entries of lost labels is not enough: 47 finished single-cell clusters and then a comb of 16 new blobs in one row need 63 entries at once for 48 clusters, so an exact table of 48 entries must also take finished clusters out of the table into the result while the scan runs. A design that reuses entries and retires finished clusters was tried on a model of the queues and table and still lost clusters of events within the cap, and it came to about 101,600 cells on the netlist before the close end-of-events, which now take about 8,100 more, against the ceiling of 100,000.
+- The configuration-error rule, the shift constraints and the close end-of-events are in no release yet.
 
 ## Releases
 
