@@ -800,15 +800,19 @@ two planning stages, the one-hot selects and the deposit sums) and the two
 16-port queues (about 23,000 cells) carry most of it, and both are sized by
 the one-row-per-cycle rate and the worst-case backlog rather than by the
 table. The planned size is therefore corrected to about 90,000 placed
-instances, under the ceiling of 100,000 cells.
+instances, under the ceiling of 100,000 cells. The close end-of-events added
+about 8,100 cells, and main synthesizes to 91,155 cells and 12,139 um2 (run
+r22), which leaves less than 9,000 cells for the tree, repair and hold buffers
+and the spare cells.
 
 =========================== ===============================================
 Item                        At 48 entries
 =========================== ===============================================
-Label table                 48 entries of 7 + 8 + 12 + 8 bits, binary sums
+Label table                 48 entries of 7 + 8 + 12 bits, binary sums, and
+                            8-bit start rows for each of the two buffers
 Labeler carried totals      16 slots of 2 x 20 bits, carry-save
-Queues                      64 x 14 bits (merges), 64 x 27 bits (deposits)
-Flip-flops                  about 9,400, all scan
+Queues                      128 x 12 bits (merges), 128 x 26 bits (deposits)
+Flip-flops                  about 12,100, all scan
 SRAMs                       4 x ``fakeregfile_128x64``
 =========================== ===============================================
 
