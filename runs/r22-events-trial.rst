@@ -82,3 +82,38 @@ widen the gaps, which moves column B about 19 um east.
 The placement (west strip blue, channel green, table red, resolve and output
 purple, repair and clock cells grey, SRAMs orange) shows the channel's cells
 on both sides of column B.
+
+r22b: the full-height floorplan
+-------------------------------
+
+r22b is one ``make signoff`` of a clean checkout of commit a7ba3a8, which
+also carries the hold margins by endpoint of run r21, on eight threads into
+an empty build folder. Synthesis gave the same netlist. Column B now starts
+at x = 161.1 um, 19.3 um further east, and the gap on its pin side is 8.5 um.
+
+.. image:: images/r22b_placement.png
+
+The channel's cells now stay west of column B, and 217 nets cross the column
+after placement (r22: 2,085). Detailed placement ended at -4.4 ps with 93,842
+cells at 64.3%, and the table came out compact without the square region::
+
+    merge loop, u_union root to root                295.7 ps  (u_union.root_q[39][3]_reg/D)
+    fold stage, into u_union sums                    74.3 ps  (u_union.radius_sum_q[46][11]_reg/D)
+    row loop, u_labeler row registers               248.0 ps  (u_labeler.carry_carry_q[7][19]_reg/D)
+
+The clock tree took 1,391 hold buffers and ended at -6.2 ps setup and +5.0 ps
+hold with 94,907 cells. Global route needed 7 of its extra iterations and
+ended with no overflow::
+
+    M2   58.55%   M3   58.48%   M4   42.23%   M5   31.71%   M6   27.12%   M7   13.92%
+    Total 41.85%, overflow 0
+
+On its wires setup read -37.1 ps and hold -2.7 ps. After the slew and load
+repair the worst setup path ran from resolve's buffer register through the
+start-row bank select and the eligibility pass's step select into
+``u_resolve.lane_bin_q`` (-350.1 ps), because the buffer register selects 384
+start-row bits. Setup repair took it to +15.5 ps. The hold repair found 1,505
+endpoints under their margins (12 ps between registers, 20 ps from the ports,
+25 ps into the SRAMs), the worst an SRAM write-data pin at -14.6 ps, and left
+the worst at +10.1 ps. Global route ended at +13.6 ps setup and +10.1 ps hold
+with 97,350 cells, 2,650 under the ceiling.

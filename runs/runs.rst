@@ -62,6 +62,9 @@ r21  638ae0d   global route       -5.1       -0.024     +12.0  0        --    13
 r22  f4aaaa3   detailed placement 0.0        0          --     --       --    15,650       `r22 <r22-events-trial.rst>`_
 r22  f4aaaa3   clock tree         -0.1       -0.0001    +4.9   --       --    15,969       `r22 <r22-events-trial.rst>`_
 r22  f4aaaa3   global route       stopped    --         --     167      --    --           `r22 <r22-events-trial.rst>`_
+r22b a7ba3a8   detailed placement -4.4       -0.015     --     --       --    15,624       `r22 <r22-events-trial.rst>`_
+r22b a7ba3a8   clock tree         -6.2       -0.032     +5.0   --       --    15,922       `r22 <r22-events-trial.rst>`_
+r22b a7ba3a8   global route       +13.6      0          +10.1  0        --    16,141       `r22 <r22-events-trial.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
