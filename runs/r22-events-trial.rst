@@ -116,4 +116,8 @@ start-row bits. Setup repair took it to +15.5 ps. The hold repair found 1,505
 endpoints under their margins (12 ps between registers, 20 ps from the ports,
 25 ps into the SRAMs), the worst an SRAM write-data pin at -14.6 ps, and left
 the worst at +10.1 ps. Global route ended at +13.6 ps setup and +10.1 ps hold
-with 97,350 cells, 2,650 under the ceiling.
+with 97,350 cells, 2,650 under the ceiling. ``scripts/report_hold_buffers.tcl``
+counts 1,459 hold buffers added at global route, 1,100 of them on scan links
+(1,058 between two clock drivers), 220 on functional register paths and 134
+at SRAM inputs. With the clock tree's 1,391 that is 2,850, against r19's
+4,429 at the old 20 ps margin.
