@@ -12,7 +12,7 @@ Main has moved on from 1.2 and is not signed off as it stands. Its RTL, specific
 
 Main now also takes end-of-events as close as 255 cycles apart, as the requirements allow, and each event gets its own trigger word, still 350 cycles after its end (commit f4aaaa3). That costs about 8,100 cells, mostly in 128-deep queues, and the starting utilization at the frozen outline rose from 52.1% to 58.5%, a miss listed in `signoff/pending`. Run r22 took that netlist through global route as a trial ([runs/r22-events-trial.rst](runs/r22-events-trial.rst)) and overflowed beside SRAM column B, which the floorplan of commit a7ba3a8 mends (r22b). The global-route hold repair now takes its margin by kind of endpoint, which took r19's netlist from 4,429 hold buffers to 1,994 (run r21, [runs/r21-hold-margins.rst](runs/r21-hold-margins.rst)). The label-table fault is still open, so the next release is not built yet.
 
-Release 1.1 builds from main with `make signoff FLOW_RELEASE=1.1`, which takes 1.1's block settings from `flow/release-1.1` (no spare kit) and main's stage scripts, whose changes since 1.1 act only on spare cells and on the dates in the GDS and SPEF. That build was not run. Commit 9874a6e builds 1.1 as released. `FLOW_RELEASE=1.0` still selects release 1.0's stage scripts (run r15 rebuilt r12 with them). A build of either now fails `rebuilt` and `record` against 1.2's views and figures by design.
+`make signoff FLOW_RELEASE=1.1` on main takes 1.1's block settings from `flow/release-1.1` (no spare kit) with main's RTL and stage scripts, which have changed since 1.1 in function, in the global-route hold margins and in the spare cells and dates, so it no longer builds release 1.1. Commit 9874a6e builds 1.1 as released, and bf4452e is release 1.2. `FLOW_RELEASE=1.0` still selects release 1.0's stage scripts (run r15 rebuilt r12 with them). A build of either now fails `rebuilt` and `record` against 1.2's views and figures by design.
 
 ## Targets and results
 
