@@ -121,3 +121,18 @@ counts 1,459 hold buffers added at global route, 1,100 of them on scan links
 (1,058 between two clock drivers), 220 on functional register paths and 134
 at SRAM inputs. With the clock tree's 1,391 that is 2,850, against r19's
 4,429 at the old 20 ps margin.
+
+Detailed route started at 03:57 and went from 74,463 violations after its
+first pass to 27,001, 25,221, 3,020 and 1,098 after the next four, and to one
+from about the 17th pass on, where it still stood at the 49th two hours later.
+The rest of r22b (extraction, the ECO stages, GDS, views and sign-off) had
+not run when this record was written, so nothing after global route is
+judged here: no extracted timing, no sign-off, no power or drop.
+
+Not checked
+-----------
+
+r22 and r22b stop short of sign-off. Their timing figures rest on placement
+and global-route estimates, and those of paths into and out of the SRAMs on
+the abstract SRAM model, so they are estimates. The cell counts leave out
+whatever the detailed route's last violation and the ECO stages need.
