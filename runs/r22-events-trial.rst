@@ -124,10 +124,12 @@ at SRAM inputs. With the clock tree's 1,391 that is 2,850, against r19's
 
 Detailed route started at 03:57 and went from 74,463 violations after its
 first pass to 27,001, 25,221, 3,020 and 1,098 after the next four, and to one
-from about the 17th pass on, where it still stood at the 49th two hours later.
-The rest of r22b (extraction, the ECO stages, GDS, views and sign-off) had
-not run when this record was written, so nothing after global route is
-judged here: no extracted timing, no sign-off, no power or drop.
+from about the 17th pass on. In its 48th pass it stopped reporting at 90% with
+that one violation for 45 minutes, so the run was stopped at 07:05, before
+the router wrote its violation report. Which rule the last violation breaks
+is therefore not known. Extraction, the ECO stages, GDS, views and sign-off
+did not run, and nothing after global route is judged here: no extracted
+timing, no sign-off, no power or drop.
 
 Not checked
 -----------
