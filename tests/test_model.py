@@ -169,6 +169,39 @@ def test_comb_counted_once():
     assert sorted(value[0] for value in clusters.values()) == [8 * 3 + 15, 9 * 3 + 17]
 
 
+# Label table against the cluster cap
+# The requirements cap clusters, not labels, at the table's entry count. These
+# events stay within the cap and lose clusters to merges, so the tests fail
+# until the table reuses entries and retires finished clusters (a listed miss).
+
+CAP_MISS = "the label table caps labels, not clusters"
+
+
+def cap_events():
+    input_a = patterns.merge_combs(11, 1) + patterns.merge_combs(31, 1) + patterns.merge_combs(51, 1)
+    input_a += [(200, 10, 2), (201, 11, 2)]
+    input_b = [(row, 16) for row in range(20, 61)]
+    input_b += [(row, radius) for row in (22, 24, 26) for radius in range(0, 32, 2) if radius != 16]
+    input_b += [(28, 0), (28, 2), (50, 10)] + [(51, radius) for radius in range(10, 16)]
+    return {"a": (input_a, 48), "b": (input_b, 48),
+            "combs_64": (patterns.merge_combs(200, 4, period=20) + [(10, 5), (11, 6), (12, 7)], 64)}
+
+
+def test_cap_events_are_within_the_cap():
+    for cells, entries in cap_events().values():
+        assert len(flood_fill(cells)) <= entries
+        assert sum(cell[2] if len(cell) > 2 else 1 for cell in cells) <= model.TRACK_CAP
+
+
+@pytest.mark.xfail(strict=True, reason=CAP_MISS)
+@pytest.mark.parametrize("name", ["a", "b", "combs_64"])
+def test_events_within_the_cap_are_exact(name):
+    cells, entries = cap_events()[name]
+    clustering = model.Clustering(patterns.grid_from_cells(cells), label_entries=entries)
+    found = sorted(value for value in clustering.clusters().values() if value[0])
+    assert found == flood_fill(cells)
+
+
 def test_edge_rows_not_adjacent():
     _, clusters = clusters_of([(0, 5), (255, 5), (0, 6), (255, 6)])
     assert sorted(clusters.values()) == [(2, 11, 0), (2, 11, 255)]
