@@ -67,7 +67,8 @@ INPUTS_repair := $(B)/3_2_stitch.odb $(SETUP) flow/repair.tcl $(FLOW_SDC)
 INPUTS_detail := $(B)/3_3_repair.odb $(SETUP) flow/detail_place.tcl $(FLOW_SDC)
 INPUTS_cts := $(B)/3_4_place.odb $(SETUP) $(CLOCK_INPUTS) $(FLOW_SDC)
 INPUTS_grt := $(B)/4_cts.odb $(SETUP) $(GRT_TCL) $(FLOW_SDC)
-INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl flow/eco_route.tcl
+INPUTS_drt := $(B)/5_1_grt.odb $(SETUP) flow/detail_route.tcl
+INPUTS_drt_repair := $(B)/5_2_1_droute.odb $(SETUP) flow/route_repair.tcl flow/eco_route.tcl
 INPUTS_extract := $(B)/5_2_route.odb $(SETUP) flow/extract.tcl
 INPUTS_eco := $(B)/5_2_route.odb $(B)/5_2_route.spef $(SETUP) $(ECO_TCL) $(FLOW_SDC)
 INPUTS_eco_cells := $(B)/5_3_eco.odb $(B)/5_2_route.spef $(SETUP) flow/eco_cells.tcl flow/eco_route.tcl $(FLOW_SDC)
@@ -131,8 +132,11 @@ $(B)/4_cts.odb: $(B)/hash/cts.sha
 $(B)/5_1_grt.odb: $(B)/hash/grt.sha
 	$(call stage,grt,$(OPENROAD) $(GRT_TCL))
 
-$(B)/5_2_route.odb: $(B)/hash/drt.sha
+$(B)/5_2_1_droute.odb: $(B)/hash/drt.sha
 	$(call stage,drt,$(OPENROAD) flow/detail_route.tcl)
+
+$(B)/5_2_route.odb: $(B)/hash/drt_repair.sha
+	$(call stage,drt_repair,$(OPENROAD) flow/route_repair.tcl)
 
 $(B)/5_2_route.spef: $(B)/hash/extract.sha
 	$(call stage,extract,$(OPENROAD) flow/extract.tcl)
