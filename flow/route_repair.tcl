@@ -6,6 +6,40 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Swaps a cell with the nearest movable cell of its master whose box lies
+# clear of x0..x1, within 15 um. Rows are full at this stage, so a swap is
+# the least change that stays legal, padding included. Returns the other cell.
+proc swap_clear_of {inst x0 x1} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set limit [expr {15 * [$block getDbUnitsPerMicron]}]
+    set best NULL
+    set best_distance $limit
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ne "PLACED" || [$other isDoNotTouch]} continue
+        if {[$other getMaster] ne [$inst getMaster]} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0} continue
+        set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+        if {$distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no cell of the master of [$inst getName] within 15 um to swap with"
+    }
+    set origin [$inst getOrigin]
+    set orient [$inst getOrient]
+    $inst setOrient [$best getOrient]
+    $inst setOrigin {*}[$best getOrigin]
+    $best setOrient $orient
+    $best setOrigin {*}$origin
+    puts [format "swapped %s with %s, %.3f um apart" [$inst getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    return $best
+}
+
 # Violation report
 set report [open $::env(BUILD_DIR)/route_drc.rpt]
 set text [read $report]
@@ -23,7 +57,6 @@ puts "violations left by detailed route: [llength $violations]"
 if {[llength $violations]} {
     global_route -start_incremental
     set touched [dict create]
-    set moved [dict create]
     foreach violation $violations {
         lassign $violation kind sources x0 y0 x1 y1 layer
         set nets {}
@@ -48,10 +81,12 @@ if {[llength $violations]} {
         # A signal pin under a supply via stack
         # In r22c a scan input under the M2 to M5 stack of a power stripe
         # was routed into the stack's M3 landing in every attempt. The cells
-        # of the signal net within 1 um of such a violation move away from
-        # the stripe, and all their nets are routed again.
+        # of the signal net within 1 um of such a violation change places
+        # with a cell of their master 1 um clear of it, and the nets of both
+        # are routed again.
         if {!$supply} continue
-        set vx [expr {($x0 + $x1) / 2.0}]
+        set keep_x0 [expr {round(($x0 - 1.0) * $dbu)}]
+        set keep_x1 [expr {round(($x1 + 1.0) * $dbu)}]
         foreach net $nets {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
@@ -59,50 +94,21 @@ if {[llength $violations]} {
                 set gap_x [expr {max([$box xMin] / double($dbu) - $x1, $x0 - [$box xMax] / double($dbu), 0)}]
                 set gap_y [expr {max([$box yMin] / double($dbu) - $y1, $y0 - [$box yMax] / double($dbu), 0)}]
                 if {$gap_x > 1.0 || $gap_y > 1.0} continue
-                set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
-                set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-                set step [expr {($centre < $vx ? -1 : 1) * ($width + 1.0)}]
-                dict set moved [$inst getName] $step
-            }
-        }
-    }
-
-    # Moves
-    # The other cells are locked, so that legalization moves only these.
-    if {[dict size $moved]} {
-        set status [dict create]
-        foreach inst [$block getInsts] {
-            dict set status [$inst getName] [$inst getPlacementStatus]
-            if {![dict exists $moved [$inst getName]] && [$inst isPlaced]} {
-                $inst setPlacementStatus LOCKED
-            }
-        }
-        dict for {name step} $moved {
-            set inst [$block findInst $name]
-            if {[$inst isFixed] && [dict get $status $name] ne "PLACED"} {
-                error "$name is [dict get $status $name] and cannot move"
-            }
-            lassign [$inst getLocation] x y
-            $inst setPlacementStatus PLACED
-            $inst setLocation [expr {$x + round($step * $dbu)}] $y
-        }
-        detailed_placement
-        dict for {name status_before} $status {
-            [$block findInst $name] setPlacementStatus $status_before
-        }
-        check_placement -verbose
-        dict for {name step} $moved {
-            set inst [$block findInst $name]
-            lassign [$inst getLocation] x y
-            puts [format "moved %s to (%.3f, %.3f)" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set touched [$net getName] 1
+                if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
+                    error "[$inst getName] lies at a violation against a supply and may not move"
+                }
+                foreach cell [list $inst [swap_clear_of $inst $keep_x0 $keep_x1]] {
+                    foreach pin [$cell getITerms] {
+                        set pin_net [$pin getNet]
+                        if {$pin_net ne "NULL" && [$pin_net getSigType] ni {POWER GROUND}} {
+                            dict set touched [$pin_net getName] 1
+                        }
+                    }
                 }
             }
         }
     }
+    check_placement -verbose
     route_changed_nets touched drt_repair
 }
 
