@@ -122,3 +122,5 @@ empty build folder through global route. r22 took main with the close
 end-of-events (f4aaaa3) from an empty build folder into global route, which
 stopped on its overflow; r22b is the same netlist on the full-height
 floorplan, from one ``make signoff`` of a clean checkout.
+r23 is a study on the model alone, with no layout: how large a label table
+must be to stay exact within the cluster cap when it reuses entries.
