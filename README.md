@@ -73,7 +73,7 @@ Open:
 - The ECO that adds cells routed clean in r16 (and had nothing to do in r18), but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)).
 - Starting utilization: 58.5% of the frozen core against 52% +- 2, since the mend for close end-of-events added about 8,100 cells to the netlist frozen at 52.1%. The outline stays as fixed at RTL freeze, and the miss stands in `signoff/pending`, where the floorplan check reads it.
 - The layout of main. r22 (commit f4aaaa3) placed the new netlist at 64.4% and met timing there, but global route overflowed (167) beside SRAM column B, where the queues had been placed on both sides of the column. Commit a7ba3a8 sizes the floorplan's regions over the full core height, which moves column B 19 um east. r22b, one `make signoff` of a clean checkout of a7ba3a8, kept the queues west of the column, and global route had no overflow and ended at +13.6 ps setup and +10.1 ps hold with 97,350 cells (1,391 hold buffers at the clock tree and 1,459 at global route, 2,850 in all against the target of fewer than 4,194); its detailed route came down to one violation and then stalled, and was stopped before sign-off.
-- Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built. Reusing the entries of lost labels is not enough: 47 finished single-cell clusters and then a comb of 16 new blobs in one row need 63 entries at once for 48 clusters, so an exact table of 48 entries must also take finished clusters out of the table into the result while the scan runs. A design that reuses entries and retires finished clusters was tried on a model of the queues and table and still lost clusters of events within the cap, and it came to about 101,600 cells on the netlist before the close end-of-events, which now take about 8,100 more, against the ceiling of 100,000.
+- Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built. Three such events are strict expected failures in the model tests (`test_events_within_the_cap_are_exact`). Run r23 ([runs/r23-label-table-study.rst](runs/r23-label-table-study.rst), commit af2f98e) modelled a table that reuses dead entries and retires finished clusters into the result while the scan runs: because the union engine lags the labeler by up to 51 rows, no table of 48 entries was exact within the cap, the least found was 80 entries (53 with two labeler changes), and under the present handover 88, which is what the worst event issues with no reuse at all. At about 390 cells an entry, none of these fits the present architecture under the ceiling of 100,000 cells, so the mend needs a different union architecture or cells won elsewhere.
 - The configuration-error rule, the shift constraints and the close end-of-events are in no release yet.
 
 ## Releases
