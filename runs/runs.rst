@@ -66,6 +66,7 @@ r22b a7ba3a8   detailed placement -4.4       -0.015     --     --       --    15
 r22b a7ba3a8   clock tree         -6.2       -0.032     +5.0   --       --    15,922       `r22 <r22-events-trial.rst>`_
 r22b a7ba3a8   global route       +13.6      0          +10.1  0        --    16,141       `r22 <r22-events-trial.rst>`_
 r22b a7ba3a8   detailed route     stopped    --         --     --       1     --           `r22 <r22-events-trial.rst>`_
+r22c b9c0cdf   detailed route     stopped    --         --     --       1     --           `r22c <r22c-route-closure.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -122,5 +123,7 @@ empty build folder through global route. r22 took main with the close
 end-of-events (f4aaaa3) from an empty build folder into global route, which
 stopped on its overflow; r22b is the same netlist on the full-height
 floorplan, from one ``make signoff`` of a clean checkout.
-r23 is a study on the model alone, with no layout: how large a label table
+r22c is r22b's global route with the detailed route capped at 24 passes
+(commits 14f7c96 to b9c0cdf); its one violation was not repaired, so it
+stopped before sign-off. r23 is a study on the model alone, with no layout: how large a label table
 must be to stay exact within the cluster cap when it reuses entries.
