@@ -66,7 +66,7 @@ r22b a7ba3a8   detailed placement -4.4       -0.015     --     --       --    15
 r22b a7ba3a8   clock tree         -6.2       -0.032     +5.0   --       --    15,922       `r22 <r22-events-trial.rst>`_
 r22b a7ba3a8   global route       +13.6      0          +10.1  0        --    16,141       `r22 <r22-events-trial.rst>`_
 r22b a7ba3a8   detailed route     stopped    --         --     --       1     --           `r22 <r22-events-trial.rst>`_
-r22c b9c0cdf   detailed route     stopped    --         --     --       1     --           `r22c <r22c-route-closure.rst>`_
+r22c see r22c  detailed route     stopped    --         --     --       1     --           `r22c <r22c-route-closure.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst

@@ -12,7 +12,7 @@ Main has moved on from 1.2 and is not signed off as it stands. Its RTL, specific
 
 Main now also takes end-of-events as close as 255 cycles apart, as the requirements allow, and each event gets its own trigger word, still 350 cycles after its end (commit f4aaaa3). That costs about 8,100 cells, mostly in 128-deep queues, and the starting utilization at the frozen outline rose from 52.1% to 58.5%, a miss listed in `signoff/pending`. Run r22 took that netlist through global route as a trial ([runs/r22-events-trial.rst](runs/r22-events-trial.rst)) and overflowed beside SRAM column B, which the floorplan of commit a7ba3a8 mends (r22b). The global-route hold repair now takes its margin by kind of endpoint, which took r19's netlist from 4,429 hold buffers to 1,994 (run r21, [runs/r21-hold-margins.rst](runs/r21-hold-margins.rst)). The label-table fault is still open, so the next release is not built yet.
 
-`make signoff FLOW_RELEASE=1.1` on main takes 1.1's block settings from `flow/release-1.1` (no spare kit) with main's RTL and stage scripts, which have changed since 1.1 in function, in the global-route hold margins and in the spare cells and dates, so it no longer builds release 1.1. Commit 9874a6e builds 1.1 as released, and bf4452e is release 1.2. `FLOW_RELEASE=1.0` still selects release 1.0's stage scripts (run r15 rebuilt r12 with them). A build of either now fails `rebuilt` and `record` against 1.2's views and figures by design.
+`make signoff FLOW_RELEASE=1.1` on main takes 1.1's block settings from `flow/release-1.1` (no spare kit) with main's RTL and stage scripts, which have changed since 1.1 in function, in the global-route hold margins and in the spare cells and dates, so it no longer builds release 1.1. Commit 9874a6e builds 1.1 as released, and bf4452e is release 1.2. `FLOW_RELEASE=1.0` still selects release 1.0's stage scripts (run r15 rebuilt r12 with them), except the detailed route, which every release shares and which now stops after 24 passes, so such a build is no longer checked to repeat r12. A build of either now fails `rebuilt` and `record` against 1.2's views and figures by design.
 
 ## Targets and results
 
@@ -72,7 +72,7 @@ Open:
 - Hold buffers: 4,322 in 1.2 against 1.1's target of fewer than 4,194. The global-route repair now aims at 12 ps between registers, 20 ps from input ports and 25 ps into the SRAMs, from the largest gap of each kind of endpoint between r19's global route and its sign-off, and r21 took r19's netlist through global route with 1,994 hold buffers in all (r19: 4,429). Two register endpoints of r19 lost 12.0 and 12.2 ps to sign-off, so a few may need the Vt-swap ECO; no layout with these margins has been signed off yet.
 - The ECO that adds cells routed clean in r16 (and had nothing to do in r18), but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)).
 - Starting utilization: 58.5% of the frozen core against 52% +- 2, since the mend for close end-of-events added about 8,100 cells to the netlist frozen at 52.1%. The outline stays as fixed at RTL freeze, and the miss stands in `signoff/pending`, where the floorplan check reads it.
-- The layout of main. r22 (commit f4aaaa3) placed the new netlist at 64.4% and met timing there, but global route overflowed (167) beside SRAM column B, where the queues had been placed on both sides of the column. Commit a7ba3a8 sizes the floorplan's regions over the full core height, which moves column B 19 um east. r22b, one `make signoff` of a clean checkout of a7ba3a8, kept the queues west of the column, and global route had no overflow and ended at +13.6 ps setup and +10.1 ps hold with 97,350 cells (1,391 hold buffers at the clock tree and 1,459 at global route, 2,850 in all against the target of fewer than 4,194); its detailed route came down to one violation and then stalled, and was stopped before sign-off.
+- The layout of main. r22 (commit f4aaaa3) placed the new netlist at 64.4% and met timing there, but global route overflowed (167) beside SRAM column B, where the queues had been placed on both sides of the column. Commit a7ba3a8 sizes the floorplan's regions over the full core height, which moves column B 19 um east. r22b, one `make signoff` of a clean checkout of a7ba3a8, kept the queues west of the column, and global route had no overflow and ended at +13.6 ps setup and +10.1 ps hold with 97,350 cells (1,391 hold buffers at the clock tree and 1,459 at global route, 2,850 in all against the target of fewer than 4,194); its detailed route came down to one violation and then stalled, and was stopped before sign-off. The detailed route now stops after 24 passes and saves its database, and a stage of its own routes the nets of any violation left again (commits 14f7c96 to b9c0cdf). r22c took r22b's global route through it ([runs/r22c-route-closure.rst](runs/r22c-route-closure.rst)): the same single violation, an M3 spacing between a deposit-queue scan input and the M3 landing of a power via stack 8 um west of column B's pins, and neither routing that net again nor swapping its flop with another closed it (the swap left 286). No layout of main is clean, and the next one needs more room in the channel beside column B before it is routed.
 - Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built. Three such events are strict expected failures in the model tests (`test_events_within_the_cap_are_exact`). Run r23 ([runs/r23-label-table-study.rst](runs/r23-label-table-study.rst), commit af2f98e) modelled a table that reuses dead entries and retires finished clusters into the result while the scan runs: because the union engine lags the labeler by up to 51 rows, no table of 48 entries was exact within the cap, the least found was 80 entries (53 with two labeler changes), and under the present handover 88, which is what the worst event issues with no reuse at all. At about 390 cells an entry, none of these fits the present architecture under the ceiling of 100,000 cells, so the mend needs a different union architecture or cells won elsewhere.
 - The configuration-error rule, the shift constraints and the close end-of-events are in no release yet.
 
@@ -111,7 +111,7 @@ Release 1.0 is commit 10bbc9f. Its layout and views are those of run r12, one `m
 make ci
 ```
 
-It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), the shift-mode timing of every scan link (`make check-scan-timing`), the queue bound (`make queue-bounds`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 1,034 s (commit f5c6a40; the commits after it change only the README and the run records).
+It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), the shift-mode timing of every scan link (`make check-scan-timing`), the queue bound (`make queue-bounds`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 938 s (commit ede6da3; the commits after it change the route stages, which CI does not reach, the README and the run records).
 
 ## Building the block
 
@@ -119,6 +119,6 @@ It runs the model's tests, checks that the committed vectors match `model/gen_ca
 make signoff
 ```
 
-rebuilds everything from a clean checkout (synthesis, floorplan, placement with the spare islands, clock tree, routing, both ECO stages, fill, GDS and the views, 1 h 51 min on eight threads in r18), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 17 minutes), then the project's own checks on the final database (`make own-checks`). A failed sign-off stops the command before the own checks. Run r18 is one such command on an empty build folder; `FLOW_RELEASE=1.1` or `1.0` builds an earlier release instead. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route`, `eco`, `eco-cells`, `final`, `gds`, `views`, `compare-views`, `publish-views` (copies a release run's views into `views/`), and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `report-clock-groups` (`ROUTE=global` for global-route wires), `report-scan-enable`, `report-spares`, `check-floorplan`, `check-scan`, `image`, `spares-image`, `layout-image`, and `check-base` with `BASE_ODB`, `BASE_GDS`, `ECO_ODB` and `ECO_GDS`, which holds a metal-only ECO's database and GDS to its base's instances and layers under M1. `scripts/report_clock_power.tcl` splits the clock power of a sign-off's power table by part of the tree.
+rebuilds everything from a clean checkout (synthesis, floorplan, placement with the spare islands, clock tree, routing, both ECO stages, fill, GDS and the views, 1 h 51 min on eight threads in r18), runs the whole `signoff run` in both modes into `build/signoff/dtc_engine` (about 17 minutes), then the project's own checks on the final database (`make own-checks`). A failed sign-off stops the command before the own checks. Run r18 is one such command on an empty build folder; `FLOW_RELEASE=1.1` or `1.0` builds an earlier release instead. Each stage saves a database under `build/dtc_engine/` and reruns only when the content of its inputs changes. `BUILD_DIR=build/NAME` gives a run its own folder. Single targets: `make synth`, `place`, `detail-place`, `cts`, `route` (the capped detailed route into `5_2_1_droute.odb`, then the repair of what it leaves into `5_2_route.odb`), `eco`, `eco-cells`, `final`, `gds`, `views`, `compare-views`, `publish-views` (copies a release run's views into `views/`), and the reports `make report-loops`, `report-vt`, `report-utilization`, `report-clock-tree`, `report-clock-groups` (`ROUTE=global` for global-route wires), `report-scan-enable`, `report-spares`, `check-floorplan`, `check-scan`, `image`, `spares-image`, `layout-image`, and `check-base` with `BASE_ODB`, `BASE_GDS`, `ECO_ODB` and `ECO_GDS`, which holds a metal-only ECO's database and GDS to its base's instances and layers under M1. `scripts/report_clock_power.tcl` splits the clock power of a sign-off's power table by part of the tree.
 
 A metal-only ECO lives in `eco/NAME` ([eco/config_error/README.rst](eco/config_error/README.rst)). `eco/config_error` runs from a checkout of bf4452e, since main carries that change in its RTL. On a finished base build, `make eco-rehearsal ECO=NAME` applies its function patch to an export of the tree (`eco-source`), synthesizes the changed RTL there (`eco-synth`), routes its spare patch on the base's final database and writes the GDS, views and a slack report (`eco-metal`), and signs it off from the export with `make check-base` after (`eco-signoff`). `BUILD_DIR` names the base build.
