@@ -31,36 +31,6 @@ def rate_name(rate):
     return "all" if rate is None else str(rate)
 
 
-# Reference clusters
-
-def flood_fill(cells):
-    """8-connected components as (count, radius sum, first row, first cell in raster order)."""
-    grid = {}
-    for cell in cells:
-        count = cell[2] if len(cell) > 2 else 1
-        grid[(cell[0], cell[1])] = min(3, grid.get((cell[0], cell[1]), 0) + count)
-    seen = set()
-    components = []
-    for start in sorted(grid):
-        if start in seen:
-            continue
-        stack = [start]
-        seen.add(start)
-        members = []
-        while stack:
-            row, radius = stack.pop()
-            members.append((row, radius))
-            for d_row, d_radius in itertools.product((-1, 0, 1), repeat=2):
-                neighbour = (row + d_row, radius + d_radius)
-                if neighbour in grid and neighbour not in seen:
-                    seen.add(neighbour)
-                    stack.append(neighbour)
-        count = sum(grid[member] for member in members)
-        radius_sum = sum(grid[member] * member[1] for member in members)
-        components.append((count, radius_sum, start[0], start))
-    return sorted(components)
-
-
 # Row labeler with a label allocator
 
 class Run(model.Run):
@@ -534,7 +504,7 @@ class Event:
 
 class Verdict:
     def __init__(self, cells, outcome, lag=0, cap=CLUSTER_CAP):
-        self.reference = flood_fill(cells)
+        self.reference = patterns.components(cells)
         self.clusters = len(self.reference)
         self.within_cap = self.clusters <= cap
         self.reasons = []
@@ -577,7 +547,7 @@ def baseline(cells, entries=model.LABEL_ENTRIES):
     """The table as built: exact against the flood fill or not."""
     clustering = model.Clustering(patterns.grid_from_cells(cells), label_entries=entries)
     found = sorted(value for value in clustering.clusters().values() if value[0])
-    return found == sorted(component[:3] for component in flood_fill(cells))
+    return found == sorted(component[:3] for component in patterns.components(cells))
 
 
 # Events
@@ -616,7 +586,7 @@ def combs_then_singles(first_row, combs, single_rows, period=3, spacing=2):
 def trim(cells, tracks=model.TRACK_CAP, clusters=CLUSTER_CAP):
     """Drop cells from the end of the raster until the event fits."""
     cells = sorted(set((cell[0], cell[1]) for cell in cells))
-    while patterns.track_total(cells) > tracks or len(flood_fill(cells)) > clusters:
+    while patterns.track_total(cells) > tracks or len(patterns.components(cells)) > clusters:
         cells.pop()
     return cells
 
@@ -684,7 +654,7 @@ def random_event(rng, style):
 # Search
 
 def score(cells, entries, options):
-    if patterns.track_total(cells) > model.TRACK_CAP or len(flood_fill(cells)) > CLUSTER_CAP:
+    if patterns.track_total(cells) > model.TRACK_CAP or len(patterns.components(cells)) > CLUSTER_CAP:
         return -1, None
     outcome, verdict = evaluate(cells, entries=entries, **options)
     if not verdict.exact:
@@ -983,7 +953,7 @@ def command_climb(options):
 
 def command_least(options):
     """Least table size at which every saved grid and named event within the cap is exact."""
-    events = {name: cells for name, cells in named_events().items() if len(flood_fill(cells)) <= CLUSTER_CAP}
+    events = {name: cells for name, cells in named_events().items() if len(patterns.components(cells)) <= CLUSTER_CAP}
     for path in options.grids:
         with open(path) as handle:
             saved = json.load(handle)

@@ -1,5 +1,7 @@
 """Grid patterns shared by the case generator, the worst-case search and the tests."""
 
+import itertools
+
 import dtc_model as model
 
 
@@ -257,3 +259,31 @@ def slant(row, previous_slot, current_slot):
     if low < high:
         return [(row, radius) for radius in range(low, high)] + [(row + 1, high)]
     return [(row, low)] + [(row + 1, radius) for radius in range(high, low)]
+
+
+def components(cells):
+    """8-connected components as (count, radius sum, first row, first cell in raster order)."""
+    grid = {}
+    for cell in cells:
+        count = cell[2] if len(cell) > 2 else 1
+        grid[(cell[0], cell[1])] = min(model.CELL_MAX, grid.get((cell[0], cell[1]), 0) + count)
+    seen = set()
+    components = []
+    for start in sorted(grid):
+        if start in seen:
+            continue
+        stack = [start]
+        seen.add(start)
+        members = []
+        while stack:
+            row, radius = stack.pop()
+            members.append((row, radius))
+            for d_row, d_radius in itertools.product((-1, 0, 1), repeat=2):
+                neighbour = (row + d_row, radius + d_radius)
+                if neighbour in grid and neighbour not in seen:
+                    seen.add(neighbour)
+                    stack.append(neighbour)
+        count = sum(grid[member] for member in members)
+        radius_sum = sum(grid[member] * member[1] for member in members)
+        components.append((count, radius_sum, start[0], start))
+    return sorted(components)

@@ -1,6 +1,5 @@
 """Unit tests of the reference model in model/dtc_model.py."""
 
-import itertools
 import os
 import random
 import sys
@@ -38,31 +37,8 @@ def clusters_of(cells):
 
 
 def flood_fill(cells):
-    """Independent 8-connected components: {smallest raster index: (count, radius sum, first row)}."""
-    grid = {}
-    for cell in cells:
-        count = cell[2] if len(cell) > 2 else 1
-        grid[(cell[0], cell[1])] = min(3, grid.get((cell[0], cell[1]), 0) + count)
-    seen = set()
-    components = []
-    for start in sorted(grid):
-        if start in seen:
-            continue
-        stack = [start]
-        seen.add(start)
-        members = []
-        while stack:
-            row, radius = stack.pop()
-            members.append((row, radius))
-            for d_row, d_radius in itertools.product((-1, 0, 1), repeat=2):
-                neighbour = (row + d_row, radius + d_radius)
-                if neighbour in grid and neighbour not in seen:
-                    seen.add(neighbour)
-                    stack.append(neighbour)
-        count = sum(grid[member] for member in members)
-        radius_sum = sum(grid[member] * member[1] for member in members)
-        components.append((count, radius_sum, min(member[0] for member in members)))
-    return sorted(components)
+    """Independent 8-connected components: sorted (count, radius sum, first row)."""
+    return sorted(component[:3] for component in patterns.components(cells))
 
 
 # Arithmetic
