@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second review of the plan
-added cases S1 to S5. Every finding below is fixed in the plan, or is kept as a
-stated rule, and each has the test or run that covers it. Bench runs are the
+added cases S1 to S5. Every finding below is fixed in the plan or kept as a
+stated rule, except R6, which is open, and each has the test or run that
+covers it. Bench runs are the
 ``+test=`` runs of ``tb/dtc_engine_tb.sv``, checked against the reference model.
 
 ==== ============================================== ========== ============================================================ ==========================================
@@ -20,9 +21,11 @@ R4   Prompt counts of event N vetoed a cluster of   serious    Each histogram is
      event N+2                                                 the input takes no word of event N+2 before then
 R5   Fill bypass matched a cell across the event    serious    The bypass compares the buffer index                         Bench run ``bypass``
      boundary and wrote 3 into an empty cell
-R6   125 tracks in 5 clusters needed 65 labels      serious as Kept as a stated rule: a label that loses a merge is not     Bench run ``overflow``, and the rule in
-                                                    found,     issued again in the event. The entries cap labels            the interface document
-                                                    kept
+R6   125 tracks in 5 clusters needed 65 labels      serious,   Open. A label that loses a merge is not issued again in      Bench run ``overflow``, model tests
+                                                    open       the event, so the entries cap labels, where the requirements ``test_events_within_the_cap_are_exact``
+                                                               cap clusters. No exact table of 48 entries was found: one    (expected failures), and run r23
+                                                               that reuses entries needs 80 or more, and 88 with the
+                                                               present handover
 R7   From an all-ones start the first scan          serious    Reset clears the labeler's row registers and the queues      Bench run ``reset``, and the same run in
      deposited 255 tracks into entry 63                                                                                     four states (``make check-reset-x``)
 R8   A segmented minimum over 32 positions does     serious    A blob takes the label of its leftmost previous run, whose   Loop-slack script: row loop +230 ps placed
