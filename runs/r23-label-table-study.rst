@@ -86,12 +86,15 @@ that hold, such as one table per event buffer.
 What it means for the block
 ---------------------------
 
-The union engine held 18,584 cells at 48 entries (r22), about 390 an entry,
-and r22b held 97,350 cells at global route against the ceiling of 100,000.
-Every table found here is over 48 entries: 88 entries without reuse would add
-about 15,500 cells before its queues, whose deposit bound grows from 88 to
-108 an event, and the reuse schemes add a free list, idle and ready tests
-over every entry and retirement lanes to a table of 53 to 88 entries. So
+r22b held 97,350 cells at global route against the ceiling of 100,000. The
+flow's synthesis steps, run on ``dtc_union`` alone with ``LABEL_ENTRIES`` set
+to 48 and to 88 (a one-off copy of ``flow/synth.tcl`` with the top and the
+parameter changed), gave 18,236 and 33,712 cells, about 390 an entry. Every
+table found here is over 48 entries: 88 entries without reuse add about
+15,500 cells before resolve and the queues grow with them (the deposit bound
+of one event rises from 88 to 108), and the reuse schemes add a free list,
+idle and ready tests over every entry and retirement lanes to a table of 53
+to 88 entries. So
 no exact table fits the present architecture within the cell ceiling, and
 the mend needs a different union architecture or cells won elsewhere.
 
