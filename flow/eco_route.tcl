@@ -2,7 +2,7 @@
 # Used by the ECO stages on a routed database, after global_route
 # -start_incremental and the edits. touched_var names a dict whose keys are
 # the nets to route again; nets the router later stops on are added to it.
-proc route_changed_nets {touched_var label} {
+proc route_changed_nets {touched_var label {attempts 4}} {
     upvar 1 $touched_var touched
     set block [ord::get_db_block]
     set destroyed 0
@@ -36,7 +36,6 @@ proc route_changed_nets {touched_var label} {
     # A pin that stops the route twice, or violations left after the last
     # attempt, fail the stage.
     set drc_report $::env(BUILD_DIR)/${label}_drc.rpt
-    set attempts 4
     set stopped_pins {}
     for {set attempt 1} {1} {incr attempt} {
         set iterations [expr {$attempt < $attempts ? 5 : 64}]

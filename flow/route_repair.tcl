@@ -39,8 +39,43 @@ if {[llength $violations]} {
         if {![llength $nets]} {
             error "a violation between supply nets only: $kind at ($x0, $y0)"
         }
+
+        # Supply via stacks
+        # In r22c the one violation left was a scan input's M3 wire next to
+        # the M3 landing of the via stack that joins a VSS rail to a VSS
+        # stripe, and routing the net again, or swapping its flop, only
+        # moved or spread it. The stack at that crossing is taken out, as the
+        # router's own PDN via repair would: the shapes of the supply net
+        # that lie wholly within 0.2 um of the violation. The rail keeps its
+        # stacks at every other stripe, and the sign-off's grid and drop
+        # checks judge the result.
+        set supplies [lmap {match name} $sources {
+            set net [$block findNet $name]
+            if {[$net getSigType] ni {POWER GROUND}} continue
+            set net
+        }]
+        set window [lmap {value margin} [list $x0 -0.2 $y0 -0.2 $x1 0.2 $y1 0.2] {
+            expr {round(($value + $margin) * [$block getDbUnitsPerMicron])}
+        }]
+        foreach net $supplies {
+            set removed 0
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box xMin] < [lindex $window 0] || [$box yMin] < [lindex $window 1]
+                        || [$box xMax] > [lindex $window 2] || [$box yMax] > [lindex $window 3]} continue
+                    odb::dbSBox_destroy $box
+                    incr removed
+                }
+            }
+            if {!$removed} {
+                error "no shape of [$net getName] to take out at ($x0, $y0)"
+            }
+            puts "shapes of [$net getName] taken out at ($x0, $y0): $removed"
+        }
     }
-    route_changed_nets touched drt_repair
+    # Each stop on a pin without access point (DRT-1231) takes an attempt,
+    # and r22c's first two attempts stopped so.
+    route_changed_nets touched drt_repair 6
 }
 
 # Antennas
