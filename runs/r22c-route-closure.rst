@@ -3,7 +3,7 @@ r22c: the last violation of r22b's detailed route
 
 r22c continues r22b (commit a7ba3a8's netlist and floorplan) from its global
 route database, with the detailed route capped at 24 passes and a stage of
-its own for what the main route leaves (commits 14f7c96 to b9c0cdf). It ran
+its own for what the main route leaves (commits 14f7c96 to f5e3536). It ran
 on eight threads in a copy of r22b's build folder, so every stage up to
 global route is r22b's to the byte. It did not reach sign-off.
 
@@ -37,6 +37,9 @@ Route the net again (5 passes each)       2, then 3 (stopped)
 Swap the flop with one 2.5 um away,       286 after 5 passes, 286 after 64
 route the ten nets of both again          (two attempts stopped on DRT-1231 first)
 Route the net again, 30 passes            stopped on DRT-1231
+Take out the VSS via stack at the         two stops on DRT-1231, then 58 falling
+crossing, route the net again             to 5 after 5 passes, 5 again after the
+                                          next 5
 ========================================= ======================================
 
 Routing the net again moved the problem rather than removing it. The swap
@@ -48,8 +51,16 @@ y = 70 and 110 um, 224 of them in x = 150 to 160 um and y = 80 to 100 um),
 the swapped flops. Each
 incremental route also stopped at first on pins without an access point
 (DRT-1231) on nets it had not touched, as the ECO stages have seen before.
-The swap is not kept. The repair stage routes the named nets again and fails
-with its report when anything is left.
+The swap is not kept.
+
+Taking out the stack at that crossing (three vias and the M3 landing, the
+shapes of VSS wholly within 0.2 um of the violation) removes the obstacle
+itself, as the router's PDN via repair would, and the rail keeps its stacks
+at the other stripes. The route of the net then stopped twice on DRT-1231,
+and the nets of those pins lost their wires too. With them, six nets in the
+spot settled at five violations in two attempts of five passes each. This
+is the repair stage as it stands (commit f5e3536), and its last attempts
+were still running when this record was written.
 
 Not checked
 -----------

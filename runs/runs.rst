@@ -124,6 +124,6 @@ end-of-events (f4aaaa3) from an empty build folder into global route, which
 stopped on its overflow; r22b is the same netlist on the full-height
 floorplan, from one ``make signoff`` of a clean checkout.
 r22c is r22b's global route with the detailed route capped at 24 passes
-(commits 14f7c96 to b9c0cdf); its one violation was not repaired, so it
+(commits 14f7c96 to f5e3536); its one violation was not repaired, so it
 stopped before sign-off. r23 is a study on the model alone, with no layout: how large a label table
 must be to stay exact within the cluster cap when it reuses entries.
