@@ -38,8 +38,8 @@ Swap the flop with one 2.5 um away,       286 after 5 passes, 286 after 64
 route the ten nets of both again          (two attempts stopped on DRT-1231 first)
 Route the net again, 30 passes            stopped on DRT-1231
 Take out the VSS via stack at the         two stops on DRT-1231, then 58 falling
-crossing, route the net again             to 5 after 5 passes, 5 again after the
-                                          next 5
+crossing, route the net again             to 5 after 5 passes, and 5 after each
+                                          of three more attempts (the last of 64)
 ========================================= ======================================
 
 Routing the net again moved the problem rather than removing it. The swap
@@ -57,10 +57,19 @@ Taking out the stack at that crossing (three vias and the M3 landing, the
 shapes of VSS wholly within 0.2 um of the violation) removes the obstacle
 itself, as the router's PDN via repair would, and the rail keeps its stacks
 at the other stripes. The route of the net then stopped twice on DRT-1231,
-and the nets of those pins lost their wires too. With them, six nets in the
-spot settled at five violations in two attempts of five passes each. This
-is the repair stage as it stands (commit f5e3536), and its last attempts
-were still running when this record was written.
+and the nets of those pins lost their wires too. With them, six nets settled at the same five
+violations in four attempts, the last of 64 passes, and the stage failed
+with its report (commit f5e3536)::
+
+    Short            net5002, _25819_                   (74.196, 47.871) M3
+    Short            bank_data[247], bank_data[27]      (130.320, 39.891) M3
+    Lef58EolKeepOut  _03190_, net11056 (three)          (153.275, 83.646) M2
+
+The old spot is clean. The two shorts lie where the nets of the DRT-1231
+pins were routed again, far from it, and the scan net now meets a neighbour
+4 um below it. Each attempt routes the nets named in the report again and
+the router draws the same wires, so more attempts of the same kind would
+not close them.
 
 Not checked
 -----------
