@@ -111,7 +111,7 @@ Release 1.0 is commit 10bbc9f. Its layout and views are those of run r12, one `m
 make ci
 ```
 
-It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), the shift-mode timing of every scan link (`make check-scan-timing`), the queue bound (`make queue-bounds`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 938 s (commit ede6da3). The commits after it change the route stages, which CI does not reach, the records and documents, and the model tests' flood fill, which moved into `model/patterns.py` (the model tests pass as before, 114 with 3 expected failures, and the vectors regenerate unchanged); CI was not run again on them.
+It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), the shift-mode timing of every scan link (`make check-scan-timing`), the queue bound (`make queue-bounds`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 804 s (commit eb099b4; the commits after it change only the README).
 
 ## Building the block
 
