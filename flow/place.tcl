@@ -7,6 +7,44 @@ apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
+# Room beside the SRAM pins
+# The pins of both SRAM columns face the channel across a gap each. The gaps
+# carry every SRAM net and take the pins' hold buffers after the tree, and in
+# r22c the router could not close the last spacing violation in the gap
+# before column B, which the placer had filled to 60% like the rest of the
+# core. Partial blockages of 65% hold the gaps near 40% during global
+# placement. They go again before any legalization, which would read them as
+# hard.
+set pin_gaps {}
+foreach region [$block getRegions] {
+    if {[$region getName] eq "channel"} {
+        set channel_box [lindex [$region getBoundaries] 0]
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$channel_box xMin]} {
+        dict set pin_gaps [expr {[$box xMax] + $halo}] [$channel_box xMin]
+    } else {
+        dict set pin_gaps [$channel_box xMax] [expr {[$box xMin] - $halo}]
+    }
+}
+if {[dict size $pin_gaps] != 2} {
+    error "expected one pin gap on either side of the channel, found [dict size $pin_gaps]"
+}
+set core [$block getCoreArea]
+set gap_blockages {}
+dict for {left right} $pin_gaps {
+    set blockage [odb::dbBlockage_create $block $left [$core yMin] $right [$core yMax]]
+    $blockage setMaxDensity 65
+    lappend gap_blockages $blockage
+    puts [format "pin gap x %.2f .. %.2f um, placement density 65%% of the target" \
+        [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
+}
+
 # Regions left to the placer
 # The floorplan sizes a region for each group of units from its synthesized
 # area and places the SRAM columns and pins by them. Exclusive fences cost
@@ -32,6 +70,9 @@ remove_buffers
 # over a quarter of an hour a pass at 50,000 cells, and the repair stage
 # that follows does the same work once.
 global_placement -density $place_density -routability_driven
+foreach blockage $gap_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Spare islands, fixed and dont_touch, which later legalization works round
 # Releases before 1.2 have no spare kit in their settings and no spares.
