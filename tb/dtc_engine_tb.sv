@@ -40,6 +40,7 @@ module dtc_engine_tb;
   // Case data
   logic [127:0] stim [STIM_DEPTH];
   logic [95:0] expected [EXPECT_DEPTH];
+  logic [64:0] compare_mask [EXPECT_DEPTH];
   longint run_cycles;
   int stim_count;
   int expected_count;
@@ -120,6 +121,7 @@ module dtc_engine_tb;
 
     foreach (stim[i]) stim[i] = '1;
     foreach (expected[i]) expected[i] = '1;
+    foreach (compare_mask[i]) compare_mask[i] = '1;
 
     // An unreadable file only warns in $readmemh, so we open each one first.
     handle = $fopen(stim_file, "r");
@@ -167,6 +169,31 @@ module dtc_engine_tb;
     end
     if (expected_count + 1 < EXPECT_DEPTH && expected[expected_count + 1] !== '1)
       return $sformatf("expected file has more words than the header's %0d", expected_count);
+    if ($test$plusargs("mask"))
+      return load_mask();
+    return "";
+  endfunction
+
+  // Compared bits of each word, under +mask only
+  function automatic string load_mask();
+    string mask_file = {case_dir, "/", test_name, ".mask.hex"};
+    int handle;
+
+    handle = $fopen(mask_file, "r");
+    if (handle == 0) return {"case file missing: ", mask_file};
+    $fclose(handle);
+    // Bit 64 stays set in an entry that the file does not fill, since a mask of all ones is a valid one.
+    foreach (compare_mask[i]) compare_mask[i] = '1;
+    $readmemh(mask_file, compare_mask);
+    if (compare_mask[0][64] !== 1'b0 || compare_mask[0][63:0] != 64'(expected_count))
+      return $sformatf("mask file has a count of %0h, expected file %0d", compare_mask[0], expected_count);
+    for (int i = 1; i <= expected_count; i++)
+      if (compare_mask[i][64] !== 1'b0) return $sformatf("mask file has no mask for word %0d", i);
+    if (expected_count + 1 < EXPECT_DEPTH && compare_mask[expected_count + 1][64] !== 1'b1)
+      return $sformatf("mask file has more masks than the %0d words", expected_count);
+    for (int i = 1; i <= expected_count; i++)
+      if (compare_mask[i][63:0] !== '1)
+        $display("word %0d compared under mask %h", i, compare_mask[i][63:0]);
     return "";
   endfunction
 
@@ -262,6 +289,7 @@ module dtc_engine_tb;
   task automatic check(longint cycle);
     bit word_due;
     logic [63:0] want;
+    logic [63:0] mask;
 
     // rst_n is registered at the pin, so the outputs read zero from the second edge after the one that samples it low.
     if (reset_sampled === 1'b0) begin
@@ -285,13 +313,15 @@ module dtc_engine_tb;
 
     word_due = next_expected <= expected_count && longint'(expected[next_expected][95:64]) == cycle;
     want = expected[next_expected][63:0];
+    mask = compare_mask[next_expected][63:0];
 
     if (trig_valid === 1'b1) begin
       observed.push_back(cycle);
       if (word_due) begin
-        if (trig_data !== want)
-          report($sformatf("cycle %0d word expected %h got %h, expected/got:%s", cycle, want, trig_data, differences(want, trig_data)));
-        hold_word = want;
+        if ((trig_data & mask) !== (want & mask))
+          report($sformatf("cycle %0d word expected %h got %h, expected/got:%s", cycle, want, trig_data,
+                           differences(want & mask, trig_data & mask)));
+        hold_word = (want & mask) | (trig_data & ~mask);
         next_expected++;
       end
       else begin
