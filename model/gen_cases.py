@@ -152,6 +152,11 @@ class Stimulus:
 
 
 def write_case(name, stimulus, engine, length):
+    words = [(cycle, word) for cycle, word in engine.words() if cycle < length]
+    return write_files(CASE_DIRECTORY, name, stimulus, words, length)
+
+
+def write_files(directory, name, stimulus, words, length):
     values = stimulus.per_cycle(length)
     entries = []
     rst_n = 1
@@ -161,23 +166,22 @@ def write_case(name, stimulus, engine, length):
         entries.append((cycle << 100) | (reset_value << 98) | (valid << 97) | (eoe << 96) | data)
         rst_n = reset_value
 
-    if not os.path.isdir(CASE_DIRECTORY):
-        os.makedirs(CASE_DIRECTORY)
-    with open(os.path.join(CASE_DIRECTORY, name + ".stim.hex"), "w") as handle:
+    if not os.path.isdir(directory):
+        os.makedirs(directory)
+    with open(os.path.join(directory, name + ".stim.hex"), "w") as handle:
         handle.write(HEADER)
         handle.write(f"{(length << 96) | len(entries):032x}\n")
         for entry in entries:
             handle.write(f"{entry:032x}\n")
 
-    words = [(cycle, word) for cycle, word in engine.words() if cycle < length]
-    with open(os.path.join(CASE_DIRECTORY, name + ".expect.hex"), "w") as handle:
+    with open(os.path.join(directory, name + ".expect.hex"), "w") as handle:
         handle.write(HEADER)
         handle.write(f"{len(words):024x}\n")
         for cycle, word in words:
             handle.write(f"{(cycle << 64) | word:024x}\n")
 
     # The files must read back to the same stimulus and words.
-    path = os.path.join(CASE_DIRECTORY, name)
+    path = os.path.join(directory, name)
     if model.read_stimulus(path + ".stim.hex") != values:
         raise CaseError(f"{name}: stimulus does not read back")
     if model.read_expect(path + ".expect.hex") != words:
@@ -2014,6 +2018,151 @@ def case_errors():
     return case
 
 
+# Listed misses
+# The label table caps labels, not clusters, so these events lose clusters on the RTL
+# and in the model although they hold no more clusters than LABEL_ENTRIES. Their words
+# are the correct ones, built from the flood fill of patterns.components and the
+# interface's resolve rules, never from the model's labeler. The labels count and
+# label_overflow depend on how a table issues its labels, which the requirements leave
+# open, so the mask file takes both out of the comparison of each such word. The bench
+# reads a mask only under +mask, which the signoff runs never pass.
+
+MISS_DIRECTORY = os.path.join(CASE_DIRECTORY, "misses")
+MISS_LIST = "misses.txt"
+WORD_FIELDS = (
+    ("accepted", 0, 7), ("lead_tracks", 7, 8), ("lead_radius", 15, 5), ("lead_row", 20, 8),
+    ("tag", 28, 8), ("tracks", 36, 8), ("labels", 44, 7), ("label_overflow", 51, 1),
+    ("track_cap", 52, 1), ("early_eoe", 53, 1), ("drain_error", 54, 1), ("config_error", 55, 1),
+    ("event_number", 56, 8),
+)
+FULL_MASK = (1 << 64) - 1
+LABEL_SCHEME_FIELDS = ("labels", "label_overflow")
+
+
+def field_bits(names):
+    return sum(((1 << width) - 1) << low for name, low, width in WORD_FIELDS if name in names)
+
+
+def pack_word(**fields):
+    word = 0
+    for name, low, width in WORD_FIELDS:
+        value = fields.pop(name, 0)
+        if not 0 <= value < 1 << width:
+            raise CaseError(f"{name} = {value} does not fit {width} bits")
+        word |= value << low
+    if fields:
+        raise CaseError(f"unknown fields {sorted(fields)}")
+    return word
+
+
+def flood_word(config, cells, tag, event_number):
+    """Trigger word of an event of these cells, one track a cell count."""
+    # With D0_CUT = 0 no track is prompt, so the histogram stays empty and vetoes nothing.
+    if config.d0_cut() != 0:
+        raise CaseError("flood_word has no prompt histogram")
+    components = patterns.components(cells)
+    accepted = [component for component in components if component[0] >= max(config.track_threshold(), 1)]
+    lead = {}
+    if accepted:
+        tracks, radius_sum, row, _ = min(accepted, key=lambda component: (-component[0], component[3]))
+        lead = {"lead_tracks": tracks, "lead_radius": radius_sum // tracks, "lead_row": row}
+    return pack_word(accepted=len(accepted), tag=tag, tracks=patterns.track_total(cells),
+                     event_number=event_number, **lead)
+
+
+def cap_track(row, radius):
+    """Lands in (row, radius) under the default gain, offset and shift."""
+    return model.track_word(0, 256 * row, 32 * radius, 15)
+
+
+def write_masks(name, masks):
+    path = os.path.join(MISS_DIRECTORY, name + ".mask.hex")
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        handle.write(f"{len(masks):016x}\n")
+        for mask in masks:
+            handle.write(f"{mask:016x}\n")
+    if model.read_hex(path) != [len(masks)] + masks:
+        raise CaseError(f"{name}: masks do not read back")
+
+
+def miss_case(name, seed, cells, missed):
+    case = Case(name, seed)
+    tag = 0x5C
+    config = model.ConfigSet()
+    config.registers[model.D0_CUT] = 0
+
+    # setup event with the packet, then the cells in the next period
+    first = setup_event(case, [(model.D0_CUT, 0)], tag)
+    tracks = [cap_track(cell[0], cell[1]) for cell in cells for _ in range(cell[2] if len(cell) > 2 else 1)]
+    case.rng.shuffle(tracks)
+    case.stimulus.words(first + 1, tracks)
+    eoe = first + model.EVENT_PERIOD + 1
+    case.stimulus.lone_eoe(eoe)
+    case.length = eoe + model.LATENCY + MARGIN_CYCLES
+
+    words = [(first + model.LATENCY, pack_word()),
+             (eoe + model.LATENCY, flood_word(config, cells, tag, 1))]
+    masks = [FULL_MASK, FULL_MASK & ~field_bits(LABEL_SCHEME_FIELDS)]
+    case.words = write_files(MISS_DIRECTORY, name, case.stimulus, words, case.length)
+    write_masks(name, masks)
+
+    # the model, faulty label table included, against the correct words
+    case.engine = model.run(case.stimulus.per_cycle(case.length))
+    got = case.engine.words()
+    compared = masks[1] & ~field_bits(missed)
+    case.require(all(model.bin_track(track, config) == ("cell", track >> 24 & 0xFF, (track >> 37) & 0x1F)
+                     for track in tracks), "every track lands in cell (phi >> 8, d0 >> 5)")
+    case.require(len(patterns.components(cells)) <= model.LABEL_ENTRIES and len(tracks) <= model.TRACK_CAP,
+                 f"{len(patterns.components(cells))} clusters and {len(tracks)} tracks, within both caps")
+    case.require([record.eoe_cycle for record in case.engine.records] == [first, eoe]
+                 and not any(case.engine.records[1].event.prompt), "two accepted ends, no prompt track")
+    case.require([cycle for cycle, _ in got] == [cycle for cycle, _ in words] and got[0][1] == words[0][1],
+                 "the model gives the setup word and both cycles")
+    case.require(got[1][1] & compared == words[1][1] & compared,
+                 f"the model agrees on every compared field but {', '.join(missed)}")
+    case.require(all((got[1][1] ^ words[1][1]) & field_bits([field]) for field in missed)
+                 and model.unpack_word(got[1][1])["label_overflow"] == 1,
+                 f"the model runs out of labels and misses {', '.join(missed)}")
+    case.notes.append("expected " + " ".join(f"{key}={value}" for key, value in model.unpack_word(words[1][1]).items()
+                                             if field_bits([key]) & masks[1]))
+    case.missed = missed
+    return case
+
+
+def case_cap_combs():
+    cells = patterns.merge_combs(11, 1) + patterns.merge_combs(31, 1) + patterns.merge_combs(51, 1)
+    cells += [(200, 10, 2), (201, 11, 2)]
+    case = miss_case("label_cap_combs", 1001, cells, ("accepted",))
+    case.require(patterns.components(cells) == [(4, 42, 200, (200, 10)), (31, 465, 10, (10, 0)),
+                                                (31, 465, 30, (30, 0)), (31, 465, 50, (50, 0))],
+                 "three combs of 31 tracks and a cluster of 4")
+    return case
+
+
+def case_cap_line():
+    cells = [(row, 16) for row in range(20, 61)]
+    cells += [(row, radius) for row in (22, 24, 26) for radius in range(0, 32, 2) if radius != 16]
+    cells += [(28, 0), (28, 2), (50, 10)] + [(51, radius) for radius in range(10, 16)]
+    case = miss_case("label_cap_line", 1002, cells, ("lead_tracks", "lead_radius"))
+    components = patterns.components(cells)
+    case.require(len(components) == 48 and components[-1] == (48, 741, 20, (20, 16))
+                 and all(component[0] == 1 for component in components[:-1]),
+                 "a line of 48 tracks and 47 single cells")
+    return case
+
+
+MISSES = [case_cap_combs, case_cap_line]
+
+
+def write_miss_list(cases):
+    with open(os.path.join(MISS_DIRECTORY, MISS_LIST), "w") as handle:
+        handle.write(HEADER)
+        handle.write("// each run, then the fields its word is expected to miss on the RTL\n")
+        for case in cases:
+            handle.write(f"{case.name} {' '.join(case.missed)}\n")
+
+
 CASES = [
     case_workload,
     lambda: case_random("random_1", 11),
@@ -2038,6 +2187,14 @@ def main():
         failures += [f"{case.name}: {text}" for text in case.report()]
         total_cycles += case.length
     print(f"total {total_cycles} cycles in {len(CASES)} cases")
+
+    misses = []
+    for make in MISSES:
+        case = make()
+        failures += [f"{case.name}: {text}" for text in case.report()]
+        misses.append(case)
+    write_miss_list(misses)
+    print(f"{len(misses)} listed misses in {os.path.relpath(MISS_DIRECTORY, os.path.dirname(CASE_DIRECTORY))}")
     if failures:
         print("directed cases that miss their purpose:")
         for text in failures:

@@ -891,3 +891,44 @@ def test_case_files_match_the_model():
         stimulus = model.read_stimulus(os.path.join(directory, name + ".stim.hex"))
         expected = model.read_expect(os.path.join(directory, name + ".expect.hex"))
         assert [word for word in model.run(stimulus).words() if word[0] < len(stimulus)] == expected, name
+
+
+# Listed misses of the bench
+
+MISS_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", "misses")
+MISS_FIELDS = {"accepted": 0x7F, "lead_tracks": 0xFF << 7, "lead_radius": 0x1F << 15}
+
+
+def listed_misses():
+    with open(os.path.join(MISS_DIRECTORY, "misses.txt")) as handle:
+        lines = [line.split("//")[0].split() for line in handle]
+    return {line[0]: line[1:] for line in lines if line}
+
+
+def miss_words(name):
+    path = os.path.join(MISS_DIRECTORY, name)
+    stimulus = model.read_stimulus(path + ".stim.hex")
+    expected = model.read_expect(path + ".expect.hex")
+    masks = model.read_hex(path + ".mask.hex")
+    assert masks[0] == len(expected) == len(masks) - 1
+    words = [word for word in model.run(stimulus).words() if word[0] < len(stimulus)]
+    return expected, words, masks[1:]
+
+
+def test_bench_misses_differ_only_in_their_listed_fields():
+    misses = listed_misses()
+    assert sorted(misses) == ["label_cap_combs", "label_cap_line"]
+    for name, fields in misses.items():
+        expected, words, masks = miss_words(name)
+        listed = sum(MISS_FIELDS[field] for field in fields)
+        assert [cycle for cycle, _ in words] == [cycle for cycle, _ in expected], name
+        assert [word & mask & ~listed for (_, word), mask in zip(words, masks)] \
+            == [word & mask & ~listed for (_, word), mask in zip(expected, masks)], name
+
+
+@pytest.mark.xfail(strict=True, reason=CAP_MISS)
+@pytest.mark.parametrize("name", ["label_cap_combs", "label_cap_line"])
+def test_bench_misses_match_the_model(name):
+    expected, words, masks = miss_words(name)
+    assert [(cycle, word & mask) for (cycle, word), mask in zip(words, masks)] \
+        == [(cycle, word & mask) for (cycle, word), mask in zip(expected, masks)]
