@@ -47,7 +47,7 @@ SETUP := $(SETUP_TCL) flow/common.tcl
 FLOW_SDC := constraints/$(DESIGN).func.sdc
 
 .PHONY: all synth floorplan place detail-place cts route eco eco-cells final gds views compare-views signoff own-checks report-clock-tree report-clock-groups report-scan-enable
-.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early queue-bounds check-floorplan check-scan check-scan-timing check-reset-x report-loops report-vt report-utilization report-spares image spares-image layout-image clean-flow FORCE
+.PHONY: ci ci-model ci-function ci-unit ci-flow ci-place ci-early queue-bounds bench-misses check-floorplan check-scan check-scan-timing check-reset-x report-loops report-vt report-utilization report-spares image spares-image layout-image clean-flow FORCE
 .PHONY: publish-views eco-source eco-synth eco-metal eco-signoff eco-rehearsal check-base
 
 all: detail-place
@@ -275,6 +275,8 @@ ci-model:
 	mkdir -p build
 	python3 model/gen_cases.py > build/gen_cases.log
 	git diff --exit-code --stat tests/cases
+	@untracked=$$(git ls-files --others --exclude-standard tests/cases); \
+	test -z "$$untracked" || { echo "vectors not committed: $$untracked"; exit 1; }
 	$(MAKE) --no-print-directory check-reset-x
 
 # The deposit windows that the labeler's row rules allow, against the pushes a
@@ -288,6 +290,23 @@ ci-function:
 ci-unit:
 	UNIT_JOBS=3 tests/unit/run.sh
 	tests/unit/run_datapath.sh
+	$(MAKE) --no-print-directory bench-misses
+
+# Listed misses of the bench
+# Runs that must fail until the label table is mended. Each must end in BENCH
+# FAIL on the word fields that tests/cases/misses/misses.txt gives it, and a
+# pass, a crash, a time-out or a mismatch of another kind fails the target.
+# They stay out of design.json, whose runs must all pass.
+BENCH_MISSES_DIR ?= build/bench_misses
+BENCH_MISSES_CASES ?= tests/cases/misses
+
+bench-misses:
+	@test -n "$(RTL_FILES)" || { echo "BENCH MISSES FAIL: design.json has no files"; exit 1; }
+	@mkdir -p $(BENCH_MISSES_DIR)
+	verilator --binary -j 3 -Wno-fatal -Wno-lint -Wno-style --timing --top-module dtc_engine_tb -Mdir $(BENCH_MISSES_DIR)/obj \
+	    $(wildcard rtl/models/*.sv) $(RTL_FILES) tb/dtc_engine_tb.sv > $(BENCH_MISSES_DIR)/build.log 2>&1 \
+	    || { tail -20 $(BENCH_MISSES_DIR)/build.log; echo "BENCH MISSES FAIL: the bench does not build"; exit 1; }
+	python3 scripts/check_bench_misses.py --bench $(BENCH_MISSES_DIR)/obj/Vdtc_engine_tb --cases $(BENCH_MISSES_CASES)
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-place
