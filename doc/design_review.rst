@@ -23,9 +23,9 @@ R5   Fill bypass matched a cell across the event    serious    The bypass compar
      boundary and wrote 3 into an empty cell
 R6   125 tracks in 5 clusters needed 65 labels      serious,   Open. A label that loses a merge is not issued again in      Bench run ``overflow``, model tests
                                                     open       the event, so the entries cap labels, where the requirements ``test_events_within_the_cap_are_exact``
-                                                               cap clusters. No exact table of 48 entries was found: one    (expected failures), and run r23
-                                                               that reuses entries needs 80 or more, and 88 with the
-                                                               present handover
+                                                               cap clusters. No exact table of 48 entries was found: one    (expected failures), run r23, and the
+                                                               that reuses entries needs 80 or more, and 88 with the        bench's listed misses ``label_cap_combs``
+                                                               present handover                                             and ``label_cap_line`` (expected to fail)
 R7   From an all-ones start the first scan          serious    Reset clears the labeler's row registers and the queues      Bench run ``reset``, and the same run in
      deposited 255 tracks into entry 63                                                                                     four states (``make check-reset-x``)
 R8   A segmented minimum over 32 positions does     serious    A blob takes the label of its leftmost previous run, whose   Loop-slack script: row loop +230 ps placed

@@ -839,6 +839,20 @@ E+349) and ``errors`` (early and lone end-of-events, S3, the track cap, S5,
 and three events under a configuration error, each followed by the same
 tracks under a clean set).
 
+Two more runs are listed misses of the bench, expected to fail until the label
+table is mended (R6). ``label_cap_combs`` holds three combs of 31 tracks and a
+cluster of 4, and ``label_cap_line`` a line of 48 tracks among 47 single cells,
+both after a packet that sets D0_CUT to 0. Neither event holds more clusters
+than LABEL_ENTRIES, yet the RTL runs out of labels on both. Their expected words
+are the correct ones, built by the generator from a flood fill and the resolve
+rules rather than from the model's labeler. The labels count and
+``label_overflow`` depend on how a table issues its labels, so a mask file
+leaves them out of the comparison, which the bench applies only under
+``+mask``. The runs are kept out of the sign-off's list in ``design.json``.
+``make bench-misses`` runs them, and it fails if either passes or fails in any
+other way than on the fields listed in ``tests/cases/misses/misses.txt``
+(``accepted`` for the combs, ``lead_tracks`` and ``lead_radius`` for the line).
+
 The cluster core also has unit benches (``tests/unit/run.sh``), which compare
 the labeler row by row with a reference written bin by bin, the union engine
 cycle by cycle with a model of its own, and the queues with a serial-numbered

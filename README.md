@@ -73,7 +73,7 @@ Open:
 - The ECO that adds cells routed clean in r16 (and had nothing to do in r18), but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)).
 - Starting utilization: 58.5% of the frozen core against 52% +- 2, since the mend for close end-of-events added about 8,100 cells to the netlist frozen at 52.1%. The outline stays as fixed at RTL freeze, and the miss stands in `signoff/pending`, where the floorplan check reads it.
 - The layout of main. r22 (commit f4aaaa3) placed the new netlist at 64.4% and met timing there, but global route overflowed (167) beside SRAM column B, where the queues had been placed on both sides of the column. Commit a7ba3a8 sizes the floorplan's regions over the full core height, which moves column B 19 um east. r22b, one `make signoff` of a clean checkout of a7ba3a8, kept the queues west of the column, and global route had no overflow and ended at +13.6 ps setup and +10.1 ps hold with 97,350 cells (1,391 hold buffers at the clock tree and 1,459 at global route, 2,850 in all against the target of fewer than 4,194); its detailed route came down to one violation and then stalled, and was stopped before sign-off. The detailed route now stops after 24 passes and saves its database, and a stage of its own takes out a supply via stack that a violation runs against and routes the nets of any violation left again (commits 14f7c96 to f5e3536). r22c took r22b's global route through it ([runs/r22c-route-closure.rst](runs/r22c-route-closure.rst)): the same single violation, an M3 spacing between a deposit-queue scan input and the M3 landing of a VSS via stack 8 um west of column B's pins. Routing that net again moved it, swapping its flop left 286 violations, and with the stack taken out the spot itself was clean but six nets routed again kept five violations through four attempts, so the stage failed. No layout of main is clean, and the next one needs more room in the channel beside column B before it is routed.
-- Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built. Three such events are strict expected failures in the model tests (`test_events_within_the_cap_are_exact`). Run r23 ([runs/r23-label-table-study.rst](runs/r23-label-table-study.rst), commit af2f98e) modelled a table that reuses dead entries and retires finished clusters into the result while the scan runs: because the union engine lags the labeler by up to 51 rows, no table of 48 entries was exact within the cap, the least found was 80 entries (53 with two labeler changes), and under the present handover 88, which is what the worst event issues with no reuse at all. At about 390 cells an entry, none of these fits the present architecture under the ceiling of 100,000 cells, so the mend needs a different union architecture or cells won elsewhere.
+- Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built. Three such events are strict expected failures in the model tests (`test_events_within_the_cap_are_exact`), and two of them are listed misses of the bench (`make bench-misses`), with the correct words as expected. Run r23 ([runs/r23-label-table-study.rst](runs/r23-label-table-study.rst), commit af2f98e) modelled a table that reuses dead entries and retires finished clusters into the result while the scan runs: because the union engine lags the labeler by up to 51 rows, no table of 48 entries was exact within the cap, the least found was 80 entries (53 with two labeler changes), and under the present handover 88, which is what the worst event issues with no reuse at all. At about 390 cells an entry, none of these fits the present architecture under the ceiling of 100,000 cells, so the mend needs a different union architecture or cells won elsewhere.
 - The configuration-error rule, the shift constraints and the close end-of-events are in no release yet.
 
 ## Releases
@@ -111,7 +111,7 @@ Release 1.0 is commit 10bbc9f. Its layout and views are those of run r12, one `m
 make ci
 ```
 
-It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), the shift-mode timing of every scan link (`make check-scan-timing`), the queue bound (`make queue-bounds`), and `signoff run --early` on the placed database. `.ci/run` calls it. On a clean clone with an empty HOME it took 804 s (commit eb099b4; the commits after it change only the README).
+It runs the model's tests, checks that the committed vectors match `model/gen_cases.py` and runs the bench in four states under Icarus (`make check-reset-x`), `signoff run signoff/dtc_engine.toml --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the unit benches of the cluster core (`tests/unit/run.sh`) and of the front end, fill and resolve (`tests/unit/run_datapath.sh`), the flow through global placement and the scan stitch with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supplies, floorplan and scan targets), the scan shift simulation of the stitched netlist (`make check-scan`), the shift-mode timing of every scan link (`make check-scan-timing`), the queue bound (`make queue-bounds`), `signoff run --early` on the placed database, and the bench's listed misses (`make bench-misses`, after the unit benches). The two listed misses, `label_cap_combs` and `label_cap_line` in `tests/cases/misses/`, are events within the label cap whose correct words the RTL misses, so each must end in `BENCH FAIL` on its listed fields until the label table is mended, and the target fails if one passes or fails in any other way. `.ci/run` calls it. On a clean clone with an empty HOME it took 804 s (commit eb099b4), before the listed misses were added; the whole of `make ci` has not been run since.
 
 ## Building the block
 
