@@ -43,6 +43,28 @@ proc load_libraries {} {
     read_lef $macro_lef
 }
 
+# Partial placement blockages over the SRAM pin gaps that place.tcl keeps on
+# the block. The caller destroys them before legalization.
+proc pin_gap_blockages {} {
+    global pin_gap_density
+    set block [ord::get_db_block]
+    set property [odb::dbStringProperty_find $block pin_gaps]
+    if {$property eq "NULL"} {
+        error "the block has no pin gaps"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set blockages {}
+    foreach {left right} [$property getValue] {
+        set blockage [odb::dbBlockage_create $block $left [$core yMin] $right [$core yMax]]
+        $blockage setMaxDensity $pin_gap_density
+        lappend blockages $blockage
+        puts [format "pin gap x %.2f .. %.2f um at %s%% of the placement density" \
+            [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] $pin_gap_density]
+    }
+    return $blockages
+}
+
 proc find_site {name} {
     foreach lib [[ord::get_db] getLibs] {
         set found [$lib findSite $name]

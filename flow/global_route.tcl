@@ -92,3 +92,14 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 write_guides $::env(BUILD_DIR)/route.guide
 save_stage $::env(BUILD_DIR)/5_1_grt.odb
+
+# Stop before detailed route when far from timing
+# The ECO stages mend tens of picoseconds, and the detailed route takes over
+# an hour. make deletes a failed stage's database, so a copy is kept.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {[info exists grt_stop_setup_ps] && ($setup_slack < $grt_stop_setup_ps || $hold_slack < $grt_stop_hold_ps)} {
+    save_stage $::env(BUILD_DIR)/5_1_grt_stopped.odb
+    error [format "global route ends at %.1f ps setup and %.1f ps hold, below %s and %s ps" \
+        $setup_slack $hold_slack $grt_stop_setup_ps $grt_stop_hold_ps]
+}

@@ -12,37 +12,33 @@ set block [ord::get_db_block]
 # carry every SRAM net and take the pins' hold buffers after the tree, and in
 # r22c the router could not close the last spacing violation in the gap
 # before column B, which the placer had filled to 60% like the rest of the
-# core. Partial blockages of 65% hold the gaps near 40% during global
-# placement. They go again before any legalization, which would read them as
-# hard.
-set pin_gaps {}
-foreach region [$block getRegions] {
-    if {[$region getName] eq "channel"} {
-        set channel_box [lindex [$region getBoundaries] 0]
-    }
-}
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($macro_halo * $dbu)}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] <= [$channel_box xMin]} {
-        dict set pin_gaps [expr {[$box xMax] + $halo}] [$channel_box xMin]
-    } else {
-        dict set pin_gaps [$channel_box xMax] [expr {[$box xMin] - $halo}]
-    }
-}
-if {[dict size $pin_gaps] != 2} {
-    error "expected one pin gap on either side of the channel, found [dict size $pin_gaps]"
-}
-set core [$block getCoreArea]
+# core. Partial blockages hold the gaps near 40% whenever the global placer
+# runs. The gaps are kept on the block, and the blockages go again before any
+# legalization, which would read them as hard.
+# Releases before 1.3 have no pin gaps in their settings.
 set gap_blockages {}
-dict for {left right} $pin_gaps {
-    set blockage [odb::dbBlockage_create $block $left [$core yMin] $right [$core yMax]]
-    $blockage setMaxDensity 65
-    lappend gap_blockages $blockage
-    puts [format "pin gap x %.2f .. %.2f um, placement density 65%% of the target" \
-        [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
+if {[info exists pin_gap_density]} {
+    foreach region [$block getRegions] {
+        if {[$region getName] eq "channel"} {
+            set channel_box [lindex [$region getBoundaries] 0]
+        }
+    }
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set pin_gaps {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] <= [$channel_box xMin]} {
+            dict set pin_gaps [expr {[$box xMax] + $halo}] [$channel_box xMin]
+        } else {
+            dict set pin_gaps [$channel_box xMax] [expr {[$box xMin] - $halo}]
+        }
+    }
+    if {[dict size $pin_gaps] != 2} {
+        error "expected one pin gap on either side of the channel, found [dict size $pin_gaps]"
+    }
+    odb::dbStringProperty_create $block pin_gaps $pin_gaps
+    set gap_blockages [pin_gap_blockages]
 }
 
 # Regions left to the placer

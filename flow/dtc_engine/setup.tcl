@@ -57,6 +57,10 @@ set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
 set place_density 0.62
+set pin_gap_density 65
+# The second global placement, after the repair, spreads to the utilization
+# that the placer itself computes with its pin density (74% in r24).
+set respread_density 0.75
 
 # Spare cells
 # Islands of spare_island_rows rows on a grid of at most spare_pitch um, so
@@ -98,6 +102,9 @@ set grt_hold_margin_ps 12
 set grt_hold_margin_port_ps 20
 set grt_hold_margin_sram_ps 25
 set grt_slew_margin_pct 10
+# Worst slack at the end of global route below which the flow stops
+set grt_stop_setup_ps -30
+set grt_stop_hold_ps -10
 set grt_cap_margin_pct 10
 # The ECO's slew rounds aim this many percent under the kit's slew limit,
 # Liberty's max_transition of 320 ps on the cells at SS.
