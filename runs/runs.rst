@@ -67,6 +67,9 @@ r22b a7ba3a8   clock tree         -6.2       -0.032     +5.0   --       --    15
 r22b a7ba3a8   global route       +13.6      0          +10.1  0        --    16,141       `r22 <r22-events-trial.rst>`_
 r22b a7ba3a8   detailed route     stopped    --         --     --       1     --           `r22 <r22-events-trial.rst>`_
 r22c see r22c  detailed route     stopped    --         --     --       1     --           `r22c <r22c-route-closure.rst>`_
+r24  94ddac5   detailed placement -4.5       -0.033     --     --       --    15,653       `r24 <r24-pin-gaps.rst>`_
+r24  94ddac5   clock tree         -8.0       -0.017     +5.0   --       --    15,973       `r24 <r24-pin-gaps.rst>`_
+r24  94ddac5   global route       -541.8     -55.2      -179.3 0        --    16,233       `r24 <r24-pin-gaps.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -127,3 +130,6 @@ r22c is r22b's global route with the detailed route capped at 24 passes
 (commits 14f7c96 to f5e3536); its one violation was not repaired, so it
 stopped before sign-off. r23 is a study on the model alone, with no layout: how large a label table
 must be to stay exact within the cluster cap when it reuses entries.
+r24 is one ``make signoff`` of main with partial blockages over the SRAM pin
+gaps during global placement, from an empty build folder; its global route
+ended far from timing and it was stopped in detailed route.
