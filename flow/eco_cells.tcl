@@ -94,6 +94,44 @@ if {!$slew_pins_before && $setup_before >= 0 && $hold_before >= 0} {
 # The router's incremental mode starts from the guides saved with the
 # routed database and follows every net the repair touches.
 global_route -start_incremental
+
+# A tie for each load
+# Synthesis maps every constant to one tie cell of each kind (hilomap
+# -singleton). In r25 the low tie, placed by the scan_out ports that it drove
+# before the stitch, fed 42 inputs of the union engine up to 170 um away at
+# 619 ps of slew, which the resizer does not repair on a tie net. Each load of
+# a tie that is not a spare's gets a tie of its own, placed on it and
+# legalized with the other new cells.
+set ties {}
+foreach inst [$block getInsts] {
+    if {[regexp {^TIE(LO|HI)x} [[$inst getMaster] getName] -> kind] && ![$inst isDoNotTouch]} {
+        lappend ties $inst [dict get {LO L HI H} $kind]
+    }
+}
+set tie_count 0
+foreach {tie pin} $ties {
+    set output [$tie findITerm $pin]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {[llength $loads] + [llength [$net getBTerms]] <= 1} continue
+    foreach load $loads {
+        incr tie_count
+        set local [odb::dbInst_create $block [$tie getMaster] "eco_tie_$tie_count"]
+        $local setLocation {*}[[$load getInst] getLocation]
+        $local setPlacementStatus PLACED
+        set local_net [odb::dbNet_create $block "eco_tie_net_$tie_count"]
+        $load disconnect
+        $load connect $local_net
+        [$local findITerm $pin] connect $local_net
+    }
+    if {![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+puts "ties: $tie_count loads given a tie of their own"
+
 repair_design -slew_margin 0 -cap_margin 0
 report_timing_state "after slew and load repair, extracted and estimated"
 
