@@ -131,6 +131,12 @@ foreach {tie pin} $ties {
     }
 }
 puts "ties: $tie_count loads given a tie of their own"
+# New nets leave the parasitics inconsistent (EST-0104), so the estimates and
+# the extraction are read again as at the start.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+}
 
 repair_design -slew_margin 0 -cap_margin 0
 report_timing_state "after slew and load repair, extracted and estimated"
