@@ -131,6 +131,12 @@ foreach {tie pin} $ties {
     }
 }
 puts "ties: $tie_count loads given a tie of their own"
+# Legalized against its neighbours, one tie took the M2 track of a
+# neighbour's pin access, and the router kept that short in every attempt.
+# A free site on either side leaves both pins their access.
+if {$tie_count} {
+    set_placement_padding -instances [get_cells eco_tie_*] -left 1 -right 1
+}
 # New nets leave the parasitics inconsistent (EST-0104), so the estimates and
 # the extraction are read again as at the start.
 estimate_parasitics -placement
