@@ -72,7 +72,7 @@ Open:
 - Hold buffers: 4,322 in 1.2 against 1.1's target of fewer than 4,194. The global-route repair now aims at 12 ps between registers, 20 ps from input ports and 25 ps into the SRAMs, from the largest gap of each kind of endpoint between r19's global route and its sign-off, and r21 took r19's netlist through global route with 1,994 hold buffers in all (r19: 4,429). Two register endpoints of r19 lost 12.0 and 12.2 ps to sign-off, so a few may need the Vt-swap ECO; no layout with these margins has been signed off yet.
 - The ECO that adds cells routed clean in r16 (and had nothing to do in r18), but not on r14's database, where the incremental detailed route kept 50 shorts in every attempt ([runs/r14e-eco-cells.rst](runs/r14e-eco-cells.rst)).
 - Starting utilization: 58.5% of the frozen core against 52% +- 2, since the mend for close end-of-events added about 8,100 cells to the netlist frozen at 52.1%. The outline stays as fixed at RTL freeze, and the miss stands in `signoff/pending`, where the floorplan check reads it.
-- The layout of main. r22 (commit f4aaaa3) placed the new netlist at 64.4% and met timing there, but global route overflowed (167) beside SRAM column B, where the queues had been placed on both sides of the column. Commit a7ba3a8 sizes the floorplan's regions over the full core height, which moves column B 19 um east. r22b, one `make signoff` of a clean checkout of a7ba3a8, kept the queues west of the column, and global route had no overflow and ended at +13.6 ps setup and +10.1 ps hold with 97,350 cells (1,391 hold buffers at the clock tree and 1,459 at global route, 2,850 in all against the target of fewer than 4,194); its detailed route came down to one violation and then stalled, and was stopped before sign-off. The detailed route now stops after 24 passes and saves its database, and a stage of its own takes out a supply via stack that a violation runs against and routes the nets of any violation left again (commits 14f7c96 to f5e3536). r22c took r22b's global route through it ([runs/r22c-route-closure.rst](runs/r22c-route-closure.rst)): the same single violation, an M3 spacing between a deposit-queue scan input and the M3 landing of a VSS via stack 8 um west of column B's pins. Routing that net again moved it, swapping its flop left 286 violations, and with the stack taken out the spot itself was clean but six nets routed again kept five violations through four attempts, so the stage failed. No layout of main is clean, and the next one needs more room in the channel beside column B before it is routed.
+- The layout of main. r24 (commit 94ddac5, [runs/r24-pin-gaps.rst](runs/r24-pin-gaps.rst)) kept the SRAM pin gaps near 40% during global placement, but the cells added after it packed the deposit queue's band to 86-90% and global route ended at -541.8 ps. r25 (commit 4f84c72) spreads the cells again after the placement repair: global route ended at -0.4 ps setup and +12.0 ps hold with no overflow, and the detailed route was clean after eight passes. Its first sign-off failed only slew on 36 loads of one shared tie cell (619 ps against 320), besides `rebuilt` and `record`, which compare with release 1.2. The cell ECO now gives each load of a shared tie a tie of its own (commits 57668a2 to 83ea8ac), and r25 is being finished from that stage. Until it is signed off, the last finished layout is release 1.2.
 - Merges use up the label table. A label that loses a merge is never issued again, and a blob whose leftmost previous run has the null label is null, so an event with fewer clusters than `LABEL_ENTRIES` can lose clusters or part of its leading cluster (three combs and a small cluster give 3 accepted instead of 4). The requirements cap clusters, not labels. The mend is not built. Three such events are strict expected failures in the model tests (`test_events_within_the_cap_are_exact`), and two of them are listed misses of the bench (`make bench-misses`), with the correct words as expected. Run r23 ([runs/r23-label-table-study.rst](runs/r23-label-table-study.rst), commit af2f98e) modelled a table that reuses dead entries and retires finished clusters into the result while the scan runs: because the union engine lags the labeler by up to 51 rows, no table of 48 entries was exact within the cap, the least found was 80 entries (53 with two labeler changes), and under the present handover 88, which is what the worst event issues with no reuse at all. At about 390 cells an entry, none of these fits the present architecture under the ceiling of 100,000 cells, so the mend needs a different union architecture or cells won elsewhere.
 - The configuration-error rule, the shift constraints and the close end-of-events are in no release yet.
 
