@@ -629,6 +629,17 @@ and packing the cells into them afterwards cost 180 ps of slack at
 legalization (run r2). The SRAM columns, the pin sides and the netlist keep
 the units in their order without them.
 
+During global placement a partial blockage holds each SRAM pin gap at 65% of
+the placement density, which leaves the SRAM nets and the hold buffers that
+come after the tree about 40% of the gap. The clock gate clones and the
+placement repair then add about a sixth to the cell area, most of it where
+the queues' enables and write data fan out, so the placer runs a second time
+after the repair, from the repaired positions with every cell in, at the
+density it computes for that netlist (0.75 with pin density), and the repair
+runs again. Without that second run the deposit queue's band came to 86-90%
+and global route ended 541.8 ps short (run r24). With it the band is at 65-74%
+and the detailed route was clean after its eighth pass (run r25).
+
 The power grid has M1 and M2 rails, M5 and M6 stripes, M7 straps, and M8 and
 M9 straps for the chip's power, with the block's supply pins on M9. A macro
 grid joins each SRAM's M4 rails to M5.
