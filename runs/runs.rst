@@ -70,6 +70,11 @@ r22c see r22c  detailed route     stopped    --         --     --       1     --
 r24  94ddac5   detailed placement -4.5       -0.033     --     --       --    15,653       `r24 <r24-pin-gaps.rst>`_
 r24  94ddac5   clock tree         -8.0       -0.017     +5.0   --       --    15,973       `r24 <r24-pin-gaps.rst>`_
 r24  94ddac5   global route       -541.8     -55.2      -179.3 0        --    16,233       `r24 <r24-pin-gaps.rst>`_
+r25  4f84c72   detailed placement -2.7       -0.011     --     --       --    15,685       `r25 <r25-release-1.3.rst>`_
+r25  4f84c72   clock tree         -9.9       -0.074     +4.8   --       --    16,004       `r25 <r25-release-1.3.rst>`_
+r25  4f84c72   global route       -0.4       -0.0004    +12.0  0        --    16,263       `r25 <r25-release-1.3.rst>`_
+r25  4f84c72   detailed route     --         --         --     --       0     --           `r25 <r25-release-1.3.rst>`_
+r25  83ea8ac   whole sign-off     +12.0      0          +5.7   --       pass  15,050       `r25 <r25-release-1.3.rst>`_
 ==== ========= ================== ========== ========== ====== ======== ===== ============ ===============================
 
 Area is the placed design area (cells, taps and SRAMs). Hold is the worst
@@ -133,3 +138,7 @@ must be to stay exact within the cluster cap when it reuses entries.
 r24 is one ``make signoff`` of main with partial blockages over the SRAM pin
 gaps during global placement, from an empty build folder; its global route
 ended far from timing and it was stopped in detailed route.
+r25 is one ``make signoff`` of 4f84c72 from an empty build folder, resumed at
+the cell ECO at 83ea8ac once that stage gave each load of the shared tie
+cell a tie of its own, and is release 1.3. Its sign-off row is the
+``--release`` run on its build, and its area the sign-off's cell area.
