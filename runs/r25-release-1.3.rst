@@ -5,9 +5,9 @@ r25 is main with the close end-of-events (f4aaaa3), the configuration-error
 rule and the shift-mode constraints, laid out on eight threads from an empty
 build folder. It is ``make signoff`` of commit 4f84c72, which spreads the
 cells again after the placement repair, and again from the cell ECO on at
-commit cc1f69c, whose ECO gives each load of the shared tie cell a tie of
-its own. Every stage up to the Vt-swap ECO is 4f84c72's, and no stage script
-before the cell ECO changed between the two commits.
+commit 83ea8ac, whose ECO gives each load of the shared tie cell a tie of
+its own. Every stage up to the Vt-swap ECO is 4f84c72's, and no input of a
+stage before the cell ECO changed between the two commits.
 
 Placement and global route
 --------------------------
